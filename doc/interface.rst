@@ -1,0 +1,411 @@
+..
+   ===========================================================================
+   interface.rst
+   Ports, registers, formats and ordering rules
+   ===========================================================================
+
+=============================
+SZD interface specification
+=============================
+
+SZD scores phase synchrony between 128 ECoG channels in four bands and sends
+a detection record for every frame. This document gives what is seen at the
+ports and registers of both levels, fully enough to verify from. Timing
+budgets, floorplan and clocking are in the implementation plan.
+
+All levels use one clock, ``clk`` (125 MHz, 8.0 ns), and one synchronous
+active-low reset, ``rst_n``. Every handshake transfers a beat in a cycle
+where ``valid`` and ``ready`` are both high at the rising edge of ``clk``.
+Numbers written as 0x are hexadecimal. Signed values are two's complement.
+
+1. Top level (szd_top)
+======================
+
+1.1 Ports
+---------
+
+The top has the ports below.
+
+========================  =====  =====  ====================================
+Port                      Dir    Width  Function
+========================  =====  =====  ====================================
+``clk``                   in     1      clock
+``rst_n``                 in     1      synchronous reset, active low
+``acq_valid``             in     1      acquisition beat valid
+``acq_ready``             out    1      acquisition beat accepted
+``acq_data``              in     32     acquisition beat
+``det_valid``             out    1      detection record valid
+``det_ready``             in     1      detection record accepted
+``det_data``              out    48     detection record
+``scan_en``               in     1      scan shift enable
+``scan_in``               in     4      scan chain inputs
+``scan_out``              out    4      scan chain outputs
+========================  =====  =====  ====================================
+
+``scan_en`` is held low in functional operation. The scan chains are
+stitched by the flow. In RTL, ``scan_in[k]`` passes through the four
+partitions to ``scan_out[k]`` and each partition ties its own outputs low,
+so ``scan_out`` reads 0.
+
+1.2 Acquisition packets
+-----------------------
+
+The front end sends packets on ``acq_data``. Every packet starts with a
+header beat.
+
+===========  ===============================================================
+Bits         Header field
+===========  ===============================================================
+[31:30]      kind: 0 sample set, 1 configuration write, 2 configuration
+             read, 3 reserved
+[29:16]      configuration address (kinds 1 and 2), else ignored
+[15:0]       sync pattern, 0x8000
+===========  ===============================================================
+
+The packet kinds are listed below.
+
+=====================  ======  ===========================================
+Kind                   Beats   Beats after the header
+=====================  ======  ===========================================
+sample set             65      beat n (0 to 63): ``[15:0]`` channel 2n,
+                               ``[31:16]`` channel 2n+1, 16-bit signed
+configuration write    3       beat 1: ``[31:16]`` = data[15:0];
+                               beat 2: ``[31:16]`` = data[31:16];
+                               ``[15:0]`` of both beats are zero
+configuration read     1       none
+reserved               1       none; the header is dropped and counted
+=====================  ======  ===========================================
+
+The front end clamps even-channel samples to -32,767 or more, so no sample
+beat and no configuration data beat ever holds 0x8000 in its low half. The
+receiver ignores the low half of configuration data beats.
+
+The receiver expects a header after reset and after every complete packet.
+A beat taken where a header is expected and whose low 16 bits differ from
+0x8000 is dropped and counted in ``DROP_COUNT``. The receiver then keeps
+dropping and counting beats until one holds the pattern, and takes that beat
+as a header. A packet cut by a reset can therefore never shift the framing of
+the packets that follow.
+
+1.3 Acquisition flow control
+----------------------------
+
+``acq_ready`` is low in these cases:
+
+* while ``rst_n`` is low, and from the end of reset until the top's SRAM
+  clearing (512 cycles) and 8 more cycles have passed;
+* while the spectral unit is still processing the previous sample beat (one
+  sample beat is accepted every 16 cycles at most);
+* before a configuration write header, until every earlier sample beat has
+  left the spectral unit and, where those beats completed a frame, the
+  frame's frame-end beat has been sent on the chain;
+* before a configuration read header, while no read credit is free;
+* before the first beat of a frame's fourth sample set, until the previous
+  frame's record has been queued in the combiner (frame-done).
+
+The stated input rate is one sample beat every 977 cycles. A burst at up to
+one beat every 16 cycles is accepted, and its frames then wait for
+frame-done.
+
+1.4 Frames and spectral processing
+----------------------------------
+
+Sample sets are numbered modulo 4 from reset. A frame is four sample sets,
+and the frame number ``F`` (14 bits, register ``FRAME``) names the frame being
+acquired. For every channel ``c`` (0 to 127), band ``b`` (0 to 3) and sample
+``x`` (16-bit signed), two complex one-pole stages are updated. ``Cr`` and
+``Ci`` are the band's coefficient (16-bit signed, scale 2^-14). ``>>>`` is an
+arithmetic shift and ``sat32`` clamps to [-2^31, 2^31 - 1]. Stage 1 holds
+``(u, v)`` and stage 2 holds ``(s, t)``, each 32-bit signed.
+
+.. code-block:: text
+
+   u' = sat32(((Cr*u - Ci*v) >>> 14) + (x <<< 6))
+   v' = sat32( (Cr*v + Ci*u) >>> 14)
+   s' = sat32(((Cr*s - Ci*t) >>> 14) + (u' >>> 6))
+   t' = sat32(((Cr*t + Ci*s) >>> 14) + (v' >>> 6))
+
+Products and sums are exact before the shift. After reset all states are
+zero. In the fourth sample set of a frame, ``(s', t')`` of every channel and
+band also gives a unit phasor and a band power.
+
+**Unit phasor.** The phasor is 16 bits, I in ``[15:8]`` and Q in ``[7:0]``,
+each 8-bit signed.
+
+1. If ``s' = 0`` and ``t' = 0``, the phasor is 0x0000.
+2. ``m = max(|s'|, |t'|)``, exact (``|-2^31| = 2^31``), and ``n`` is the index
+   of the leading one of ``m``.
+3. If ``n > 12``, ``X = s' >>> (n - 12)`` and ``Y = t' >>> (n - 12)``; else
+   ``X = s' <<< (12 - n)`` and ``Y = t' <<< (12 - n)``.
+4. ``A = 0``. If ``X < 0``, then ``X = -X``, ``Y = -Y`` and ``A = 2048``.
+5. For ``i = 0`` to 9, with ``T = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1``:
+   if ``Y >= 0``, ``(X, Y, A) = (X + (Y >>> i), Y - (X >>> i), A + T[i])``,
+   else ``(X - (Y >>> i), Y + (X >>> i), A - T[i])``. Both updates use the old
+   ``X`` and ``Y``. Values fit 17-bit signed arithmetic.
+6. ``p = ((A + 8) mod 4096) >> 4``, a phase index from 0 to 255.
+7. ``Q = S(p)`` and ``I = S((p + 64) mod 256)``, where ``S(k) = round(127 sin(2
+   pi k / 256))``. ``S`` is given by its first quarter ``S(0..64)`` = 0, 3, 6,
+   9, 12, 16, 19, 22, 25, 28, 31, 34, 37, 40, 43, 46, 49, 51, 54, 57, 60, 63,
+   65, 68, 71, 73, 76, 78, 81, 83, 85, 88, 90, 92, 94, 96, 98, 100, 102, 104,
+   106, 107, 109, 111, 112, 113, 115, 116, 117, 118, 120, 121, 122, 122, 123,
+   124, 125, 125, 126, 126, 126, 127, 127, 127, 127, with ``S(k) = S(128 -
+   k)`` for 65 to 128 and ``S(k) = -S(k - 128)`` for 129 to 255.
+
+**Band power.** ``a = s' >>> 16`` and ``b = t' >>> 16`` (16-bit signed),
+``P = min((a*a + b*b) >> 15, 65535)``.
+
+**Band-power score.** ``W(c, b)`` is the 8-bit unsigned band-power weight.
+The frame's band-power score is the sum of ``W(c, b) * P(c, b)`` over all 512
+channels and bands, saturating at 2^32 - 1.
+
+1.5 Combiner
+------------
+
+The combiner takes the frame's band-power score and the chained score of the
+four partitions. ``total = min(band-power score + chained score, 2^32 - 1)``.
+The alarm state is updated once a frame and is 0 after reset.
+
+.. code-block:: text
+
+   alarm' = alarm ? (total >= THR_OFF) : (total >= THR_ON)
+
+A score record carries ``alarm'``. ``THR_ON``, ``THR_OFF`` and ``CTRL.enable``
+are the values in force when the frame's last sample beat was accepted
+(stream order). They travel with the frame on the chain as a thresholds beat.
+With ``CTRL.enable`` at 0 the frame's record is not sent, and the alarm state
+is still updated.
+
+1.6 Detection record
+--------------------
+
+``det_data`` holds one of two records. ``det_data`` is stable while
+``det_valid`` is high and ``det_ready`` is low.
+
+=========  =======================  ==========================
+Bits       Score record (kind 0)    Read response (kind 1)
+=========  =======================  ==========================
+[47]       0                        1
+[46]       alarm                    error (address unmapped)
+[45:32]    frame number             configuration address
+[31:0]     total score              read data (0 on error)
+=========  =======================  ==========================
+
+Records are never dropped. The record queue holds 8 records. Read responses
+have 4 entries reserved by the read credits. The combiner signals frame-done
+once the frame's record has been queued (or, with ``CTRL.enable`` at 0,
+discarded) and a queue entry that no credit reserves is free. With
+``det_ready`` low, frames therefore wait for frame-done and ``acq_ready``
+falls. Score records leave in frame order. A read response and a score
+record leave in the order in which they reach the combiner.
+
+The detection latency of a frame is the number of cycles from the
+acceptance of its last sample beat to the transfer of its score record. At the
+stated input rate, with ``det_ready`` high, it is at most 95,000 cycles at
+every accepted lane count.
+
+1.7 Configuration address map
+-----------------------------
+
+Addresses are 14 bits and data words are 32 bits. Reads of unused bits
+return 0. Writes to counters clear them.
+
+=================  ==============  =============  =========================
+Address            Name            Reset          Contents
+=================  ==============  =============  =========================
+0x0000             ``CTRL``        0x00000001     bit 0 enable
+0x0001             ``THR_ON``      0x00010000     alarm on threshold
+0x0002             ``THR_OFF``     0x00008000     alarm off threshold
+0x0003             ``FRAME``       0              frame number, 14 bits
+0x0004 to 0x0007   ``COEF0..3``    see below      ``[31:16]`` Ci,
+                                                  ``[15:0]`` Cr of band 0..3
+0x0008             ``DROP_COUNT``  0              beats dropped while
+                                                  searching for a header,
+                                                  16 bits, saturating
+0x0009             ``RSVD_COUNT``  0              reserved headers,
+                                                  16 bits, saturating
+0x000A             ``ADDR_COUNT``  0              writes to unmapped
+                                                  addresses, 16 bits,
+                                                  saturating
+0x0200 to 0x03FF   ``BPW``         0              weight ``W(c, b)`` at
+                                                  0x0200 + 4c + b, bits [7:0]
+0x1000 to 0x1FFF   ``PAIRW``       0              pair weights, below
+=================  ==============  =============  =========================
+
+All other addresses are unmapped. A write there is dropped and counted in
+``ADDR_COUNT``, and a read returns a response with the error flag set.
+
+The coefficient reset values are ``r = 0.97`` at 20, 40, 70 and 150 Hz
+(``round(16384 r cos w)``, ``round(16384 r sin w)``, ``w = 2 pi f / 2000``).
+
+==========  ======  ======  ==============
+Register    Cr      Ci      Reset value
+==========  ======  ======  ==============
+``COEF0``   15861   998     0x03E63DF5
+``COEF1``   15767   1992    0x07C83D97
+``COEF2``   15510   3467    0x0D8B3C96
+``COEF3``   14160   7215    0x1C2F3750
+==========  ======  ======  ==============
+
+Pair weights of band ``b`` lie at 0x1000 + 0x400 b + 2w + h. Word ``w``
+(0 to 511) holds the 4-bit weights of pairs 16w to 16w + 15, pair 16w + n in
+bits 4n + 3 to 4n. Half ``h`` = 0 is bits [31:0] of the word and ``h`` = 1
+bits [63:32]. Words 508 to 511 hold no pair and are read and written like
+the others.
+
+1.8 Ordering
+------------
+
+Requests that can meet on one resource are resolved as follows.
+
+==========================================  ==================================
+Case                                        Outcome
+==========================================  ==================================
+configuration write after samples           applied after every earlier
+                                            sample beat has left the spectral
+                                            unit (stream order)
+threshold or enable write during a frame    the frame uses the values in
+                                            force when its last sample beat
+                                            was accepted
+pair-weight write during a sweep            applied before or after that
+                                            sweep's read of its word; the
+                                            order is free
+write then read of one address              the read returns the written
+                                            value
+reads of different targets                  responses may return in any order
+two reads of one band's pair weights        responses return in request order
+``det_ready`` low                           records wait in the queue; when
+                                            it is full, frames wait for
+                                            frame-done and ``acq_ready``
+                                            falls; nothing is dropped
+reset in mid-packet                         the cut packet is lost; the
+                                            receiver searches for the next
+                                            header
+==========================================  ==================================
+
+1.9 Reset
+---------
+
+``rst_n`` resets every register of the top and, through registered copies
+that are released at most 4 cycles later, every partition. After reset the
+top and each partition clear their SRAMs (512 cycles). The frame number,
+sample-set count, alarm, counters and credits restart at their reset values.
+No port accepts a transfer while the logic behind it is in reset or
+clearing: ``acq_ready`` is low, ``det_valid`` is low, and the combiner
+ignores the partitions' outputs until the top's clearing has finished.
+Outstanding reads and queued records are lost.
+
+2. Partition (szd_band)
+=======================
+
+2.1 Ports
+---------
+
+The partition has the ports below. ``LANES`` (3 to 10) sizes it and is not a
+port.
+
+==========================  =====  =====  ==================================
+Port                        Dir    Width  Function
+==========================  =====  =====  ==================================
+``clk``                     in     1      clock
+``rst_n``                   in     1      synchronous reset, active low
+``chain_in_valid``          in     1      chain beat from the west
+``chain_in_kind``           in     3      beat kind
+``chain_in_addr``           in     12     beat address
+``chain_in_data``           in     64     beat data
+``score_in_valid``          in     1      partial score from the west
+``score_in``                in     32     partial score
+``chain_out_valid``         out    1      chain beat to the east
+``chain_out_kind``          out    3      beat kind
+``chain_out_addr``          out    12     beat address
+``chain_out_data``          out    64     beat data
+``score_out_valid``         out    1      partial score to the east
+``score_out``               out    32     partial score
+``band_id``                 in     2      band of this instance, tied off
+``scan_en``                 in     1      scan shift enable
+``scan_in``                 in     4      scan chain inputs
+``scan_out``                out    4      scan chain outputs
+==========================  =====  =====  ==================================
+
+The chain and score buses have no ready. Every beat that passes a partition
+leaves its east pins exactly two cycles after it reached the west pins.
+
+2.2 Chain beats
+---------------
+
+Each chain beat has one of the kinds below.
+
+======  ==============  ====================  ==============================
+Kind    Name            ``addr``              ``data``
+======  ==============  ====================  ==============================
+0       phasor          ``[11:7]`` slot,      four phasors, band b in
+                        ``[6:0]`` channel     ``[16b + 15 : 16b]``
+1       frame end       ``[11:0]`` frame      ``[31:0]`` band-power score,
+                        number, low bits      ``[45:32]`` frame number
+2       config write    ``[11:10]`` band,     ``[31:0]`` write data
+                        ``[9:1]`` word,
+                        ``[0]`` half
+3       config read     as kind 2             ``[45:32]`` configuration
+                                              address
+4       read data       0                     ``[31:0]`` data, ``[45:32]``
+                                              address, ``[46]`` error
+5       thresholds      ``[0]`` enable        ``[31:0]`` ``THR_ON``,
+                                              ``[63:32]`` ``THR_OFF``
+6, 7    reserved        passed unchanged      passed unchanged
+======  ==============  ====================  ==============================
+
+A frame sends 128 phasor beats (slot ``F mod 32``, channels in any order),
+then one thresholds beat, then one frame-end beat. The partition:
+
+* writes its band's phasor of every phasor beat into the history and passes
+  the beat on;
+* starts its sweep on a frame-end beat and passes the beat on;
+* consumes config write and read beats whose band field equals ``band_id``,
+  and passes the others on;
+* performs its own configuration accesses in arrival order, answers each
+  read with a read-data beat from a queue of 4, and sends it east in a cycle
+  in which no beat passes;
+* passes all other beats on unchanged.
+
+Beats that reach the west pins while the partition is in reset or clearing
+are dropped.
+
+2.3 Sweep and score
+-------------------
+
+The history holds the phasors ``z(c, k)`` of the last 32 frames, slot ``k`` =
+``F mod 32``, all zero after reset. ``z = I + jQ``. For every pair ``(i, j)``,
+``0 <= i < j <= 127``, taken in row-major order with pair index ``n``:
+
+.. code-block:: text
+
+   (re, im) = sum over k = 0..31 of z(i, k) * conj(z(j, k))
+   mag      = min((re*re + im*im) >> 24, 65535)
+   local    = min(sum over all pairs of w(n) * mag, 2^32 - 1)
+
+``re`` and ``im`` are 22-bit signed, and ``w(n)`` is the pair's 4-bit weight.
+
+The partition adds its local score to the partial score from the west and
+sends ``score_out = min(score_in + local, 2^32 - 1)`` with one cycle of
+``score_out_valid``. It keeps a ``score_in`` that arrives first until its own
+score is ready. ``u_band0``'s ``score_in`` is tied to 0 with
+``score_in_valid`` held high.
+
+The sweep of a band takes ``32 G(LANES)`` cycles plus its pipeline, where
+``G(L)`` is the sum over ``n = 1..127`` of ``ceil(n / L)``.
+
+3. Cases the bench must cover
+=============================
+
+The listed behaviour is verified by the benches of both levels. Each case is
+named by its run in the verification plan.
+
+* Reset alone in mid-traffic, and an access in the first cycle after the
+  reset ends and after clearing ends.
+* Reset in mid-packet, followed by packets whose beats resemble headers.
+* A header without the sync pattern.
+* A one-cycle reset in mid-sweep and in mid-read.
+* Back-to-back pair-weight reads to several bands during a sweep.
+* ``det_ready`` low for several frames with reads outstanding.
+* Configuration writes during a sweep, and coefficient and threshold writes
+  right after a frame's last sample beat.
+* The wrap of the 32-slot window, with ``FRAME`` preset.
