@@ -1,0 +1,371 @@
+..
+   ===========================================================================
+   plan.rst
+   SZD specification, floorplan and clocking
+   ===========================================================================
+
+==================================
+SZD seizure-onset detector plan
+==================================
+
+1. Design
+=========
+
+SZD scores phase synchrony between 128 ECoG channels in four frequency
+bands (beta to high gamma) and raises an alarm for the stimulation
+controller. It is built in IHP SG13G2 at 125 MHz as two levels. The partition
+``szd_band`` holds one band's phasor history and pair sweep and is placed four
+times (``u_band0`` to ``u_band3``, west to east, band 0 to band 3). The top
+``szd_top`` holds the acquisition receiver, configuration, the spectral unit,
+the band-power scorer, the chain transmitter and the combiner, and contains
+the four partitions in a row.
+
+Data flows west to east. The front end sends sample beats into the top's
+west edge at 2 kHz per channel. The spectral unit turns each channel into
+four unit phasors per 500 Hz frame and sends one chain beat per channel. Each
+partition keeps the last 32 frames of its band, sweeps all 8,128 channel
+pairs after each frame, and adds its weighted score to the score chain. The
+combiner on the east edge adds the band-power score, applies threshold and
+hysteresis, and sends a detection record.
+
+Ports, formats, registers and the arithmetic of every unit are given in the
+SZD interface specification. This document gives the structure, schedule,
+budgets, floorplan and clocking, and derives the main sizes.
+
+2. Units
+========
+
+The top contains the units below.
+
+======================  =====================================================
+Unit                    Function
+======================  =====================================================
+acquisition receiver    packet parsing with sync search, ``acq_ready``
+configuration           registers, band-power weight access, read credits
+spectral unit           two complex one-pole stages per channel and band,
+                        decimation by 4, unit phasor, band power
+band-power scorer       weighted sum of band powers per frame
+chain transmitter       phasor, thresholds and frame-end beats, configuration
+                        and read-data beats, drives ``u_band0``
+combiner                total score, hysteresis, record queue, frame-done
+                        and credit return
+======================  =====================================================
+
+The partition contains the units below. ``LANES`` is the sizing parameter.
+
+======================  =====================================================
+Unit                    Function
+======================  =====================================================
+chain hop               west and east registers (two cycles a beat), own
+                        beats taken, read data inserted into idle slots
+history                 four 256x64 banks, masked writes, read registers
+sweep sequencer         rows, column groups and slots
+row register            the row channel's 32 phasors
+operand crossbar        16 phasors a cycle to the lanes
+lane (x ``LANES``)      complex product and 22-bit accumulation
+scorer                  squared magnitude, pair weight, local score, score
+                        chain add
+======================  =====================================================
+
+3. Schedule and latency
+=======================
+
+3.1 Sweep
+---------
+
+A row ``i`` has ``127 - i`` pairs, split into groups of ``LANES`` consecutive
+columns that never span two rows. A group takes 32 cycles, one slot a cycle.
+The sweep therefore takes ``32 G(LANES)`` cycles plus a short pipeline, with
+``G(L)`` the sum over ``n = 1..127`` of ``ceil(n / L)``. The table compares it
+with the ideal of 260,096 / ``LANES`` cycles.
+
+=========  =======  ============  =======
+``LANES``  Groups   Sweep cycles  Ideal
+=========  =======  ============  =======
+3          2,752    88,064        86,699
+4          2,080    66,560        65,024
+5          1,677    53,664        52,019
+6          1,408    45,056        43,349
+7          1,216    38,912        37,157
+8          1,072    34,304        32,512
+9          960      30,720        28,900
+10         871      27,872        26,010
+=========  =======  ============  =======
+
+No bank is read twice in a cycle. The row channel and the ``LANES`` columns
+of a row's first group are ``LANES + 1`` consecutive channels, which lie in at
+most ``ceil((LANES + 4) / 4)`` consecutive channel groups. That is four for
+``LANES`` up to 12, and four consecutive groups lie in four different banks.
+
+3.2 Detection latency
+---------------------
+
+The detection record must follow a frame's last sample within 95,000 cycles
+at every accepted ``LANES``. The worst case is 3 lanes. The budget is the
+sum of the steps below.
+
+=========================================  =========
+Step                                       Cycles
+=========================================  =========
+spectral update and phasor of last beat    about 60
+thresholds and frame-end beats             about 5
+sweep at 3 lanes                           88,064
+sweep pipeline                             about 10
+scorer drain                               40
+four score hops                            8
+combiner and record                        3
+total                                      about 88,200
+=========================================  =========
+
+The margin of about 6,800 cycles holds because the previous frame's sweep
+has ended before a frame's fourth sample set starts at the stated input rate
+(one sample beat every 977 cycles, 62,500 cycles a set). A faster burst is
+held by frame-done and ``acq_ready`` and has a longer latency.
+
+3.3 Spectral rate
+-----------------
+
+Each channel and band takes two cycles of each state SRAM (read, then
+write). A sample beat carries two channels, so the spectral unit accepts one
+beat every 16 cycles at most, against the stated 977.
+
+4. Memories
+===========
+
+The design holds 23 SRAMs of the PDK's single-port family. Each sits behind a
+wrapper that ties ``A_DLY`` high and the BIST inputs off and registers the read
+data at the macro pins.
+
+==========  ====================  ========================================
+Level       Instances             Macro and contents
+==========  ====================  ========================================
+top         ``u_state0``,         512x64, filter state of stages 1 and 2,
+            ``u_state1``          address {channel, band}
+top         ``u_bpw``             256x16, 512 band-power weights of 8 bits
+partition   ``u_hist0`` to        256x64, 128 channels x 32 slots of
+            ``u_hist3``           16-bit phasors
+partition   ``u_pairw``           512x64, 8,128 pair weights of 4 bits
+                                  (508 of 512 words used)
+==========  ====================  ========================================
+
+The read paths bind at the slow corner. The budget for a read into its
+register is the clock-to-output times a 5% derate, plus setup and
+uncertainty. The table gives what is left for wire and skew.
+
+==========  ===================  ============  ==========
+Macro       Clock to ``A_DOUT``  Budget        Left
+==========  ===================  ============  ==========
+256x16      4.99 to 5.13 ns      5.96 ns       2.04 ns
+256x64      5.15 to 5.29 ns      6.13 ns       1.87 ns
+512x64      6.42 to 6.56 ns      7.36 ns       0.64 ns
+==========  ===================  ============  ==========
+
+Every read register therefore sits at its macro's pins with no logic before
+it. If a placed 512x64 read still misses, it becomes a two-cycle read with a
+multicycle path covered by a testbench assertion, because ``u_pairw`` reads
+are prefetched and the state SRAMs have 16 cycles a beat.
+
+5. Clocks, reset and test
+=========================
+
+5.1 Clock and modes
+-------------------
+
+Every level has one clock, ``clk``, and one synchronous active-low reset,
+``rst_n``. Nothing is asynchronous. The modes are below.
+
+=========  ========  ===================================================
+Mode       Period    Conditions
+=========  ========  ===================================================
+``func``   8.0 ns    ``scan_en`` = 0
+``shift``  40.0 ns   ``scan_en`` = 1, scan shift at 25 MHz
+=========  ========  ===================================================
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold. Timing is signed off
+at the slow corner (1.08 V, 125 C) and hold also at the fast corner, with 5%
+derates on cells and nets.
+
+5.2 Clock tree
+--------------
+
+Insertion delay is at most 2.7 ns inside a partition and 5.1 ns from the
+top's root to any flip-flop, so the top's branch to each partition's ``clk``
+pin has 2.4 ns. Skew is at most 0.6 ns, including between the east port
+registers of one partition and the west port registers of the next. It is
+split as 0.2 ns between the partitions' clock pins and 0.4 ns inside a
+partition.
+
+Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``scan_en``. The gated groups are each lane, the row register, the scorer and
+the history read registers in the partition, and the spectral datapath and
+combiner at the top.
+
+5.3 Reset
+---------
+
+The partitions' resets are registered copies of the top's, released at most
+4 cycles later, so their SRAM clearing ends before the first chain beat. The
+top holds ``acq_ready`` low until its own clearing and 8 more cycles have
+passed. The combiner ignores the partitions' outputs until the top's clearing
+has finished.
+
+5.4 Scan
+--------
+
+Full scan uses scan flip-flops with four chains per partition. At the top each
+chain ``k`` runs from ``scan_in[k]`` through the top's own segment and then
+through partitions 0 to 3 in order, to ``scan_out[k]``. Chains are stitched by
+location after a first global placement.
+
+6. Timing budgets
+=================
+
+6.1 Top ports
+-------------
+
+The top's budgets are the specification's. Acquisition ports have 3.2 ns of
+input and output delay, detection ports 4.0 ns, and other ports 4.0 ns in
+``func``. In ``shift`` every port has 12.0 ns. Minimum delays are 0.0 ns.
+Budgets count from the mean clock arrival at the registers.
+
+6.2 Partition ports
+-------------------
+
+All four partitions use one budget file, unchanged. The chain bus and the
+score chain get 5.0 ns of input and output delay, so the input path and the
+output path inside a partition each get 8.0 - 5.0 - 0.25 = 2.75 ns. A hop
+between two partitions is then bounded as below.
+
+==================================  ========
+Part                                Time
+==================================  ========
+output path in partition k          2.75 ns
+wire across the 30 um channel       0.20 ns
+input path in partition k+1         2.75 ns
+skew between the two                0.60 ns
+uncertainty                         0.25 ns
+total                               6.55 ns
+==================================  ========
+
+The chain transmitter drives ``u_band0`` from registers at its west pins, and
+the combiner takes ``u_band3``'s outputs into registers at its east pins, so
+both ends meet the same budget. Hold budgets carry the 0.6 ns skew
+allowance. The budget is reworked once from flat timing with extracted
+parasitics, with the figures before and after recorded in runs/.
+
+6.3 Hops
+--------
+
+The chain hop and the score hop take two cycles each. Partition ``k`` receives
+the frame-end beat two cycles after partition ``k - 1`` and finishes its sweep
+two cycles later too, so the partial score arrives as its own local score is
+ready. The score add is one cycle. The specification allows at most 3 cycles
+from a partition's west pins to its east pins.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition is about 920 x 1,472 um (1.6 times taller than wide). The
+history banks stand as vertical strips in the north part, turned 90 degrees,
+in two facing pairs. Each pair faces a register column that holds the banks'
+port registers and, in its south part, half of the lanes and of the row
+register. ``u_pairw`` lies flat along the south edge with its pins facing north
+and its east end flush with the core, which leaves the south-west corner free
+for the south pins. The logic band between them holds the chain hop,
+sequencer, crossbar (at its north edge between the columns) and scorer. A
+2 um keep-out lines every SRAM's pin edge. The first placement is given in um
+from the partition's origin.
+
+======================  ================  ================  =================
+Object                  x                 y                 Notes
+======================  ================  ================  =================
+``u_hist0``             5.0               682.5             turned, pins east
+register column A       125.8 to 337.2    682.5 to 1,467    ``u_hist0`` and
+                                                            ``u_hist1`` ports,
+                                                            lanes 0 to
+                                                            LANES/2 - 1
+``u_hist1``             339.2             682.5             turned, pins west
+``u_hist2``             462.0             682.5             turned, pins east
+register column B       582.8 to 794.2    682.5 to 1,467    ``u_hist2`` and
+                                                            ``u_hist3`` ports,
+                                                            other lanes
+``u_hist3``             796.2             682.5             turned, pins west
+``u_pairw``             130.0             5.0               flat, mirrored,
+                                                            pins north
+logic band              5 to 915          about 206 to 672  hop, sequencer,
+                                                            crossbar, scorer
+======================  ================  ================  =================
+
+The turned 256x64 strip is 118.78 x 784.48 um and the 512x64 is 784.48 x
+191.34 um. ``u_pairw`` ends at 130.0 + 784.48 = 914.48 um, inside the core
+edge at 915 um. The chain and score pins lie on the logic band's west and
+east edges at equal heights, so that the east pins of one instance face the
+west pins of the next. ``clk`` and ``rst_n`` enter on the west edge at
+mid-height of the logic band. ``band_id`` and scan enter on the south edge in
+the south-west corner.
+
+SRAMs block Metal1 to Metal4. Metal5 runs east to west, so the chain bus
+crosses nothing, and the register columns carry the banks' data south to the
+crossbar on Metal2 and Metal4. Partition signals route on Metal1 to Metal5.
+
+7.2 Partition area and outline
+------------------------------
+
+The core (910 x 1,462 um) is 1.330 mm2. The SRAMs cover 4 x 0.0932 +
+0.1501 = 0.523 mm2, so about 0.81 mm2 is placeable: 0.45 mm2 in the band and
+its corner, and 0.34 mm2 in the columns. Utilization is the placed
+standard-cell area, with clock-tree and repair cells and without fill, over
+the core area less the SRAM footprints. At RTL freeze the outline is set from
+62% of that and a 1.6 aspect.
+
+The top grows by 3 x 1.6 = 4.8 um of width for each um of partition width,
+and the widest 3:1 row under 7 mm2 is about 4,580 um. A partition larger than
+about 1.39 mm2 puts the top over 7 mm2, so the partition's placed cell area,
+with clock-tree and repair cells, must stay within 0.50 mm2.
+
+7.3 Top
+-------
+
+The top is a 3:1 rectangle of about 4,520 x 1,507 um (6.8 mm2). Its west
+strip (about 580 um) holds ``u_state0`` and ``u_state1`` as turned strips
+facing a register column in the north part, and the receiver, spectral unit,
+``u_bpw``, configuration and chain transmitter in the south part, at about 65%
+for the top's estimate. The four partitions follow with 30 um channels, all
+in the same orientation. The east strip (about 60 um) holds the combiner. A
+25 um south margin carries the clock spine, the reset, the scan hops, and the
+frame-done and credit signals back to the west, with pipeline registers about
+every 1.2 mm. The top routes signals up to TopMetal1.
+
+8. Power
+========
+
+The partition grid is Metal1 rails, Metal5 and TopMetal1. TopMetal1 straps
+cross the turned SRAMs' Metal4 supply pins, and Metal5 straps cross
+``u_pairw``'s. The partition's supply pins are on TopMetal1. The top's grid is
+Metal1 rails, TopMetal1 straps in its own strips and TopMetal2 straps over the
+whole die, joined to each partition's TopMetal1 pins.
+
+Static IR drop is 2.5% per rail across both levels, because the drops of the
+two levels add. It is shared as 1.0% inside a partition (from its TopMetal1
+pins) and 1.5% at the top.
+
+9. Verification
+===============
+
+The bit-accurate reference model follows the interface specification. The
+self-checking benches of both levels take expected records and scores from
+it. The top bench runs a sustained workload at the stated input rate that
+prints the largest detection latency, which the specification holds to
+95,000 cycles. Both benches cover the cases listed in section 3 of the
+interface specification and the rows of the design review table. The
+project's own make targets also run the top at ``LANES`` = 3 and 10 and check
+the latency, and the partition at 3 and 10 and check the sweep length.
+
+Sign-off is configured in signoff/ for each level. The project's own scripts
+cover what the sign-off command does not measure: a scan shift simulation
+through every chain, a short four-state simulation in which no control output
+is unknown after reset, flat timing across both levels, insertion delay and
+skew from flat timing, utilization and outline, and hop latency.
