@@ -1,0 +1,261 @@
+// ============================================================================
+// szd_pair_weights.sv
+// Pair-weight SRAM, its accesses and the read response queue
+// ============================================================================
+
+module szd_pair_weights
+  import szd_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [ 1:0]  band_id,
+
+  input  logic         clearing,
+  input  logic [ 8:0]  clear_addr,
+
+  input  logic         config_write,
+  input  logic         config_read,
+  input  logic [ 9:0]  config_addr,
+  input  logic [31:0]  config_data,
+
+  input  logic         sweep_start,
+  input  logic         weight_advance,
+  output logic [ 3:0]  weight,
+
+  output logic         response_valid,
+  output logic [13:0]  response_address,
+  output logic [31:0]  response_data,
+  input  logic         response_taken
+);
+
+  // Words 508 to 511 hold no pair, so fetching stops at word 508.
+  localparam logic [8:0] LAST_FETCH = 9'd508;
+
+  logic        fetch_request;
+  logic        fetch_grant;
+  logic [8:0]  fetch_word;
+  logic        fetch_busy;
+
+  logic        port_enable;
+  logic        port_write;
+  logic [8:0]  port_addr;
+  logic [31:0] port_data;
+  logic        port_upper;
+  logic        port_lower;
+  logic [63:0] read_data;
+
+  logic        port_fetch;
+  logic        port_read;
+  logic        access_fetch;
+  logic        access_read;
+  logic [9:0]  access_addr;
+  logic        return_fetch;
+  logic        return_read;
+  logic [9:0]  return_addr;
+
+  logic        next_clk;
+  logic        current_clk;
+  logic        next_valid;
+  logic        current_valid;
+  logic        transfer;
+  logic [63:0] next_word;
+  logic [63:0] current_word;
+  logic [3:0]  nibble;
+
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  entry_clk;
+  logic [9:0]  entry_addr [4];
+  logic [31:0] entry_data [4];
+
+  // ------------------------------------------------------------------------
+  // Port arbitration
+  // ------------------------------------------------------------------------
+
+  // Chain beats are dropped while clearing, so no access meets it.
+  // Configuration accesses go in arrival order and prefetches take the
+  // remaining cycles, which still leaves them far ahead of the scorer.
+  assign fetch_busy    = port_fetch | access_fetch | return_fetch;
+  assign fetch_request = (fetch_word != LAST_FETCH) & ~next_valid & ~fetch_busy;
+  assign fetch_grant   = fetch_request & ~config_write & ~config_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_enable <= 1'b0;
+      port_write  <= 1'b0;
+      port_fetch  <= 1'b0;
+      port_read   <= 1'b0;
+    end else begin
+      port_enable <= clearing | config_write | config_read | fetch_grant;
+      port_write  <= clearing | config_write;
+      port_fetch  <= fetch_grant;
+      port_read   <= config_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      port_addr <= clear_addr;
+    end else if (config_write | config_read) begin
+      port_addr <= config_addr[9:1];
+    end else begin
+      port_addr <= fetch_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data  <= clearing ? 32'd0 : config_data;
+    port_upper <= clearing | config_addr[0];
+    port_lower <= clearing | ~config_addr[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_word <= LAST_FETCH;
+    end else if (sweep_start) begin
+      fetch_word <= '0;
+    end else if (fetch_grant) begin
+      fetch_word <= fetch_word + 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // SRAM
+  // ------------------------------------------------------------------------
+
+  szd_sram_512x64 u_pairw (
+    .clk        (clk),
+    .read_clk   (clk),
+    .enable     (port_enable),
+    .write      (port_write),
+    .addr       (port_addr),
+    .write_data ({2{port_data}}),
+    .write_mask ({{32{port_upper}}, {32{port_lower}}}),
+    .read_data  (read_data)
+  );
+
+  // ------------------------------------------------------------------------
+  // Read tracking
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_fetch <= 1'b0;
+      access_read  <= 1'b0;
+      return_fetch <= 1'b0;
+      return_read  <= 1'b0;
+    end else begin
+      access_fetch <= port_fetch;
+      access_read  <= port_read;
+      return_fetch <= access_fetch;
+      return_read  <= access_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_addr <= {port_addr, port_upper};
+    return_addr <= access_addr;
+  end
+
+  // ------------------------------------------------------------------------
+  // Weight buffer
+  // ------------------------------------------------------------------------
+
+  // Words are used in order, one nibble a pair. The next word waits in its
+  // own register, so a word change never waits for the SRAM.
+  assign transfer = (weight_advance & (&nibble)) | (~current_valid & next_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid    <= 1'b0;
+      current_valid <= 1'b0;
+      nibble        <= '0;
+    end else if (sweep_start) begin
+      next_valid    <= 1'b0;
+      current_valid <= 1'b0;
+      nibble        <= '0;
+    end else begin
+      if (return_fetch) begin
+        next_valid <= 1'b1;
+      end else if (transfer) begin
+        next_valid <= 1'b0;
+      end
+      if (transfer) begin
+        current_valid <= 1'b1;
+      end
+      if (weight_advance) begin
+        nibble <= nibble + 1'b1;
+      end
+    end
+  end
+
+  szd_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (return_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  szd_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_word <= read_data;
+  end
+
+  always_ff @(posedge current_clk) begin
+    current_word <= next_word;
+  end
+
+  assign weight = current_word[4*nibble +: 4];
+
+  // ------------------------------------------------------------------------
+  // Response queue
+  // ------------------------------------------------------------------------
+
+  // The read credits of the configuration unit allow at most four reads in
+  // flight, so the queue cannot overflow.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      if (return_read) begin
+        queue_write <= queue_write + 1'b1;
+      end
+      if (response_taken) begin
+        queue_read <= queue_read + 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    szd_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (return_read & (queue_write[1:0] == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    logic [9:0]  stored_addr;
+    logic [31:0] stored_data;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      stored_addr <= return_addr;
+      stored_data <= return_addr[0] ? read_data[63:32] : read_data[31:0];
+    end
+
+    assign entry_addr[entry] = stored_addr;
+    assign entry_data[entry] = stored_data;
+  end
+
+  assign response_valid   = queue_write != queue_read;
+  assign response_address = {ADDR_PAIRW_BASE[13:12], band_id, entry_addr[queue_read[1:0]]};
+  assign response_data    = entry_data[queue_read[1:0]];
+
+endmodule
