@@ -34,21 +34,38 @@ module szd_chain_hop
   output logic         response_taken
 );
 
-  logic        west_valid;
   logic [ 2:0] west_kind;
+  logic        accept;
   logic        own_config;
+  logic        own_write;
+  logic        own_read;
   logic        pass;
 
   // ------------------------------------------------------------------------
-  // West registers
+  // West registers and kind decode
   // ------------------------------------------------------------------------
 
-  // Beats that arrive during reset or clearing are dropped here.
+  // The kind is decoded from the pins, so band_id and the chain's input
+  // budget end at these flags. Beats that arrive during reset or clearing
+  // are dropped here.
+  assign accept     = chain_in_valid & ~clearing;
+  assign own_config = chain_in_addr[11:10] == band_id;
+  assign own_write  = own_config & (chain_in_kind == KIND_CFG_WRITE);
+  assign own_read   = own_config & (chain_in_kind == KIND_CFG_READ);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      west_valid <= 1'b0;
+      pass         <= 1'b0;
+      phasor_write <= 1'b0;
+      frame_end    <= 1'b0;
+      config_write <= 1'b0;
+      config_read  <= 1'b0;
     end else begin
-      west_valid <= chain_in_valid & ~clearing;
+      pass         <= accept & ~own_write & ~own_read;
+      phasor_write <= accept & (chain_in_kind == KIND_PHASOR);
+      frame_end    <= accept & (chain_in_kind == KIND_FRAME_END);
+      config_write <= accept & own_write;
+      config_read  <= accept & own_read;
     end
   end
 
@@ -58,18 +75,6 @@ module szd_chain_hop
     beat_data <= chain_in_data;
   end
 
-  // ------------------------------------------------------------------------
-  // Kind decode
-  // ------------------------------------------------------------------------
-
-  assign own_config = beat_addr[11:10] == band_id;
-
-  assign phasor_write = west_valid & (west_kind == KIND_PHASOR);
-  assign frame_end    = west_valid & (west_kind == KIND_FRAME_END);
-  assign config_write = west_valid & (west_kind == KIND_CFG_WRITE) & own_config;
-  assign config_read  = west_valid & (west_kind == KIND_CFG_READ) & own_config;
-
-  assign pass           = west_valid & ~config_write & ~config_read;
   assign response_taken = response_valid & ~pass;
 
   // ------------------------------------------------------------------------
