@@ -29,8 +29,9 @@ module szd_pair_weights
   input  logic         response_taken
 );
 
-  // Words 508 to 511 hold no pair, so fetching stops at word 508.
-  localparam logic [8:0] LAST_FETCH = 9'd508;
+  // Pairs fill words 0 to 507. Word 508 is fetched as the successor of the
+  // last one, so that every word change finds its next word.
+  localparam logic [8:0] FETCH_END = 9'd509;
 
   logic        fetch_request;
   logic        fetch_grant;
@@ -77,7 +78,7 @@ module szd_pair_weights
   // Configuration accesses go in arrival order and prefetches take the
   // remaining cycles, which still leaves them far ahead of the scorer.
   assign fetch_busy    = port_fetch | access_fetch | return_fetch;
-  assign fetch_request = (fetch_word != LAST_FETCH) & ~next_valid & ~fetch_busy;
+  assign fetch_request = (fetch_word != FETCH_END) & ~next_valid & ~fetch_busy;
   assign fetch_grant   = fetch_request & ~config_write & ~config_read;
 
   always_ff @(posedge clk) begin
@@ -112,7 +113,7 @@ module szd_pair_weights
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fetch_word <= LAST_FETCH;
+      fetch_word <= FETCH_END;
     end else if (sweep_start) begin
       fetch_word <= '0;
     end else if (fetch_grant) begin
@@ -214,6 +215,11 @@ module szd_pair_weights
 
   assign weight = current_word[4*nibble +: 4];
 
+  no_weight_missing: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    weight_advance |-> current_valid & (next_valid | ~&nibble)
+  );
+
   // ------------------------------------------------------------------------
   // Response queue
   // ------------------------------------------------------------------------
@@ -253,6 +259,11 @@ module szd_pair_weights
     assign entry_addr[entry] = stored_addr;
     assign entry_data[entry] = stored_data;
   end
+
+  no_queue_overflow: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    return_read |-> (queue_write - queue_read) != 3'd4
+  );
 
   assign response_valid   = queue_write != queue_read;
   assign response_address = {ADDR_PAIRW_BASE[13:12], band_id, entry_addr[queue_read[1:0]]};

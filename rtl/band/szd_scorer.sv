@@ -59,10 +59,6 @@ module szd_scorer
   logic [19:0]             square_im_high;
   logic [20:0]             square_im_cross;
   logic [21:0]             square_im_low;
-  // verilator lint_off UNUSEDSIGNAL
-  // The low bits are summed only for their carry into the kept ones.
-  logic [41:0]             magnitude_sum;
-  // verilator lint_on UNUSEDSIGNAL
 
   logic [17:0]             magnitude_high;
   logic [ 3:0]             pair_weight;
@@ -169,17 +165,16 @@ module szd_scorer
   // Squared magnitude and weight
   // ------------------------------------------------------------------------
 
-  assign magnitude_sum = {square_re_high, 22'd0}
-                       + {square_im_high, 22'd0}
-                       + {9'd0, square_re_cross, 12'd0}
-                       + {9'd0, square_im_cross, 12'd0}
-                       + {20'd0, square_re_low}
-                       + {20'd0, square_im_low};
-
   assign weight_advance = square_valid;
 
+  // The low 24 bits are summed only for their carry into the kept ones.
   always_ff @(posedge gated_clk) begin
-    magnitude_high <= magnitude_sum[41:24];
+    magnitude_high <= 18'(({square_re_high, 22'd0}
+                         + {square_im_high, 22'd0}
+                         + {9'd0, square_re_cross, 12'd0}
+                         + {9'd0, square_im_cross, 12'd0}
+                         + {20'd0, square_re_low}
+                         + {20'd0, square_im_low}) >> 24);
     pair_weight    <= weight;
   end
 
