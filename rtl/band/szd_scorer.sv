@@ -48,17 +48,18 @@ module szd_scorer
   logic                    scaled_last;
   logic                    local_ready;
 
-  logic signed [21:0]      select_re;
-  logic signed [21:0]      select_im;
-  logic [20:0]             abs_re;
-  logic [20:0]             abs_im;
+  logic signed [21:0]      select [2];
+  logic [20:0]             absolute [2];
+  logic [ 4:0]             high [2];
+  logic [ 7:0]             middle [2];
+  logic [ 7:0]             low [2];
 
-  logic [19:0]             square_re_high;
-  logic [20:0]             square_re_cross;
-  logic [21:0]             square_re_low;
-  logic [19:0]             square_im_high;
-  logic [20:0]             square_im_cross;
-  logic [21:0]             square_im_low;
+  logic [ 9:0]             part_high_high [2];
+  logic [12:0]             part_high_middle [2];
+  logic [12:0]             part_high_low [2];
+  logic [15:0]             part_middle_middle [2];
+  logic [15:0]             part_middle_low [2];
+  logic [15:0]             part_low_low [2];
 
   logic [17:0]             magnitude_high;
   logic [ 3:0]             pair_weight;
@@ -137,28 +138,37 @@ module szd_scorer
   // Select and absolute value
   // ------------------------------------------------------------------------
 
-  assign select_re = result_re[lane_index];
-  assign select_im = result_im[lane_index];
+  assign select[0] = result_re[lane_index];
+  assign select[1] = result_im[lane_index];
 
   // A 32-slot sum is at most 2^20 in size, so 21 bits hold its magnitude.
   always_ff @(posedge gated_clk) begin
-    abs_re <= select_re[21] ? 21'(-select_re) : 21'(select_re);
-    abs_im <= select_im[21] ? 21'(-select_im) : 21'(select_im);
+    for (int part = 0; part < 2; part++) begin
+      absolute[part] <= select[part][21] ? 21'(-select[part]) : 21'(select[part]);
+    end
   end
 
   // ------------------------------------------------------------------------
   // Partial squares
   // ------------------------------------------------------------------------
 
-  // Each square is split at bit 11 into three products of at most 11 x 11
-  // bits, which are added in the next stage.
+  // Each magnitude is cut into 5, 8 and 8 bits, so that no product is wider
+  // than 8 x 8. The six products of each square are added in the next stage.
+  for (genvar part = 0; part < 2; part++) begin : g_cut
+    assign high[part]   = absolute[part][20:16];
+    assign middle[part] = absolute[part][15:8];
+    assign low[part]    = absolute[part][7:0];
+  end
+
   always_ff @(posedge gated_clk) begin
-    square_re_high  <= abs_re[20:11] * abs_re[20:11];
-    square_re_cross <= abs_re[20:11] * abs_re[10:0];
-    square_re_low   <= abs_re[10:0] * abs_re[10:0];
-    square_im_high  <= abs_im[20:11] * abs_im[20:11];
-    square_im_cross <= abs_im[20:11] * abs_im[10:0];
-    square_im_low   <= abs_im[10:0] * abs_im[10:0];
+    for (int part = 0; part < 2; part++) begin
+      part_high_high[part]     <= high[part] * high[part];
+      part_high_middle[part]   <= high[part] * middle[part];
+      part_high_low[part]      <= high[part] * low[part];
+      part_middle_middle[part] <= middle[part] * middle[part];
+      part_middle_low[part]    <= middle[part] * low[part];
+      part_low_low[part]       <= low[part] * low[part];
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -169,12 +179,18 @@ module szd_scorer
 
   // The low 24 bits are summed only for their carry into the kept ones.
   always_ff @(posedge gated_clk) begin
-    magnitude_high <= 18'(({square_re_high, 22'd0}
-                         + {square_im_high, 22'd0}
-                         + {9'd0, square_re_cross, 12'd0}
-                         + {9'd0, square_im_cross, 12'd0}
-                         + {20'd0, square_re_low}
-                         + {20'd0, square_im_low}) >> 24);
+    magnitude_high <= 18'(({part_high_high[0], 32'd0}
+                         + {part_high_high[1], 32'd0}
+                         + {4'd0, part_high_middle[0], 25'd0}
+                         + {4'd0, part_high_middle[1], 25'd0}
+                         + {12'd0, part_high_low[0], 17'd0}
+                         + {12'd0, part_high_low[1], 17'd0}
+                         + {10'd0, part_middle_middle[0], 16'd0}
+                         + {10'd0, part_middle_middle[1], 16'd0}
+                         + {17'd0, part_middle_low[0], 9'd0}
+                         + {17'd0, part_middle_low[1], 9'd0}
+                         + {26'd0, part_low_low[0]}
+                         + {26'd0, part_low_low[1]}) >> 24);
     pair_weight    <= weight;
   end
 
