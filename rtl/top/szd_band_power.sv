@@ -1,0 +1,153 @@
+// ============================================================================
+// szd_band_power.sv
+// Weighted band-power score of a frame
+// ============================================================================
+
+module szd_band_power (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear_active,
+  input  logic [ 7:0] clear_addr,
+  input  logic        result_valid,
+  input  logic [15:0] level_s,
+  input  logic [15:0] level_t,
+  input  logic [ 6:0] result_channel,
+  input  logic [ 1:0] result_band,
+  input  logic        result_first,
+  input  logic        result_last,
+  input  logic        weight_request,
+  input  logic        weight_write,
+  input  logic [ 8:0] weight_addr,
+  input  logic [ 7:0] weight_data,
+  output logic        weight_grant,
+  output logic        weight_read_valid,
+  output logic [15:0] weight_read_data,
+  output logic        busy,
+  output logic        score_valid,
+  output logic [31:0] score
+);
+
+  localparam int DELAY = 4;
+
+  logic              sram_enable;
+  logic              sram_write;
+  logic [ 7:0]       sram_addr;
+  logic [15:0]       sram_write_data;
+  logic [15:0]       sram_write_mask;
+  logic [15:0]       sram_read_data;
+
+  logic [1:0]        read_delay;
+  logic [DELAY-1:0]  valid_delay;
+  logic [DELAY-2:0]  high_byte;
+  logic [DELAY-1:0]  first_delay;
+  logic [DELAY-1:0]  last_delay;
+
+  logic signed [31:0] square_s;
+  logic signed [31:0] square_t;
+  logic        [31:0] energy;
+  logic        [16:0] energy_scaled;
+  logic        [15:0] power;
+  logic        [ 7:0] weight;
+  logic        [23:0] product;
+  logic        [32:0] sum;
+
+  // ------------------------------------------------------------------------
+  // Weight SRAM port
+  // ------------------------------------------------------------------------
+
+  // Clearing comes first, then the scorer's own reads, and configuration
+  // takes the cycles left over.
+  assign weight_grant = weight_request & ~clear_active & ~result_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_enable       <= 1'b0;
+      sram_write        <= 1'b0;
+      read_delay        <= '0;
+      weight_read_valid <= 1'b0;
+    end else begin
+      sram_enable       <= clear_active | result_valid | weight_grant;
+      sram_write        <= clear_active | (weight_grant & weight_write);
+      read_delay        <= {read_delay[0], weight_grant & ~weight_write};
+      weight_read_valid <= read_delay[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_active) begin
+      sram_addr       <= clear_addr;
+      sram_write_data <= '0;
+      sram_write_mask <= '1;
+    end else if (result_valid) begin
+      sram_addr <= {result_channel, result_band[1]};
+    end else if (weight_grant) begin
+      sram_addr       <= weight_addr[8:1];
+      sram_write_data <= {weight_data, weight_data};
+      sram_write_mask <= weight_addr[0] ? 16'hFF00 : 16'h00FF;
+    end
+  end
+
+  szd_sram_256x16 u_bpw (
+    .clk        (clk),
+    .read_clk   (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .addr       (sram_addr),
+    .write_data (sram_write_data),
+    .write_mask (sram_write_mask),
+    .read_data  (sram_read_data)
+  );
+
+  assign weight_read_data = sram_read_data;
+
+  // ------------------------------------------------------------------------
+  // Power, weight and sum
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_delay <= '0;
+      score_valid <= 1'b0;
+    end else begin
+      valid_delay <= {valid_delay[DELAY-2:0], result_valid};
+      score_valid <= valid_delay[DELAY-1] & last_delay[DELAY-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    high_byte   <= {high_byte[DELAY-3:0], result_band[0]};
+    first_delay <= {first_delay[DELAY-2:0], result_first};
+    last_delay  <= {last_delay[DELAY-2:0], result_last};
+  end
+
+  // The spectral unit holds s' and t' for a second cycle, so the squares are
+  // taken then. Only their high halves (s' >>> 16 and t' >>> 16) come in. The power register in turn holds for two cycles, until the
+  // weight arrives.
+  assign square_s = signed'(level_s) * signed'(level_s);
+  assign square_t = signed'(level_t) * signed'(level_t);
+  assign energy   = square_s + square_t;
+  assign energy_scaled = 17'(energy >> 15);
+  assign weight   = high_byte[2] ? sram_read_data[15:8] : sram_read_data[7:0];
+  assign sum      = {1'b0, score} + {9'd0, product};
+
+  always_ff @(posedge clk) begin
+    if (valid_delay[0]) begin
+      power <= energy_scaled[16] ? 16'hFFFF : energy_scaled[15:0];
+    end
+    if (valid_delay[2]) begin
+      product <= power * weight;
+    end
+    if (valid_delay[3]) begin
+      if (first_delay[3]) begin
+        score <= {8'd0, product};
+      end else if (sum[32]) begin
+        score <= 32'hFFFF_FFFF;
+      end else begin
+        score <= sum[31:0];
+      end
+    end
+  end
+
+  assign busy = result_valid | (|valid_delay) | score_valid;
+
+endmodule

@@ -1,0 +1,157 @@
+// ============================================================================
+// szd_chain_tx.sv
+// Chain beats from the top into u_band0
+// ============================================================================
+
+module szd_chain_tx
+  import szd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        phasor_valid,
+  input  logic [15:0] phasor,
+  input  logic [ 6:0] phasor_channel,
+  input  logic [ 1:0] phasor_band,
+  input  logic        phasor_last,
+  input  logic        score_valid,
+  input  logic [31:0] score,
+  input  logic        enable,
+  input  logic [31:0] thr_on,
+  input  logic [31:0] thr_off,
+  input  logic [13:0] frame,
+  output logic        frame_advance,
+  input  logic        config_valid,
+  input  logic [ 2:0] config_kind,
+  input  logic [11:0] config_addr,
+  input  logic [63:0] config_data,
+  output logic        config_ready,
+  output logic        busy,
+  output logic        chain_valid,
+  output logic [ 2:0] chain_kind,
+  output logic [11:0] chain_addr,
+  output logic [63:0] chain_data
+);
+
+  localparam logic [1:0] LAST_BAND = 2'd3;
+
+  logic [47:0] collect;
+  logic        beat_pending;
+  logic [63:0] beat_phasors;
+  logic [ 6:0] beat_channel;
+  logic        beat_last;
+  logic        phasors_done;
+  logic        score_held;
+  logic [31:0] power_score;
+  logic        thresholds_pending;
+  logic        end_pending;
+
+  logic        beat_complete;
+  logic        send_phasor;
+  logic        send_thresholds;
+  logic        send_end;
+  logic        send_config;
+
+  // ------------------------------------------------------------------------
+  // Phasor beats
+  // ------------------------------------------------------------------------
+
+  assign beat_complete = phasor_valid & (phasor_band == LAST_BAND);
+
+  always_ff @(posedge clk) begin
+    if (phasor_valid & ~beat_complete) begin
+      collect[16 * phasor_band +: 16] <= phasor;
+    end
+    if (beat_complete) begin
+      beat_phasors <= {phasor, collect};
+      beat_channel <= phasor_channel;
+      beat_last    <= phasor_last;
+    end
+    if (score_valid) begin
+      power_score <= score;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Frame close
+  // ------------------------------------------------------------------------
+
+  // A frame closes once its last phasor beat is out and its band-power
+  // score is in. The thresholds and frame-end beats then go back to back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_pending       <= 1'b0;
+      phasors_done       <= 1'b0;
+      score_held         <= 1'b0;
+      thresholds_pending <= 1'b0;
+      end_pending        <= 1'b0;
+    end else begin
+      if (beat_complete) begin
+        beat_pending <= 1'b1;
+      end else if (send_phasor) begin
+        beat_pending <= 1'b0;
+      end
+
+      if (send_phasor & beat_last) begin
+        phasors_done <= 1'b1;
+      end
+      if (score_valid) begin
+        score_held <= 1'b1;
+      end
+
+      if (phasors_done & score_held) begin
+        phasors_done       <= 1'b0;
+        score_held         <= 1'b0;
+        thresholds_pending <= 1'b1;
+        end_pending        <= 1'b1;
+      end
+      if (send_thresholds) begin
+        thresholds_pending <= 1'b0;
+      end
+      if (send_end) begin
+        end_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign busy = beat_pending | phasors_done | score_held | thresholds_pending | end_pending;
+
+  // ------------------------------------------------------------------------
+  // Output arbitration
+  // ------------------------------------------------------------------------
+
+  assign send_phasor     = beat_pending;
+  assign send_thresholds = ~beat_pending & thresholds_pending;
+  assign send_end        = ~beat_pending & ~thresholds_pending & end_pending;
+  assign send_config     = ~beat_pending & ~thresholds_pending & ~end_pending & config_valid;
+  assign config_ready    = send_config;
+  assign frame_advance   = send_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_valid <= 1'b0;
+      chain_kind  <= '0;
+      chain_addr  <= '0;
+      chain_data  <= '0;
+    end else begin
+      chain_valid <= send_phasor | send_thresholds | send_end | send_config;
+      if (send_phasor) begin
+        chain_kind <= KIND_PHASOR;
+        chain_addr <= {frame[4:0], beat_channel};
+        chain_data <= beat_phasors;
+      end else if (send_thresholds) begin
+        chain_kind <= KIND_THRESHOLDS;
+        chain_addr <= {11'd0, enable};
+        chain_data <= {thr_off, thr_on};
+      end else if (send_end) begin
+        chain_kind <= KIND_FRAME_END;
+        chain_addr <= frame[11:0];
+        chain_data <= {18'd0, frame, power_score};
+      end else if (send_config) begin
+        chain_kind <= config_kind;
+        chain_addr <= config_addr;
+        chain_data <= config_data;
+      end
+    end
+  end
+
+endmodule

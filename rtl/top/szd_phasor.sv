@@ -1,0 +1,271 @@
+// ============================================================================
+// szd_phasor.sv
+// Unit phasor by normalization and CORDIC
+// ============================================================================
+
+module szd_phasor (
+  input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [31:0] in_s,
+  input  logic [31:0] in_t,
+  input  logic [ 6:0] in_channel,
+  input  logic [ 1:0] in_band,
+  input  logic        in_last,
+  output logic        busy,
+  output logic        out_valid,
+  output logic [15:0] out_phasor,
+  output logic [ 6:0] out_channel,
+  output logic [ 1:0] out_band,
+  output logic        out_last
+);
+
+  // ------------------------------------------------------------------------
+  // Stages
+  // ------------------------------------------------------------------------
+  //
+  //   0  leading one of max(|s'|, |t'|), zero test
+  //   1  normalization to 14 bits and half-plane fold
+  //   2  iterations 0 to 2
+  //   3  iterations 3 to 5
+  //   4  iterations 6 to 8
+  //   5  iteration 9 and phase index
+  //   6  sine table
+
+  localparam int STAGES = 7;
+
+  localparam logic [11:0] ANGLE_STEP [10] = '{
+    12'd512, 12'd302, 12'd160, 12'd81, 12'd41, 12'd20, 12'd10, 12'd5, 12'd3, 12'd1
+  };
+
+  localparam logic [11:0] HALF_TURN   = 12'd2048;
+  localparam logic [11:0] INDEX_ROUND = 12'd8;
+  localparam logic [ 7:0] QUARTER     = 8'd64;
+
+  typedef struct packed {
+    logic               zero;
+    logic               last;
+    logic        [1:0]  band;
+    logic        [6:0]  channel;
+  } tag_t;
+
+  typedef struct packed {
+    logic signed [16:0] x;
+    logic signed [16:0] y;
+    logic        [11:0] angle;
+  } vector_t;
+
+  logic [STAGES-1:0] valid;
+  tag_t              tag [STAGES];
+
+  logic [31:0]       magnitude_s;
+  logic [31:0]       magnitude_t;
+  logic [31:0]       magnitude;
+  logic [ 4:0]       lead_next;
+  logic [ 4:0]       lead;
+
+  logic signed [13:0] normal_s;
+  logic signed [13:0] normal_t;
+  vector_t            folded;
+  vector_t            vector [2:5];
+  logic        [11:0] final_angle;
+  logic        [ 7:0] index;
+
+  // ------------------------------------------------------------------------
+  // Helpers
+  // ------------------------------------------------------------------------
+
+  function automatic vector_t rotate(input vector_t value, input int step);
+    logic signed [16:0] x;
+    logic signed [16:0] y;
+    vector_t            result;
+    x = value.x;
+    y = value.y;
+    if (!y[16]) begin
+      result.x     = x + (y >>> step);
+      result.y     = y - (x >>> step);
+      result.angle = value.angle + ANGLE_STEP[step];
+    end else begin
+      result.x     = x - (y >>> step);
+      result.y     = y + (x >>> step);
+      result.angle = value.angle - ANGLE_STEP[step];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [6:0] sine_quarter(input logic [6:0] position);
+    case (position)
+      7'd0:    return 7'd0;
+      7'd1:    return 7'd3;
+      7'd2:    return 7'd6;
+      7'd3:    return 7'd9;
+      7'd4:    return 7'd12;
+      7'd5:    return 7'd16;
+      7'd6:    return 7'd19;
+      7'd7:    return 7'd22;
+      7'd8:    return 7'd25;
+      7'd9:    return 7'd28;
+      7'd10:   return 7'd31;
+      7'd11:   return 7'd34;
+      7'd12:   return 7'd37;
+      7'd13:   return 7'd40;
+      7'd14:   return 7'd43;
+      7'd15:   return 7'd46;
+      7'd16:   return 7'd49;
+      7'd17:   return 7'd51;
+      7'd18:   return 7'd54;
+      7'd19:   return 7'd57;
+      7'd20:   return 7'd60;
+      7'd21:   return 7'd63;
+      7'd22:   return 7'd65;
+      7'd23:   return 7'd68;
+      7'd24:   return 7'd71;
+      7'd25:   return 7'd73;
+      7'd26:   return 7'd76;
+      7'd27:   return 7'd78;
+      7'd28:   return 7'd81;
+      7'd29:   return 7'd83;
+      7'd30:   return 7'd85;
+      7'd31:   return 7'd88;
+      7'd32:   return 7'd90;
+      7'd33:   return 7'd92;
+      7'd34:   return 7'd94;
+      7'd35:   return 7'd96;
+      7'd36:   return 7'd98;
+      7'd37:   return 7'd100;
+      7'd38:   return 7'd102;
+      7'd39:   return 7'd104;
+      7'd40:   return 7'd106;
+      7'd41:   return 7'd107;
+      7'd42:   return 7'd109;
+      7'd43:   return 7'd111;
+      7'd44:   return 7'd112;
+      7'd45:   return 7'd113;
+      7'd46:   return 7'd115;
+      7'd47:   return 7'd116;
+      7'd48:   return 7'd117;
+      7'd49:   return 7'd118;
+      7'd50:   return 7'd120;
+      7'd51:   return 7'd121;
+      7'd52:   return 7'd122;
+      7'd53:   return 7'd122;
+      7'd54:   return 7'd123;
+      7'd55:   return 7'd124;
+      7'd56:   return 7'd125;
+      7'd57:   return 7'd125;
+      7'd58:   return 7'd126;
+      7'd59:   return 7'd126;
+      7'd60:   return 7'd126;
+      default: return 7'd127;
+    endcase
+  endfunction
+
+  // S(k) from its first quarter, S(k) = S(128 - k) and S(k) = -S(k - 128)
+  function automatic logic [7:0] sine(input logic [7:0] position);
+    logic [6:0] half;
+    logic [6:0] value;
+    half  = position[6:0];
+    value = sine_quarter((half > 7'd64) ? 7'd0 - half : half);
+    return position[7] ? 8'd0 - {1'b0, value} : {1'b0, value};
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Valid and tag pipeline
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    tag[0] <= '{zero: magnitude == '0, last: in_last, band: in_band, channel: in_channel};
+    for (int stage = 1; stage < STAGES; stage++) begin
+      tag[stage] <= tag[stage - 1];
+    end
+  end
+
+  assign busy = in_valid | (|valid);
+
+  // ------------------------------------------------------------------------
+  // Stage 0: leading one
+  // ------------------------------------------------------------------------
+
+  // The leading one of the larger magnitude is the leading one of the OR of
+  // both, and |-2^31| = 2^31 still fits the 32-bit unsigned magnitude.
+  assign magnitude_s = in_s[31] ? 32'd0 - in_s : in_s;
+  assign magnitude_t = in_t[31] ? 32'd0 - in_t : in_t;
+  assign magnitude   = magnitude_s | magnitude_t;
+
+  always_comb begin
+    lead_next = '0;
+    for (int position = 0; position < 32; position++) begin
+      if (magnitude[position]) begin
+        lead_next = 5'(position);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    lead <= lead_next;
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 1: normalization
+  // ------------------------------------------------------------------------
+
+  // in_s and in_t are still held in this cycle. Shifting {s', 12 zeros}
+  // right by n gives both the left and the right shift of the rule, and the
+  // result fits 14 bits.
+  assign normal_s = 14'(signed'({in_s, 12'd0}) >>> lead);
+  assign normal_t = 14'(signed'({in_t, 12'd0}) >>> lead);
+
+  always_comb begin
+    if (normal_s[13]) begin
+      folded.x     = 17'sd0 - 17'(normal_s);
+      folded.y     = 17'sd0 - 17'(normal_t);
+      folded.angle = HALF_TURN;
+    end else begin
+      folded.x     = 17'(normal_s);
+      folded.y     = 17'(normal_t);
+      folded.angle = '0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stages 2 to 5: rotations
+  // ------------------------------------------------------------------------
+
+  // The last iteration only moves the angle.
+  assign final_angle = vector[5].y[16] ? vector[5].angle - ANGLE_STEP[9] : vector[5].angle + ANGLE_STEP[9];
+
+  always_ff @(posedge gated_clk) begin
+    vector[2] <= folded;
+    vector[3] <= rotate(rotate(rotate(vector[2], 0), 1), 2);
+    vector[4] <= rotate(rotate(rotate(vector[3], 3), 4), 5);
+    vector[5] <= rotate(rotate(rotate(vector[4], 6), 7), 8);
+    index     <= 8'((final_angle + INDEX_ROUND) >> 4);
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 6: sine table
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge gated_clk) begin
+    if (tag[5].zero) begin
+      out_phasor <= '0;
+    end else begin
+      out_phasor <= {sine(index + QUARTER), sine(index)};
+    end
+  end
+
+  assign out_valid   = valid[STAGES-1];
+  assign out_channel = tag[STAGES-1].channel;
+  assign out_band    = tag[STAGES-1].band;
+  assign out_last    = tag[STAGES-1].last;
+
+endmodule
