@@ -39,8 +39,9 @@ module szd_history (
   // Port registers
   // ------------------------------------------------------------------------
 
-  // Bank b holds channel group 4n + b at row n. A read takes four groups
-  // from read_group on, so banks below its first bank read the next row.
+  // Bank b holds channel group 4n + b at addresses {n, slot}. A read takes
+  // four groups from read_group on, so the banks below the first group's
+  // bank read the next n.
   assign read_row  = read_group[4:2];
   assign read_bank = read_group[1:0];
 

@@ -41,10 +41,10 @@ module szd_operand_crossbar
   end
 
   for (genvar position = 0; position < 16; position++) begin : g_rotate
-    assign rotate_one[position]   = rotation[0] ? window[(position + 1) % 16]       : window[position];
-    assign rotate_two[position]   = rotation[1] ? rotate_one[(position + 2) % 16]   : rotate_one[position];
-    assign rotate_four[position]  = rotation[2] ? rotate_two[(position + 4) % 16]   : rotate_two[position];
-    assign rotate_eight[position] = rotation[3] ? rotate_four[(position + 8) % 16]  : rotate_four[position];
+    assign rotate_one[position]   = rotation[0] ? window[(position + 1) % 16]      : window[position];
+    assign rotate_two[position]   = rotation[1] ? rotate_one[(position + 2) % 16]  : rotate_one[position];
+    assign rotate_four[position]  = rotation[2] ? rotate_two[(position + 4) % 16]  : rotate_two[position];
+    assign rotate_eight[position] = rotation[3] ? rotate_four[(position + 8) % 16] : rotate_four[position];
   end
 
   assign window_first = rotate_eight[0];

@@ -62,8 +62,10 @@ module szd_sweep_sequencer
   // Row and group counters
   // ------------------------------------------------------------------------
 
-  // group_remaining counts the columns left in the row from the group's
-  // first column, so the window starts one channel before that column.
+  // group_remaining counts the columns from the group's first column to
+  // channel 127. The read window starts one channel before that column,
+  // at channel 127 - group_remaining, so the row channel is read with the
+  // row's first group.
   assign last_group     = group_remaining <= 7'(LANES);
   assign last_row       = row_remaining == 7'd1;
   assign lanes          = last_group ? COUNT_WIDTH'(group_remaining) : COUNT_WIDTH'(LANES);
