@@ -67,6 +67,22 @@ scorer                  squared magnitude, pair weight, local score, score
                         chain add
 ======================  =====================================================
 
+The lane count was set from the first synthesis of the partition at full
+size, at 8.0 ns with the slow corner's library. The table gives the cells of
+that synthesis (SRAMs included, before scan, clock tree and repair).
+
+=========  ======  =========  ===============
+``LANES``  Cells   Registers  Std-cell area
+=========  ======  =========  ===============
+3          12,605  2,520      0.218 mm2
+8          20,556  3,556      0.338 mm2
+10         23,717  3,971      0.385 mm2
+=========  ======  =========  ===============
+
+``LANES`` is 10, the accepted value nearest the estimate of 29,000 cells. The
+placed cell area at 10 lanes is held to the 0.50 mm2 ceiling of section 7.2
+at every placement run.
+
 3. Schedule and latency
 =======================
 

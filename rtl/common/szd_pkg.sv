@@ -9,7 +9,7 @@ package szd_pkg;
   // Sizing
   // ------------------------------------------------------------------------
 
-  localparam int LANES        = 8;
+  localparam int LANES        = 10;
   localparam int CHANNELS     = 128;
   localparam int BANDS        = 4;
   localparam int SLOTS        = 32;
