@@ -35,17 +35,12 @@ module szd_chain_tx
   localparam logic [1:0] LAST_BAND = 2'd3;
 
   logic [47:0] collect;
-  logic        beat_pending;
-  logic [63:0] beat_phasors;
-  logic [ 6:0] beat_channel;
-  logic        beat_last;
   logic        phasors_done;
   logic        score_held;
   logic [31:0] power_score;
   logic        thresholds_pending;
   logic        end_pending;
 
-  logic        beat_complete;
   logic        send_phasor;
   logic        send_thresholds;
   logic        send_end;
@@ -55,16 +50,13 @@ module szd_chain_tx
   // Phasor beats
   // ------------------------------------------------------------------------
 
-  assign beat_complete = phasor_valid & (phasor_band == LAST_BAND);
+  // A channel's beat leaves as its band 3 phasor arrives, ahead of every
+  // other beat.
+  assign send_phasor = phasor_valid & (phasor_band == LAST_BAND);
 
   always_ff @(posedge clk) begin
-    if (phasor_valid & ~beat_complete) begin
+    if (phasor_valid & ~send_phasor) begin
       collect[16 * phasor_band +: 16] <= phasor;
-    end
-    if (beat_complete) begin
-      beat_phasors <= {phasor, collect};
-      beat_channel <= phasor_channel;
-      beat_last    <= phasor_last;
     end
     if (score_valid) begin
       power_score <= score;
@@ -79,19 +71,12 @@ module szd_chain_tx
   // score is in. The thresholds and frame-end beats then go back to back.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_pending       <= 1'b0;
       phasors_done       <= 1'b0;
       score_held         <= 1'b0;
       thresholds_pending <= 1'b0;
       end_pending        <= 1'b0;
     end else begin
-      if (beat_complete) begin
-        beat_pending <= 1'b1;
-      end else if (send_phasor) begin
-        beat_pending <= 1'b0;
-      end
-
-      if (send_phasor & beat_last) begin
+      if (send_phasor & phasor_last) begin
         phasors_done <= 1'b1;
       end
       if (score_valid) begin
@@ -113,16 +98,15 @@ module szd_chain_tx
     end
   end
 
-  assign busy = beat_pending | phasors_done | score_held | thresholds_pending | end_pending;
+  assign busy = phasors_done | score_held | thresholds_pending | end_pending;
 
   // ------------------------------------------------------------------------
   // Output arbitration
   // ------------------------------------------------------------------------
 
-  assign send_phasor     = beat_pending;
-  assign send_thresholds = ~beat_pending & thresholds_pending;
-  assign send_end        = ~beat_pending & ~thresholds_pending & end_pending;
-  assign send_config     = ~beat_pending & ~thresholds_pending & ~end_pending & config_valid;
+  assign send_thresholds = ~send_phasor & thresholds_pending;
+  assign send_end        = ~send_phasor & ~thresholds_pending & end_pending;
+  assign send_config     = ~send_phasor & ~thresholds_pending & ~end_pending & config_valid;
   assign config_ready    = send_config;
   assign frame_advance   = send_end;
 
@@ -136,8 +120,8 @@ module szd_chain_tx
       chain_valid <= send_phasor | send_thresholds | send_end | send_config;
       if (send_phasor) begin
         chain_kind <= KIND_PHASOR;
-        chain_addr <= {frame[4:0], beat_channel};
-        chain_data <= beat_phasors;
+        chain_addr <= {frame[4:0], phasor_channel};
+        chain_data <= {phasor, collect};
       end else if (send_thresholds) begin
         chain_kind <= KIND_THRESHOLDS;
         chain_addr <= {11'd0, enable};

@@ -43,10 +43,8 @@ module szd_combiner
   logic [31:0] power_score;
   logic [13:0] frame_number;
   logic        read_valid;
-  logic [46:0] read_record;
-  logic        total_valid;
-  logic [31:0] total;
   logic [32:0] total_sum;
+  logic [31:0] total;
 
   logic        alarm;
   logic        alarm_next;
@@ -94,26 +92,14 @@ module szd_combiner
 
   szd_clock_gate u_gate (
     .clk         (clk),
-    .enable      (beat_valid | chained_valid | read_valid | total_valid | det_valid),
+    .enable      (beat_valid | chained_valid | det_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
   // ------------------------------------------------------------------------
-  // Frame beats, read data and total
+  // Frame beats
   // ------------------------------------------------------------------------
-
-  assign total_sum = {1'b0, power_score} + {1'b0, chained_score};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid  <= 1'b0;
-      total_valid <= 1'b0;
-    end else begin
-      read_valid  <= beat_valid & (beat_kind == KIND_READ_DATA);
-      total_valid <= chained_valid;
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     if (beat_valid & (beat_kind == KIND_THRESHOLDS)) begin
@@ -125,28 +111,30 @@ module szd_combiner
       power_score  <= beat_data[31:0];
       frame_number <= beat_data[45:32];
     end
-    read_record <= beat_data[46:0];
-    total       <= total_sum[32] ? 32'hFFFF_FFFF : total_sum[31:0];
   end
 
   // ------------------------------------------------------------------------
   // Alarm and records
   // ------------------------------------------------------------------------
 
+  // Read data and the chained score both go from the east registers into
+  // the queue in one cycle, so records keep the order in which they
+  // arrived. Two that arrive together are queued together.
+  assign read_valid   = beat_valid & (beat_kind == KIND_READ_DATA);
+  assign total_sum    = {1'b0, power_score} + {1'b0, chained_score};
+  assign total        = total_sum[32] ? 32'hFFFF_FFFF : total_sum[31:0];
   assign alarm_next   = alarm ? (total >= thr_off) : (total >= thr_on);
   assign score_record = {1'b0, alarm_next, frame_number, total};
-  assign score_write  = total_valid & record_enable;
+  assign score_write  = chained_valid & record_enable;
 
-  // A read response and a score record that arrive together are both
-  // queued in the same cycle.
   assign first_valid  = read_valid | score_write;
-  assign first_record = read_valid ? {1'b1, read_record} : score_record;
+  assign first_record = read_valid ? {1'b1, beat_data[46:0]} : score_record;
   assign second_valid = read_valid & score_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm <= 1'b0;
-    end else if (total_valid) begin
+    end else if (chained_valid) begin
       alarm <= alarm_next;
     end
   end
@@ -230,7 +218,7 @@ module szd_combiner
     end else begin
       frame_done    <= 1'b0;
       credit_return <= pop & det_data[47];
-      if (total_valid) begin
+      if (chained_valid) begin
         done_pending <= 1'b1;
       end else if (done_pending & (score_count < SCORE_ENTRIES)) begin
         done_pending <= 1'b0;

@@ -27,13 +27,14 @@ module szd_phasor (
   //
   //   0  leading one of max(|s'|, |t'|), zero test
   //   1  normalization to 14 bits and half-plane fold
-  //   2  iterations 0 to 2
-  //   3  iterations 3 to 5
-  //   4  iterations 6 to 8
-  //   5  iteration 9 and phase index
-  //   6  sine table
+  //   2  iterations 0 and 1
+  //   3  iterations 2 and 3
+  //   4  iterations 4 and 5
+  //   5  iterations 6 and 7
+  //   6  iterations 8 and 9, phase index
+  //   7  sine table
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 8;
 
   localparam logic [11:0] ANGLE_STEP [10] = '{
     12'd512, 12'd302, 12'd160, 12'd81, 12'd41, 12'd20, 12'd10, 12'd5, 12'd3, 12'd1
@@ -41,6 +42,8 @@ module szd_phasor (
 
   localparam logic [11:0] HALF_TURN   = 12'd2048;
   localparam logic [11:0] INDEX_ROUND = 12'd8;
+  localparam logic [11:0] ROUND_UP    = INDEX_ROUND + ANGLE_STEP[9];
+  localparam logic [11:0] ROUND_DOWN  = INDEX_ROUND - ANGLE_STEP[9];
   localparam logic [ 7:0] QUARTER     = 8'd64;
 
   typedef struct packed {
@@ -68,8 +71,7 @@ module szd_phasor (
   logic signed [13:0] normal_s;
   logic signed [13:0] normal_t;
   vector_t            folded;
-  vector_t            vector [2:5];
-  logic        [11:0] final_angle;
+  vector_t            vector [2:6];
   logic        [ 7:0] index;
 
   // ------------------------------------------------------------------------
@@ -92,6 +94,25 @@ module szd_phasor (
       result.angle = value.angle - ANGLE_STEP[step];
     end
     return result;
+  endfunction
+
+  // Iteration 8 and the angle of iteration 9, whose step joins the rounding
+  // constant, then the top 8 bits of the angle.
+  function automatic logic [7:0] phase_index(input vector_t value);
+    logic signed [16:0] x;
+    logic signed [16:0] y;
+    logic        [11:0] angle;
+    logic               below;
+    x = value.x;
+    y = value.y;
+    if (!y[16]) begin
+      below = (y - (x >>> 8)) < 17'sd0;
+      angle = value.angle + ANGLE_STEP[8];
+    end else begin
+      below = (y + (x >>> 8)) < 17'sd0;
+      angle = value.angle - ANGLE_STEP[8];
+    end
+    return 8'((angle + (below ? ROUND_DOWN : ROUND_UP)) >> 4);
   endfunction
 
   function automatic logic [6:0] sine_quarter(input logic [6:0] position);
@@ -237,26 +258,24 @@ module szd_phasor (
   end
 
   // ------------------------------------------------------------------------
-  // Stages 2 to 5: rotations
+  // Stages 2 to 6: rotations
   // ------------------------------------------------------------------------
-
-  // The last iteration only moves the angle.
-  assign final_angle = vector[5].y[16] ? vector[5].angle - ANGLE_STEP[9] : vector[5].angle + ANGLE_STEP[9];
 
   always_ff @(posedge gated_clk) begin
     vector[2] <= folded;
-    vector[3] <= rotate(rotate(rotate(vector[2], 0), 1), 2);
-    vector[4] <= rotate(rotate(rotate(vector[3], 3), 4), 5);
-    vector[5] <= rotate(rotate(rotate(vector[4], 6), 7), 8);
-    index     <= 8'((final_angle + INDEX_ROUND) >> 4);
+    vector[3] <= rotate(rotate(vector[2], 0), 1);
+    vector[4] <= rotate(rotate(vector[3], 2), 3);
+    vector[5] <= rotate(rotate(vector[4], 4), 5);
+    vector[6] <= rotate(rotate(vector[5], 6), 7);
+    index     <= phase_index(vector[6]);
   end
 
   // ------------------------------------------------------------------------
-  // Stage 6: sine table
+  // Stage 7: sine table
   // ------------------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
-    if (tag[5].zero) begin
+    if (tag[STAGES-2].zero) begin
       out_phasor <= '0;
     end else begin
       out_phasor <= {sine(index + QUARTER), sine(index)};
