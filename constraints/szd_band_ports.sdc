@@ -1,0 +1,44 @@
+# ==============================================================================
+# szd_band_ports.sdc
+# Partition port budgets, shared by every instance
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Boundary cells
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Clock latency
+# ------------------------------------------------------------------------------
+
+# The top's branch to each partition's clk pin is budgeted at 2.4 ns, which
+# leaves 2.7 ns of the 5.1 ns insertion delay to the partition's own tree.
+set_clock_latency -source 2.4 [get_clocks clk]
+
+# ------------------------------------------------------------------------------
+# Budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Chain bus and score chain
+set chain_inputs  [get_ports {chain_in_* score_in*}]
+set chain_outputs [get_ports {chain_out_* score_out*}]
+
+set_input_delay  {*}$outside -max  5.0 $chain_inputs
+set_input_delay  {*}$outside -min  0.0 $chain_inputs
+set_output_delay {*}$outside -max  5.0 $chain_outputs
+set_output_delay {*}$outside -min -0.6 $chain_outputs
+
+# Reset, band tie-off and scan
+set side_inputs  [get_ports {rst_n band_id* scan_en scan_in*}]
+set side_outputs [get_ports {scan_out*}]
+
+set_input_delay  {*}$outside -max  4.0 $side_inputs
+set_input_delay  {*}$outside -min  0.0 $side_inputs
+set_output_delay {*}$outside -max  4.0 $side_outputs
+set_output_delay {*}$outside -min -0.6 $side_outputs

@@ -1,0 +1,118 @@
+# ==============================================================================
+# flow.mk
+# Synthesis and layout stages of both levels
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+HASH := sha256sum
+
+# Files that every stage of every level reads
+FLOW_COMMON := flow/common/kit.tcl flow/common/procs.tcl
+
+.PHONY: FORCE
+
+# ------------------------------------------------------------------------------
+# Stage templates
+# ------------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, never for a date
+# alone. Its .sum file holds the hash of the command and of every input, and
+# is rewritten only when that hash differs.
+#
+# $(call input_sum,SUM,COMMAND,FILES)
+define input_sum
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(2)'; $(HASH) $(3); } | $(HASH) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call synth_stage,LEVEL)
+# Needs SOURCES_LEVEL, SDC_FILES_LEVEL and APART_LEVEL.
+define synth_stage
+$(call input_sum,$(BUILD)/$(1)/synth.sum,$(SYNTH_VERSION) $(SYNTH) $(APART_$(1)),$(SOURCES_$(1)) $(SDC_FILES_$(1)) tools/synth.tcl $(FLOW_COMMON))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): synthesis"
+	@start=$$$$(date +%s); \
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$(SOURCES_$(1))" SYNTH_SDC=$(firstword $(SDC_FILES_$(1))) \
+	SYNTH_APART="$(APART_$(1))" SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(BUILD)/$(1)/reports \
+	  $(SYNTH) > $(BUILD)/$(1)/logs/synth.log 2>&1 \
+	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/synth.log; exit 1; }; \
+	echo "synth $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/synth.time
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+.PHONY: $(1)-synth
+endef
+
+# $(call flow_stage,LEVEL,STAGE,INPUT,OUTPUT)
+# Runs flow/LEVEL/STAGE.tcl, which reads INPUT and writes OUTPUT in
+# $(BUILD)/LEVEL. The stage's own scripts are the files that LEVEL_STAGE_FILES
+# names, besides the shared ones.
+define flow_stage
+$(call input_sum,$(BUILD)/$(1)/$(2).sum,$(PNR_VERSION) $(PNR),$(BUILD)/$(1)/$(3) flow/$(1)/$(2).tcl $(FILES_$(1)) $(FILES_$(1)_$(2)) $(SDC_FILES_$(1)) $(FLOW_COMMON))
+
+$(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).sum
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(1): $(2)"
+	@start=$$$$(date +%s); \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_SDC=$(firstword $(SDC_FILES_$(1))) \
+	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/$(2).time
+
+$(1)-$(2): $(BUILD)/$(1)/$(4)
+.PHONY: $(1)-$(2)
+endef
+
+# ------------------------------------------------------------------------------
+# Band partition
+# ------------------------------------------------------------------------------
+
+SOURCES_szd_band   := rtl/common/szd_pkg.sv \
+                      $(filter-out rtl/common/szd_pkg.sv,$(wildcard rtl/common/*.sv)) \
+                      $(wildcard rtl/band/*.sv)
+SDC_FILES_szd_band := constraints/szd_band_func.sdc constraints/szd_band_ports.sdc
+APART_szd_band     := szd_lane
+
+FILES_szd_band           := flow/szd_band/setup.tcl
+FILES_szd_band_floorplan := flow/common/tracks.tcl flow/common/scan_swap.tcl \
+                            flow/szd_band/macros.tcl flow/szd_band/pins.tcl
+FILES_szd_band_global    := flow/common/scan_stitch.tcl
+
+$(eval $(call synth_stage,szd_band))
+$(eval $(call flow_stage,szd_band,floorplan,synth.v,floorplan.odb))
+$(eval $(call flow_stage,szd_band,grid,floorplan.odb,grid.odb))
+$(eval $(call flow_stage,szd_band,global,grid.odb,global.odb))
+$(eval $(call flow_stage,szd_band,place,global.odb,placed.odb))
+$(eval $(call flow_stage,szd_band,reports,placed.odb,reports/place_area.txt))
+
+$(BUILD)/szd_band/placed.def: $(BUILD)/szd_band/placed.odb
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+check-floorplan-szd_band: $(BUILD)/szd_band/placed.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/szd_band/setup.tcl
+
+# The check must reject a small layout with known faults.
+check-floorplan-fails:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_faults.def \
+	      --settings tests/cases/floorplan_faults.tcl > $(BUILD)/floorplan_faults.txt 2>&1; then \
+	  echo "check_floorplan passed a layout with faults"; exit 1; \
+	fi
+	@cat $(BUILD)/floorplan_faults.txt
+	@echo "check_floorplan rejected the faulty layout, as it must"
+
+.PHONY: check-floorplan-szd_band check-floorplan-fails
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+EARLY_INPUT_szd_band := $(BUILD)/szd_band/placed.def
+$(BUILD)/signoff-early-szd_band.done: $(BUILD)/szd_band/placed.def
