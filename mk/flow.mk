@@ -82,6 +82,8 @@ FILES_szd_band           := flow/szd_band/setup.tcl
 FILES_szd_band_floorplan := flow/common/tracks.tcl flow/common/scan_swap.tcl \
                             flow/szd_band/macros.tcl flow/szd_band/pins.tcl
 FILES_szd_band_global    := flow/common/scan_stitch.tcl
+FILES_szd_band_views_slow := flow/szd_band/views.tcl
+FILES_szd_band_views_fast := flow/szd_band/views.tcl
 
 $(eval $(call synth_stage,szd_band))
 $(eval $(call flow_stage,szd_band,floorplan,synth.v,floorplan.odb))
@@ -89,6 +91,11 @@ $(eval $(call flow_stage,szd_band,grid,floorplan.odb,grid.odb))
 $(eval $(call flow_stage,szd_band,global,grid.odb,global.odb))
 $(eval $(call flow_stage,szd_band,place,global.odb,placed.odb))
 $(eval $(call flow_stage,szd_band,reports,placed.odb,reports/place_area.txt))
+$(eval $(call flow_stage,szd_band,views_slow,placed.odb,views/szd_band_slow.lib))
+$(eval $(call flow_stage,szd_band,views_fast,placed.odb,views/szd_band_fast.lib))
+
+szd_band-views: szd_band-views_slow szd_band-views_fast
+.PHONY: szd_band-views
 
 $(BUILD)/szd_band/placed.def: $(BUILD)/szd_band/placed.odb
 
