@@ -1,3 +1,8 @@
+# ==============================================================================
+# floorplan_faults.def
+# Partition layout with floorplan and scan faults
+# ==============================================================================
+
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
