@@ -120,15 +120,15 @@ module szd_band_power (
     last_delay  <= {last_delay[DELAY-2:0], result_last};
   end
 
-  // The spectral unit holds s' and t' for a second cycle, so the squares are
-  // taken then. Only their high halves (s' >>> 16 and t' >>> 16) come in. The power register in turn holds for two cycles, until the
-  // weight arrives.
-  assign square_s = signed'(level_s) * signed'(level_s);
-  assign square_t = signed'(level_t) * signed'(level_t);
-  assign energy   = square_s + square_t;
+  // The spectral unit holds the high halves of s' and t' for a second cycle,
+  // and the squares are taken then. The power register in turn holds for
+  // two cycles, until the weight arrives.
+  assign square_s      = signed'(level_s) * signed'(level_s);
+  assign square_t      = signed'(level_t) * signed'(level_t);
+  assign energy        = square_s + square_t;
   assign energy_scaled = 17'(energy >> 15);
-  assign weight   = high_byte[2] ? sram_read_data[15:8] : sram_read_data[7:0];
-  assign sum      = {1'b0, score} + {9'd0, product};
+  assign weight        = high_byte[2] ? sram_read_data[15:8] : sram_read_data[7:0];
+  assign sum           = {1'b0, score} + {9'd0, product};
 
   always_ff @(posedge clk) begin
     if (valid_delay[0]) begin

@@ -16,10 +16,6 @@ module szd_filter_datapath (
   output logic [ 63:0] stage2_state
 );
 
-  // The SRAMs alternate on the multipliers: stage 1 operands in phase 1 and
-  // stage 2 operands in phase 0. The sums follow one cycle later, so stage 1
-  // is summed in phase 0 and stage 2, which adds u' and v', in phase 1.
-
   logic signed [15:0] coef_re;
   logic signed [15:0] coef_im;
 
@@ -63,9 +59,10 @@ module szd_filter_datapath (
   // Products
   // ------------------------------------------------------------------------
 
-  // A 16x32 product does not fit one cycle, so each state word is split
-  // into a signed high half and an unsigned low half, and the halves are
-  // joined in the sum stage.
+  // The SRAMs take turns on the multipliers, stage 1 operands in phase 1 and
+  // stage 2 operands in phase 0. A 16x32 product does not fit one cycle, so
+  // each state word is split into a signed high half and an unsigned low
+  // half, and the halves are joined in the sum stage a cycle later.
   assign operand = phase ? stage1_read : stage2_read;
   assign re_high = operand[31:16];
   assign re_low  = {1'b0, operand[15:0]};
@@ -123,8 +120,8 @@ module szd_filter_datapath (
   assign real_next = accumulate(real_high, real_low, real_addend);
   assign imag_next = accumulate(imag_high, imag_low, imag_addend);
 
-  // stage1_state and stage2_state are the SRAM write data, and each holds
-  // for two cycles.
+  // Stage 1 is summed in phase 0 and stage 2, which adds u' and v', in phase
+  // 1. Both results are the SRAM write data and hold for two cycles.
   always_ff @(posedge clk) begin
     if (clear) begin
       stage1_state <= '0;

@@ -21,19 +21,6 @@ module szd_phasor (
   output logic        out_last
 );
 
-  // ------------------------------------------------------------------------
-  // Stages
-  // ------------------------------------------------------------------------
-  //
-  //   0  leading one of max(|s'|, |t'|), zero test
-  //   1  normalization to 14 bits and half-plane fold
-  //   2  iterations 0 and 1
-  //   3  iterations 2 and 3
-  //   4  iterations 4 and 5
-  //   5  iterations 6 and 7
-  //   6  iterations 8 and 9, phase index
-  //   7  sine table
-
   localparam int STAGES = 8;
 
   localparam logic [11:0] ANGLE_STEP [10] = '{
@@ -213,7 +200,7 @@ module szd_phasor (
   assign busy = in_valid | (|valid);
 
   // ------------------------------------------------------------------------
-  // Stage 0: leading one
+  // Leading one
   // ------------------------------------------------------------------------
 
   // The leading one of the larger magnitude is the leading one of the OR of
@@ -236,7 +223,7 @@ module szd_phasor (
   end
 
   // ------------------------------------------------------------------------
-  // Stage 1: normalization
+  // Normalization
   // ------------------------------------------------------------------------
 
   // in_s and in_t are still held in this cycle. Shifting {s', 12 zeros}
@@ -258,7 +245,7 @@ module szd_phasor (
   end
 
   // ------------------------------------------------------------------------
-  // Stages 2 to 6: rotations
+  // Rotations
   // ------------------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
@@ -271,7 +258,7 @@ module szd_phasor (
   end
 
   // ------------------------------------------------------------------------
-  // Stage 7: sine table
+  // Sine table
   // ------------------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin

@@ -29,19 +29,6 @@ module szd_spectral (
   output logic         phasor_last
 );
 
-  // One channel and band is issued every two cycles, always in phase 0. Its
-  // stage A, B and C contexts hold for two cycles each.
-  //
-  //   cycle  state0            state1            datapath
-  //   D      issue
-  //   D+1    read presented
-  //   D+2                      read presented
-  //   D+3    data valid                          stage 1 products
-  //   D+4                      data valid        stage 2 products, u' v'
-  //   D+5                                        s' t'
-  //   D+6    write presented                     s' t' to phasor and power
-  //   D+7                      write presented
-
   localparam logic [5:0] FIRST_BEAT = 6'd0;
   localparam logic [5:0] LAST_BEAT  = 6'd63;
   localparam logic [2:0] LAST_PAIR  = 3'd7;
@@ -109,8 +96,20 @@ module szd_spectral (
   // Sequencer
   // ------------------------------------------------------------------------
 
-  // The receiver holds a beat for 16 cycles, and a beat that arrives in
-  // phase 1 waits one cycle, so the last issue still reads the same beat.
+  // A channel and band is issued every two cycles, always in phase 0, and
+  // its stage A, B and C contexts hold for two cycles each. A beat that
+  // arrives in phase 1 waits one cycle. The receiver holds the beat for 16
+  // cycles, so the last issue still reads it.
+  //
+  //   cycle  state0            state1            datapath
+  //   D      issue
+  //   D+1    read presented
+  //   D+2                      read presented
+  //   D+3    data valid                          stage 1 products
+  //   D+4                      data valid        stage 2 products, u' v'
+  //   D+5                                        s' t'
+  //   D+6    write presented                     s' t' out
+  //   D+7                      write presented
   assign start = (beat_valid | pending) & ~phase & ~active;
   assign issue = start | (active & ~phase);
 
