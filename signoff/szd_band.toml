@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------------------
+# szd_band.toml
+# Band partition sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/szd_band.limits.toml"
+design  = "designs/szd_band.json"
+
+[files]
+synth = "build/szd_band/synth.v"
+def   = "build/szd_band/final.def"
+gds   = "build/szd_band/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/szd_band_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/szd_band_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The partition's budget of the plan, shared by all four instances. The
+# negative hold bound on outputs carries the 0.6 ns skew allowance.
+[[timing.port]]
+name      = "chain_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [-0.6, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "score_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [-0.6, 5.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [-0.6, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 12.0]
+output_ns = [-0.6, 12.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ------------------------------------------------------------------------------
+# Macros and inserted logic
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow"
