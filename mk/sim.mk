@@ -46,7 +46,7 @@ TOP_RUNS ?= test=workload \
             test=ordering \
             test=wrap \
             test=random,seed=1 \
-            test=random,seed=2
+            test=saturate
 
 TOP_PERIOD      := +period_ns=8
 TOP_LANES       := 3 10

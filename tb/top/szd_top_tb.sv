@@ -89,6 +89,7 @@ module szd_top_tb;
   longint      max_latency;
   int          errors;
   int          score_count;
+  int          saturated_count;
   int          response_count;
   int          reset_count;
   bit          held;
@@ -155,6 +156,9 @@ module szd_top_tb;
     end
     if (latency > max_latency) begin
       max_latency = latency;
+    end
+    if (record[31:0] == 32'hFFFF_FFFF) begin
+      saturated_count++;
     end
     if (record[46]) begin
       alarm_rose = 1'b1;
@@ -1087,6 +1091,41 @@ module szd_top_tb;
     wait_drained();
   endtask
 
+  // Unstable poles in every band drive the filter states to their rails, so
+  // the band powers clamp and the band-power score and the total saturate.
+  // Both thresholds are at 2^32 - 1, so only a saturated total raises the
+  // alarm.
+  task automatic run_saturate();
+    szd_scene scene;
+    start_run();
+    det_ready_percent = 70;
+
+    scene = standard_scene();
+    scene.tone(112, 127, 32767.0, 90.0, 1.1);
+    scene.hiss(112, 127, 500);
+    standard_config();
+    for (int band = 0; band < 4; band++) begin
+      send_write(ADDR_COEF0 + 14'(band), coef_word(1.9, 20.0 + 40.0 * band));
+      for (int channel = 0; channel < 128; channel++) begin
+        send_write(bpw_addr(channel, band), 32'd255);
+      end
+    end
+    send_write(ADDR_THR_ON, 32'hFFFF_FFFF);
+    send_write(ADDR_THR_OFF, 32'hFFFF_FFFF);
+
+    for (int frame = 0; frame < 5; frame++) begin
+      send_frame(scene);
+      if (frame == 3) begin
+        send_read(ADDR_COEF0 + 14'd3);
+        send_write(ADDR_THR_OFF, 32'd0);
+      end
+    end
+    wait_drained();
+    if (saturated_count == 0) begin
+      fail("no frame reached a saturated total");
+    end
+  endtask
+
   // Short run for four-state simulation: every output is checked for X and
   // Z from the first reset on.
   task automatic run_xcheck();
@@ -1129,6 +1168,7 @@ module szd_top_tb;
     max_latency          = 0;
     errors               = 0;
     score_count          = 0;
+    saturated_count      = 0;
     response_count       = 0;
     reset_count          = 0;
     held                 = 1'b0;
@@ -1169,6 +1209,7 @@ module szd_top_tb;
       "ordering":      run_ordering();
       "wrap":          run_wrap();
       "random":        run_random();
+      "saturate":      run_saturate();
       "xcheck":        run_xcheck();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
