@@ -1,0 +1,125 @@
+# ============================================================================
+# sim_band.mk
+# Band partition testbench runs on Verilator
+# ============================================================================
+
+VERILATOR ?= verilator
+PDK_ROOT  ?= /opt/pdk
+
+BAND_SIM_DIR := build/sim/band
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+BAND_PKG       := rtl/common/szd_pkg.sv
+BAND_COMMON    := rtl/common/szd_clock_gate.sv \
+                  rtl/common/szd_sram_256x64.sv \
+                  rtl/common/szd_sram_512x64.sv
+BAND_RTL       := $(wildcard rtl/band/*_pkg.sv) \
+                  $(filter-out %_pkg.sv,$(wildcard rtl/band/*.sv))
+BAND_MODEL     := model/szd_model_pkg.sv
+BAND_BENCH     := tb/band/band_tb_pkg.sv tb/band/szd_band_tb.sv
+
+SG13_SRAM      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SG13_CELLS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BAND_KIT       := $(SG13_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(SG13_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $(SG13_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+                  $(SG13_CELLS)/sg13g2_udp.v \
+                  $(SG13_CELLS)/sg13g2_stdcell.v
+
+# The bench is built the way sign-off builds it, with three compile jobs.
+BAND_VERILATOR_FLAGS ?= --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+                        -DFUNCTIONAL --top-module szd_band_tb
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# One plusargs entry each, written with commas for spaces
+BAND_RUNS ?= test=workload \
+             test=config,band=1,seed=11 \
+             test=config,band=3,seed=12 \
+             test=reset,band=2,seed=13 \
+             test=reset,band=1,seed=14,held=1 \
+             test=saturate,band=1,seed=15 \
+             test=edges,band=3,seed=16
+
+BAND_PERIOD := +period_ns=8
+
+BAND_LANES_RUN ?= test=workload
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+BAND_SIM_BIN := $(BAND_SIM_DIR)/obj/Vszd_band_tb
+
+$(BAND_SIM_BIN): $(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_MODEL) $(BAND_BENCH)
+	mkdir -p $(BAND_SIM_DIR)
+	$(VERILATOR) $(BAND_VERILATOR_FLAGS) --Mdir $(BAND_SIM_DIR)/obj \
+	  $(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_KIT) $(BAND_MODEL) $(BAND_BENCH) \
+	  > $(BAND_SIM_DIR)/build.log 2>&1 || { tail -n 40 $(BAND_SIM_DIR)/build.log; exit 1; }
+
+# A copy of the shared package with another lane count, built apart
+$(BAND_SIM_DIR)/lanes%/szd_pkg.sv: $(BAND_PKG)
+	mkdir -p $(@D)
+	sed -E 's/(localparam int LANES *= *)[0-9]+/\1$*/' $< > $@
+	grep -Eq 'localparam int LANES *= *$*;' $@
+
+$(BAND_SIM_DIR)/lanes%/obj/Vszd_band_tb: $(BAND_SIM_DIR)/lanes%/szd_pkg.sv $(BAND_COMMON) $(BAND_RTL) $(BAND_MODEL) $(BAND_BENCH)
+	$(VERILATOR) $(BAND_VERILATOR_FLAGS) --Mdir $(BAND_SIM_DIR)/lanes$*/obj \
+	  $< $(BAND_COMMON) $(BAND_RTL) $(BAND_KIT) $(BAND_MODEL) $(BAND_BENCH) \
+	  > $(BAND_SIM_DIR)/lanes$*/build.log 2>&1 || { tail -n 40 $(BAND_SIM_DIR)/lanes$*/build.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Run and judge
+# ----------------------------------------------------------------------------
+
+# A run passes when its last line, past the simulator's own closing lines
+# that start with "- ", is BENCH PASS and no line reports BENCH FAIL.
+define band_run
+	args="+$$(echo $(2) | sed 's/,/ +/g') $(BAND_PERIOD)"; \
+	log=$(3)/$(2).log; \
+	begin=$$(date +%s.%N); \
+	$(1) $$args > $$log 2>&1 || true; \
+	seconds=$$(echo "$$(date +%s.%N) $$begin" | awk '{printf "%.2f", $$1 - $$2}'); \
+	cycles=$$(awk '/^FIGURE cycles/ {print $$3}' $$log || true); \
+	sweep=$$(awk '/^FIGURE sweep_cycles/ {print $$3}' $$log || true); \
+	last=$$(grep -v '^- ' $$log | tail -n 1 || true); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  verdict=PASS; \
+	else \
+	  verdict=FAIL; status=1; grep -m 5 'BENCH FAIL' $$log || true; \
+	fi; \
+	total=$$(echo "$$total $$seconds" | awk '{printf "%.2f", $$1 + $$2}'); \
+	printf '%-4s %-32s %9s cycles  sweep %6s  %6s s\n' $$verdict $(2) "$$cycles" "$$sweep" $$seconds
+endef
+
+.PHONY: sim-band sim-band-lanes
+.PRECIOUS: $(BAND_SIM_DIR)/lanes%/szd_pkg.sv
+
+sim-band: $(BAND_SIM_BIN)
+	@status=0; total=0; \
+	for run in $(BAND_RUNS); do \
+	  $(call band_run,$(BAND_SIM_BIN),$$run,$(BAND_SIM_DIR)); \
+	done; \
+	echo "all runs $$total s"; \
+	exit $$status
+
+# The bench itself holds the sweep to 32 G(LANES) plus its pipeline allowance,
+# and the figure is checked here once more against G.
+sim-band-lanes: $(BAND_SIM_DIR)/lanes3/obj/Vszd_band_tb $(BAND_SIM_DIR)/lanes10/obj/Vszd_band_tb
+	@status=0; total=0; \
+	for lanes in 3 10; do \
+	  dir=$(BAND_SIM_DIR)/lanes$$lanes; \
+	  $(call band_run,$$dir/obj/Vszd_band_tb,$(BAND_LANES_RUN),$$dir); \
+	  groups=$$(awk -v l=$$lanes 'BEGIN {for (n = 1; n < 128; n++) g += int((n + l - 1) / l); print g}'); \
+	  if [ -z "$$sweep" ] || [ $$sweep -lt $$((32 * groups)) ] || [ $$sweep -gt $$((32 * groups + 64)) ]; then \
+	    echo "LANES $$lanes: sweep of '$$sweep' cycles is outside 32 G = $$((32 * groups)) plus 64"; status=1; \
+	  else \
+	    echo "LANES $$lanes: sweep $$sweep cycles, 32 G = $$((32 * groups)), pipeline $$((sweep - 32 * groups))"; \
+	  fi; \
+	done; \
+	exit $$status
