@@ -32,8 +32,9 @@ module szd_band_power (
   logic              sram_enable;
   logic              sram_write;
   logic [ 7:0]       sram_addr;
-  logic [15:0]       sram_write_data;
-  logic [15:0]       sram_write_mask;
+  logic [ 7:0]       sram_byte;
+  logic              sram_upper;
+  logic              sram_lower;
   logic [15:0]       sram_read_data;
 
   logic [1:0]        read_delay;
@@ -73,17 +74,20 @@ module szd_band_power (
     end
   end
 
+  // A weight write goes to one byte of the word, and clearing to both.
   always_ff @(posedge clk) begin
     if (clear_active) begin
-      sram_addr       <= clear_addr;
-      sram_write_data <= '0;
-      sram_write_mask <= '1;
+      sram_addr  <= clear_addr;
+      sram_byte  <= '0;
+      sram_upper <= 1'b1;
+      sram_lower <= 1'b1;
     end else if (result_valid) begin
       sram_addr <= {result_channel, result_band[1]};
     end else if (weight_grant) begin
-      sram_addr       <= weight_addr[8:1];
-      sram_write_data <= {weight_data, weight_data};
-      sram_write_mask <= weight_addr[0] ? 16'hFF00 : 16'h00FF;
+      sram_addr  <= weight_addr[8:1];
+      sram_byte  <= weight_data;
+      sram_upper <= weight_addr[0];
+      sram_lower <= ~weight_addr[0];
     end
   end
 
@@ -93,8 +97,8 @@ module szd_band_power (
     .enable     (sram_enable),
     .write      (sram_write),
     .addr       (sram_addr),
-    .write_data (sram_write_data),
-    .write_mask (sram_write_mask),
+    .write_data ({sram_byte, sram_byte}),
+    .write_mask ({{8{sram_upper}}, {8{sram_lower}}}),
     .read_data  (sram_read_data)
   );
 

@@ -23,7 +23,7 @@ module szd_chain_tx
   input  logic        config_valid,
   input  logic [ 2:0] config_kind,
   input  logic [11:0] config_addr,
-  input  logic [63:0] config_data,
+  input  logic [46:0] config_data,
   output logic        config_ready,
   output logic        busy,
   output logic        chain_valid,
@@ -133,7 +133,7 @@ module szd_chain_tx
       end else if (send_config) begin
         chain_kind <= config_kind;
         chain_addr <= config_addr;
-        chain_data <= config_data;
+        chain_data <= {17'd0, config_data};
       end
     end
   end

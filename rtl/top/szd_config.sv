@@ -33,7 +33,7 @@ module szd_config
   output logic         beat_valid,
   output logic [  2:0] beat_kind,
   output logic [ 11:0] beat_addr,
-  output logic [ 63:0] beat_data,
+  output logic [ 46:0] beat_data,
   input  logic         beat_ready
 );
 
@@ -46,6 +46,8 @@ module szd_config
   logic [15:0] addr_count;
   logic [ 2:0] credits;
   logic        weight_wait;
+  logic        beat_read;
+  logic        beat_response;
 
   logic        write_command;
   logic        read_command;
@@ -248,19 +250,32 @@ module szd_config
   // address is already in the beat by then.
   always_ff @(posedge clk) begin
     if (write_command & pair_space) begin
-      beat_kind <= KIND_CFG_WRITE;
-      beat_addr <= command_addr[11:0];
-      beat_data <= {32'd0, command_data};
+      beat_read     <= 1'b0;
+      beat_response <= 1'b0;
+      beat_addr     <= command_addr[11:0];
+      beat_data     <= {15'd0, command_data};
     end else if (read_command & pair_space) begin
-      beat_kind <= KIND_CFG_READ;
-      beat_addr <= command_addr[11:0];
-      beat_data <= {18'd0, command_addr, 32'd0};
+      beat_read     <= 1'b1;
+      beat_response <= 1'b0;
+      beat_addr     <= command_addr[11:0];
+      beat_data     <= {1'b0, command_addr, 32'd0};
     end else if (read_command) begin
-      beat_kind <= KIND_READ_DATA;
-      beat_addr <= '0;
-      beat_data <= {17'd0, ~register_hit & ~weight_space, command_addr, register_value};
+      beat_read     <= 1'b1;
+      beat_response <= 1'b1;
+      beat_addr     <= '0;
+      beat_data     <= {~register_hit & ~weight_space, command_addr, register_value};
     end else if (weight_wait & weight_read_valid) begin
       beat_data[7:0] <= weight_byte;
+    end
+  end
+
+  always_comb begin
+    if (beat_response) begin
+      beat_kind = KIND_READ_DATA;
+    end else if (beat_read) begin
+      beat_kind = KIND_CFG_READ;
+    end else begin
+      beat_kind = KIND_CFG_WRITE;
     end
   end
 

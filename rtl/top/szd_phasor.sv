@@ -34,7 +34,6 @@ module szd_phasor (
   localparam logic [ 7:0] QUARTER     = 8'd64;
 
   typedef struct packed {
-    logic               zero;
     logic               last;
     logic        [1:0]  band;
     logic        [6:0]  channel;
@@ -43,63 +42,81 @@ module szd_phasor (
   typedef struct packed {
     logic signed [16:0] x;
     logic signed [16:0] y;
-    logic        [11:0] angle;
-  } vector_t;
+  } point_t;
 
-  logic [STAGES-1:0] valid;
-  tag_t              tag [STAGES];
+  logic [STAGES-1:0]  valid;
+  tag_t               tag [STAGES];
+  logic [STAGES-2:0]  zero;
 
-  logic [31:0]       magnitude_s;
-  logic [31:0]       magnitude_t;
-  logic [31:0]       magnitude;
-  logic [ 4:0]       lead_next;
-  logic [ 4:0]       lead;
+  logic        [31:0] magnitude_s;
+  logic        [31:0] magnitude_t;
+  logic        [31:0] magnitude;
+  logic        [ 4:0] lead_next;
+  logic        [ 4:0] lead;
 
   logic signed [13:0] normal_s;
   logic signed [13:0] normal_t;
-  vector_t            folded;
-  vector_t            vector [2:6];
+  logic               folded;
+  logic        [13:0] folded_x;
+  logic signed [14:0] folded_y;
+
+  logic               fold;
+  logic        [13:0] fold_x;
+  logic signed [14:0] fold_y;
+  point_t             start;
+  point_t             start_next;
+  point_t             start_rotated;
+  logic        [ 2:0] turn;
+  logic        [11:0] turn_angle;
+
+  point_t             point [3:5];
+  point_t             half_step [3:5];
+  point_t             last_point;
+  logic        [11:0] angle [4:5];
+  logic signed [ 8:0] last_x;
+  logic signed [16:0] last_y;
+  logic        [11:0] last_angle;
   logic        [ 7:0] index;
 
   // ------------------------------------------------------------------------
   // Helpers
   // ------------------------------------------------------------------------
 
-  function automatic vector_t rotate(input vector_t value, input int step);
+  function automatic point_t rotate(input point_t value, input int step);
     logic signed [16:0] x;
     logic signed [16:0] y;
-    vector_t            result;
+    point_t             result;
     x = value.x;
     y = value.y;
     if (!y[16]) begin
-      result.x     = x + (y >>> step);
-      result.y     = y - (x >>> step);
-      result.angle = value.angle + ANGLE_STEP[step];
+      result.x = x + (y >>> step);
+      result.y = y - (x >>> step);
     end else begin
-      result.x     = x - (y >>> step);
-      result.y     = y + (x >>> step);
-      result.angle = value.angle - ANGLE_STEP[step];
+      result.x = x - (y >>> step);
+      result.y = y + (x >>> step);
     end
     return result;
   endfunction
 
   // Iteration 8 and the angle of iteration 9, whose step joins the rounding
-  // constant, then the top 8 bits of the angle.
-  function automatic logic [7:0] phase_index(input vector_t value);
-    logic signed [16:0] x;
-    logic signed [16:0] y;
-    logic        [11:0] angle;
-    logic               below;
-    x = value.x;
-    y = value.y;
+  // constant, then the top 8 bits of the angle. X >>> 8 comes in.
+  function automatic logic [7:0] phase_index(
+    input logic signed [ 8:0] x_high,
+    input logic signed [16:0] y,
+    input logic        [11:0] turned
+  );
+    logic below;
     if (!y[16]) begin
-      below = (y - (x >>> 8)) < 17'sd0;
-      angle = value.angle + ANGLE_STEP[8];
+      below = (y - 17'(x_high)) < 17'sd0;
     end else begin
-      below = (y + (x >>> 8)) < 17'sd0;
-      angle = value.angle - ANGLE_STEP[8];
+      below = (y + 17'(x_high)) < 17'sd0;
     end
-    return 8'((angle + (below ? ROUND_DOWN : ROUND_UP)) >> 4);
+    return 8'((turned + step_angle(y[16], 8) + (below ? ROUND_DOWN : ROUND_UP)) >> 4);
+  endfunction
+
+  // Angle step of an iteration whose Y has the given sign
+  function automatic logic [11:0] step_angle(input logic negative, input logic [3:0] step);
+    return negative ? 12'd0 - ANGLE_STEP[step] : ANGLE_STEP[step];
   endfunction
 
   function automatic logic [6:0] sine_quarter(input logic [6:0] position);
@@ -191,9 +208,13 @@ module szd_phasor (
   end
 
   always_ff @(posedge gated_clk) begin
-    tag[0] <= '{zero: magnitude == '0, last: in_last, band: in_band, channel: in_channel};
+    tag[0]  <= '{last: in_last, band: in_band, channel: in_channel};
+    zero[0] <= magnitude == '0;
     for (int stage = 1; stage < STAGES; stage++) begin
       tag[stage] <= tag[stage - 1];
+    end
+    for (int stage = 1; stage < STAGES - 1; stage++) begin
+      zero[stage] <= zero[stage - 1];
     end
   end
 
@@ -228,33 +249,49 @@ module szd_phasor (
 
   // in_s and in_t are still held in this cycle. Shifting {s', 12 zeros}
   // right by n gives both the left and the right shift of the rule, and the
-  // result fits 14 bits.
+  // result fits 14 bits. After the fold X lies in 0 to 8192.
   assign normal_s = 14'(signed'({in_s, 12'd0}) >>> lead);
   assign normal_t = 14'(signed'({in_t, 12'd0}) >>> lead);
+  assign folded   = normal_s[13];
+  assign folded_x = folded ? 14'd0 - normal_s : normal_s;
+  assign folded_y = folded ? 15'sd0 - 15'(normal_t) : 15'(normal_t);
 
-  always_comb begin
-    if (normal_s[13]) begin
-      folded.x     = 17'sd0 - 17'(normal_s);
-      folded.y     = 17'sd0 - 17'(normal_t);
-      folded.angle = HALF_TURN;
-    end else begin
-      folded.x     = 17'(normal_s);
-      folded.y     = 17'(normal_t);
-      folded.angle = '0;
-    end
+  always_ff @(posedge gated_clk) begin
+    fold   <= folded;
+    fold_x <= folded_x;
+    fold_y <= folded_y;
   end
 
   // ------------------------------------------------------------------------
   // Rotations
   // ------------------------------------------------------------------------
 
+  // The first two iterations keep only their directions, and the angle is
+  // built from them and the fold a stage later. The last stage keeps only
+  // the bits of X that iteration 8 reads, and iteration 9 only moves the
+  // angle, so its step joins the rounding constant.
+  assign start         = '{x: 17'(fold_x), y: 17'(fold_y)};
+  assign start_rotated = rotate(start, 0);
+  assign start_next    = rotate(start_rotated, 1);
+  assign turn_angle    = (turn[2] ? HALF_TURN : 12'd0) + step_angle(turn[1], 0) + step_angle(turn[0], 1);
+
+  for (genvar stage = 3; stage <= 5; stage++) begin : g_rotation
+    assign half_step[stage] = rotate(point[stage], 2 * stage - 4);
+  end
+
+  assign last_point = rotate(half_step[5], 7);
+
   always_ff @(posedge gated_clk) begin
-    vector[2] <= folded;
-    vector[3] <= rotate(rotate(vector[2], 0), 1);
-    vector[4] <= rotate(rotate(vector[3], 2), 3);
-    vector[5] <= rotate(rotate(vector[4], 4), 5);
-    vector[6] <= rotate(rotate(vector[5], 6), 7);
-    index     <= phase_index(vector[6]);
+    point[3] <= start_next;
+    turn     <= {fold, start.y[16], start_rotated.y[16]};
+    point[4] <= rotate(half_step[3], 3);
+    angle[4] <= turn_angle + step_angle(point[3].y[16], 2) + step_angle(half_step[3].y[16], 3);
+    point[5] <= rotate(half_step[4], 5);
+    angle[5] <= angle[4] + step_angle(point[4].y[16], 4) + step_angle(half_step[4].y[16], 5);
+    last_x     <= last_point.x[16:8];
+    last_y     <= last_point.y;
+    last_angle <= angle[5] + step_angle(point[5].y[16], 6) + step_angle(half_step[5].y[16], 7);
+    index      <= phase_index(last_x, last_y, last_angle);
   end
 
   // ------------------------------------------------------------------------
@@ -262,7 +299,7 @@ module szd_phasor (
   // ------------------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
-    if (tag[STAGES-2].zero) begin
+    if (zero[STAGES-2]) begin
       out_phasor <= '0;
     end else begin
       out_phasor <= {sine(index + QUARTER), sine(index)};

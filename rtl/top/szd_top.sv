@@ -56,7 +56,7 @@ module szd_top (
   logic         config_beat_valid;
   logic [  2:0] config_beat_kind;
   logic [ 11:0] config_beat_addr;
-  logic [ 63:0] config_beat_data;
+  logic [ 46:0] config_beat_data;
   logic         config_beat_ready;
 
   logic         spectral_busy;
