@@ -86,6 +86,7 @@ module szd_top_tb;
   longint      stall;
   longint      longest_stall;
   longint      latency_start [$];
+  longint      frame_end_cycle;
   longint      max_latency;
   int          errors;
   int          score_count;
@@ -199,6 +200,7 @@ module szd_top_tb;
 
   always @(posedge clk) begin
     int score_total;
+    int frames_total;
     cycle++;
 
     // reset and clearing
@@ -260,7 +262,11 @@ module szd_top_tb;
       // acquisition
       if (acq_valid && acq_ready === 1'b1) begin
         score_total = model.score_records.size();
+        frames_total = model.frames_done;
         model.accept_beat(acq_data);
+        if (model.frames_done != frames_total) begin
+          frame_end_cycle = cycle;
+        end
         if (model.score_records.size() > score_total) begin
           latency_start.push_back(cycle);
           if (verbose) begin
@@ -835,6 +841,25 @@ module szd_top_tb;
     send_read(ADDR_FRAME);
     send_read(ADDR_DROP_COUNT);
     wait_drained();
+
+    // Read floods timed from the latency seen so far to meet a score record
+    // at the combiner, each frame at another offset
+    det_ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      send_frame(scene);
+      wait_frames(4 + round);
+      while (cycle < frame_end_cycle + max_latency - 100 + 3 * round) begin
+        @(posedge clk);
+      end
+      for (int index = 0; index < 40; index++) begin
+        case ((index + round) % 3)
+          0:       send_read(pairw_addr(3, index, 0), pick(0, 2));
+          1:       send_read(ADDR_THR_OFF, pick(0, 2));
+          default: send_read(pairw_addr(index % 4, 500 + index % 12, 1), pick(0, 2));
+        endcase
+      end
+      wait_drained();
+    end
   endtask
 
   // det_ready held low for several frames with reads outstanding: the queue
@@ -1166,6 +1191,7 @@ module szd_top_tb;
     stall                = 0;
     longest_stall        = 0;
     max_latency          = 0;
+    frame_end_cycle      = 0;
     errors               = 0;
     score_count          = 0;
     saturated_count      = 0;
