@@ -92,8 +92,9 @@ the packets that follow.
 
 ``acq_ready`` is low in these cases:
 
-* while ``rst_n`` is low, and from the end of reset until the top's SRAM
-  clearing (512 cycles) and 8 more cycles have passed;
+* from the first rising edge of ``clk`` at which ``rst_n`` is sampled low,
+  and from the end of reset until the top's SRAM clearing (512 cycles) and 8
+  more cycles have passed;
 * while the spectral unit is still processing the previous sample beat (one
   sample beat is accepted every 16 cycles at most);
 * before a configuration write header, until every earlier sample beat has
@@ -289,10 +290,14 @@ reset in mid-packet                         the cut packet is lost; the
 that are released at most 4 cycles later, every partition. After reset the
 top and each partition clear their SRAMs (512 cycles). The frame number,
 sample-set count, alarm, counters and credits restart at their reset values.
-No port accepts a transfer while the logic behind it is in reset or
-clearing: ``acq_ready`` is low, ``det_valid`` is low, and the combiner
-ignores the partitions' outputs until the top's clearing has finished.
-Outstanding reads and queued records are lost.
+``rst_n`` is synchronous, so the logic enters reset at the first rising
+edge of ``clk`` at which ``rst_n`` is sampled low. No port accepts a transfer
+while the logic behind it is in reset or clearing: from that edge on,
+``acq_ready`` and ``det_valid`` are low, and the combiner ignores the
+partitions' outputs until the top's clearing has finished. A transfer at that
+edge itself completes at the port and is then lost with the rest of the
+state. Both ports are driven from registers, so no path runs from ``rst_n`` to
+an output. Outstanding reads and queued records are lost.
 
 2. Partition (szd_band)
 =======================
