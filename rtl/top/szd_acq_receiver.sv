@@ -42,7 +42,6 @@ module szd_acq_receiver
   localparam logic [1:0] LAST_SET   = 2'd3;
 
   state_e      state;
-  logic        ready;
   logic [ 5:0] next_index;
   logic [ 1:0] sample_set;
   logic        frame_open;
@@ -65,12 +64,8 @@ module szd_acq_receiver
   // Ready
   // ------------------------------------------------------------------------
 
-  // acq_ready never depends on acq_data, so a header is held back while any
-  // condition that holds back some packet kind is true. It falls in the
-  // cycle in which rst_n goes low, so the path from rst_n to the port is
-  // combinational.
-  assign acq_ready = ready & rst_n;
-
+  // acq_ready is a register and never depends on acq_data, so a header is
+  // held back while any condition that holds back some packet kind is true.
   assign header_ok = ~spectral_busy & ~power_busy & ~chain_busy & config_idle & ~command_valid & credit_available & ~((sample_set == LAST_SET) & frame_open);
 
   always_comb begin
@@ -109,7 +104,7 @@ module szd_acq_receiver
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state          <= EXPECT_HEADER;
-      ready          <= 1'b0;
+      acq_ready      <= 1'b0;
       next_index     <= '0;
       sample_set     <= '0;
       frame_open     <= 1'b0;
@@ -119,7 +114,7 @@ module szd_acq_receiver
       drop_event     <= 1'b0;
       reserved_event <= 1'b0;
     end else begin
-      ready          <= acq_enable & ready_next;
+      acq_ready      <= acq_enable & ready_next;
       beat_valid     <= 1'b0;
       command_valid  <= 1'b0;
       drop_event     <= 1'b0;

@@ -60,7 +60,6 @@ module szd_combiner
   logic [ 3:0] level;
   logic [ 3:0] count_next;
   logic [ 3:0] score_count;
-  logic        queue_valid;
   logic        pop;
   logic        done_pending;
 
@@ -93,7 +92,7 @@ module szd_combiner
 
   szd_clock_gate u_gate (
     .clk         (clk),
-    .enable      (beat_valid | chained_valid | queue_valid),
+    .enable      (beat_valid | chained_valid | det_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -144,9 +143,6 @@ module szd_combiner
   // Record queue
   // ------------------------------------------------------------------------
 
-  // det_valid falls in the cycle in which rst_n goes low, so the path from
-  // rst_n to the port is combinational.
-  assign det_valid  = queue_valid & rst_n;
   assign pop        = det_valid & det_ready;
   assign level      = count - {3'd0, pop};
   assign count_next = level + {3'd0, first_valid} + {3'd0, second_valid};
@@ -198,11 +194,11 @@ module szd_combiner
     if (!rst_n) begin
       count       <= '0;
       score_count <= '0;
-      queue_valid <= 1'b0;
+      det_valid   <= 1'b0;
     end else begin
       count       <= count_next;
       score_count <= score_count + {3'd0, score_write} - {3'd0, pop & ~det_data[47]};
-      queue_valid <= count_next != '0;
+      det_valid   <= count_next != '0;
     end
   end
 
