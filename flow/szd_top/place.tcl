@@ -1,0 +1,19 @@
+# ============================================================================
+# place.tcl
+# Top repair and detailed placement
+# ============================================================================
+
+source flow/szd_top/setup.tcl
+load_stage global
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Timing repair rebuffers the scan enable past the fanout limit of 8.
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+save_stage placed
