@@ -80,8 +80,8 @@ module szd_top_tb;
   longint      cycle;
   longint      since_reset;
   bit          reset_seen;
+  bit          was_in_reset;
   longint      accepted;
-  longint      accepted_since_reset;
   int          refused_after_clear;
   longint      stall;
   longint      longest_stall;
@@ -201,29 +201,26 @@ module szd_top_tb;
   always @(posedge clk) begin
     int score_total;
     int frames_total;
+    bit in_reset;
+    bit entering;
     cycle++;
 
-    // reset and clearing
-    if (rst_n !== 1'b1) begin
-      if (reset_seen && acq_ready !== 1'b0) begin
+    // The logic enters reset at the first edge that samples rst_n low. A
+    // transfer at that edge still completes at the ports and is checked, and
+    // from the next edge on both handshake outputs must be low.
+    in_reset = (rst_n !== 1'b1);
+    entering = in_reset && !was_in_reset && reset_seen;
+    if (in_reset && !entering && reset_seen) begin
+      if (acq_ready !== 1'b0) begin
         fail("acq_ready is not low in reset");
       end
-      if (reset_seen && det_valid !== 1'b0) begin
+      if (det_valid !== 1'b0) begin
         fail("det_valid is not low in reset");
       end
-      if (since_reset != 0) begin
-        reset_count++;
-      end
-      reset_seen           = 1'b1;
-      since_reset          = 0;
-      accepted_since_reset = 0;
-      refused_after_clear  = 0;
-      held                 = 1'b0;
-      model.reset();
-      latency_start.delete();
-    end else begin
-      since_reset++;
+    end
 
+    if (!in_reset) begin
+      since_reset++;
       if (reset_seen) begin
         if ($isunknown(acq_ready) || $isunknown(det_valid) || $isunknown(scan_out)) begin
           fail($sformatf("unknown control output: acq_ready=%b det_valid=%b scan_out=%b",
@@ -243,12 +240,14 @@ module szd_top_tb;
           fail("a beat offered since the end of clearing was not accepted");
         end
       end
-
-      // detection
       if (held && det_valid === 1'b1 && det_data !== held_data) begin
         fail($sformatf("det_data changed from %h to %h while det_ready was low",
                        held_data, det_data));
       end
+    end
+
+    if (!in_reset || entering) begin
+      // detection
       if (det_valid === 1'b1 && det_ready) begin
         if (det_data[47]) begin
           check_response(det_data);
@@ -261,7 +260,7 @@ module szd_top_tb;
 
       // acquisition
       if (acq_valid && acq_ready === 1'b1) begin
-        score_total = model.score_records.size();
+        score_total  = model.score_records.size();
         frames_total = model.frames_done;
         model.accept_beat(acq_data);
         if (model.frames_done != frames_total) begin
@@ -276,7 +275,6 @@ module szd_top_tb;
           end
         end
         accepted++;
-        accepted_since_reset++;
         current_valid = 1'b0;
         if (accepted == reset_trigger) begin
           reset_pending       = 1'b1;
@@ -285,6 +283,19 @@ module szd_top_tb;
         end
       end
     end
+
+    if (in_reset) begin
+      if (entering) begin
+        reset_count++;
+      end
+      reset_seen          = 1'b1;
+      since_reset         = 0;
+      refused_after_clear = 0;
+      held                = 1'b0;
+      model.reset();
+      latency_start.delete();
+    end
+    was_in_reset = in_reset;
 
     if (acq_valid && acq_ready !== 1'b1) begin
       stall++;
@@ -1185,8 +1196,8 @@ module szd_top_tb;
     cycle                = 0;
     since_reset          = 0;
     reset_seen           = 1'b0;
+    was_in_reset         = 1'b0;
     accepted             = 0;
-    accepted_since_reset = 0;
     refused_after_clear  = 0;
     stall                = 0;
     longest_stall        = 0;
