@@ -17,6 +17,16 @@ BAND_LIB_SLOW ?= $(BAND_VIEWS)/szd_band_slow.lib
 BAND_LIB_FAST ?= $(BAND_VIEWS)/szd_band_fast.lib
 export BAND_LEF BAND_LIB_SLOW BAND_LIB_FAST
 
+# The top's stages follow the views by their hash alone. Named as inputs,
+# the views would make this level rebuild the partition's layout, which its
+# own flow does.
+$(BUILD)/szd_top/band_views.sum: FORCE
+	@mkdir -p $(@D)
+	@for view in $(BAND_LEF) $(BAND_LIB_SLOW) $(BAND_LIB_FAST); do \
+	  if [ -f $$view ]; then $(HASH) $$view; else echo "missing $$view"; fi; \
+	done | $(HASH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -28,7 +38,7 @@ SOURCES_szd_top   := rtl/common/szd_pkg.sv \
                      $(wildcard rtl/top/*.sv) rtl/band/szd_band.sv
 SDC_FILES_szd_top := constraints/szd_top_func.sdc
 
-$(eval $(call input_sum,$(BUILD)/szd_top/synth.sum,$(SYNTH_VERSION) $(SYNTH_AROUND_PARTITION),$(SOURCES_szd_top) $(SDC_FILES_szd_top) $(wildcard $(BAND_LIB_SLOW)) tools/synth_top.tcl flow/common/kit.tcl))
+$(eval $(call input_sum,$(BUILD)/szd_top/synth.sum,$(SYNTH_VERSION) $(SYNTH_AROUND_PARTITION),$(SOURCES_szd_top) $(SDC_FILES_szd_top) $(BUILD)/szd_top/band_views.sum tools/synth_top.tcl flow/common/kit.tcl))
 
 $(BUILD)/szd_top/synth.v: $(BUILD)/szd_top/synth.sum
 	@mkdir -p $(BUILD)/szd_top/logs $(BUILD)/szd_top/reports
@@ -48,7 +58,7 @@ szd_top-synth: $(BUILD)/szd_top/synth.v
 # Layout
 # ------------------------------------------------------------------------------
 
-FILES_szd_top           := flow/szd_top/setup.tcl $(BAND_LEF) $(BAND_LIB_SLOW) $(BAND_LIB_FAST)
+FILES_szd_top           := flow/szd_top/setup.tcl $(BUILD)/szd_top/band_views.sum
 FILES_szd_top_floorplan := flow/common/tracks.tcl flow/common/scan_swap.tcl flow/szd_top/pins.tcl
 FILES_szd_top_global    := flow/szd_top/scan_stitch.tcl
 
