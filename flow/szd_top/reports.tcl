@@ -50,6 +50,21 @@ foreach inst [insts_of_master $state_sram] {
     -group_path_count 3 -digits 3 >> $sram_paths
 }
 
+# Every hop of the chain and score buses meets one budget, whether the top
+# drives it, a neighbour across a channel or the partition row's end.
+set hops $reports/place_hops.txt
+close [open $hops w]
+set row [lsort [lmap inst [insts_of_master $band_master] {$inst getName}]]
+foreach west [concat {{}} $row] east [concat $row {{}}] {
+  if {$east ne ""} {
+    set ends [get_pins "$east/chain_in_* $east/score_in*"]
+    report_checks -path_delay max -corner slow -to $ends -format end -group_path_count 3 -digits 3 >> $hops
+  } else {
+    set ends [get_pins "$west/chain_out_* $west/score_out*"]
+    report_checks -path_delay max -corner slow -through $ends -format end -group_path_count 3 -digits 3 >> $hops
+  }
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 
 # ----------------------------------------------------------------------------
