@@ -55,8 +55,10 @@ module szd_chain_tx
   assign send_phasor = phasor_valid & (phasor_band == LAST_BAND);
 
   always_ff @(posedge clk) begin
-    if (phasor_valid & ~send_phasor) begin
-      collect[16 * phasor_band +: 16] <= phasor;
+    for (int band = 0; band < LAST_BAND; band++) begin
+      if (phasor_valid & (phasor_band == 2'(band))) begin
+        collect[16 * band +: 16] <= phasor;
+      end
     end
     if (score_valid) begin
       power_score <= score;
