@@ -61,7 +61,7 @@
       "+test=ordering",
       "+test=wrap",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",
