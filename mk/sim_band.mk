@@ -41,6 +41,7 @@ BAND_VERILATOR_FLAGS ?= --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 BAND_RUNS ?= test=workload \
              test=config,band=1,seed=11 \
              test=config,band=3,seed=12 \
+             test=config,band=2,seed=17 \
              test=reset,band=2,seed=13 \
              test=reset,band=1,seed=14,held=1 \
              test=saturate,band=1,seed=15 \
@@ -48,6 +49,7 @@ BAND_RUNS ?= test=workload \
 
 BAND_PERIOD := +period_ns=8
 
+BAND_LANES     ?= 3 10
 BAND_LANES_RUN ?= test=workload
 
 # ----------------------------------------------------------------------------
@@ -110,9 +112,9 @@ sim-band: $(BAND_SIM_BIN)
 
 # The bench itself holds the sweep to 32 G(LANES) plus its pipeline allowance,
 # and the figure is checked here once more against G.
-sim-band-lanes: $(BAND_SIM_DIR)/lanes3/obj/Vszd_band_tb $(BAND_SIM_DIR)/lanes10/obj/Vszd_band_tb
+sim-band-lanes: $(foreach lanes,$(BAND_LANES),$(BAND_SIM_DIR)/lanes$(lanes)/obj/Vszd_band_tb)
 	@status=0; total=0; \
-	for lanes in 3 10; do \
+	for lanes in $(BAND_LANES); do \
 	  dir=$(BAND_SIM_DIR)/lanes$$lanes; \
 	  $(call band_run,$$dir/obj/Vszd_band_tb,$(BAND_LANES_RUN),$$dir); \
 	  groups=$$(awk -v l=$$lanes 'BEGIN {for (n = 1; n < 128; n++) g += int((n + l - 1) / l); print g}'); \

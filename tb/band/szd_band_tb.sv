@@ -319,7 +319,7 @@ module szd_band_tb;
       fail($sformatf("score_out %08h, expected one of%s (score_in %08h)",
                      score_out, text, sweep.score_in_value));
     else if (choices.size() > 1)
-      $display("sweep with %0d pair-weight writes: score_out %08h among %0d accepted scores",
+      $display("pair-weight writes during the sweep %0d: score_out %08h among %0d accepted scores",
                sweep.written_word.size(), score_out, choices.size());
 
     length = cycle - sweep.start_cycle;
@@ -670,32 +670,36 @@ module szd_band_tb;
 
   // Own-band configuration traffic while a sweep runs. Writes go to a few
   // words only, because each word written during a sweep multiplies the
-  // scores that are accepted.
+  // scores that are accepted, and they are spread over the whole sweep.
   task automatic config_during_sweep();
     int words [$];
-    for (int n = 0; n < 5; n++) words.push_back($urandom_range(0, 511));
+    words = '{0, 507};
+    repeat (3) words.push_back($urandom_range(1, 506));
     sweep_writes = 0;
     while (sweep != null) begin
       int roll;
+      int word;
+      int half;
       roll = $urandom_range(0, 99);
-      if (roll < 3 && responses.size() == 0) begin
+      word = words[$urandom_range(0, words.size() - 1)];
+      half = $urandom_range(0, 1);
+      if (sweep_writes < 10 && responses.size() < 3 && $urandom_range(0, SWEEP_MIN / 8) == 0) begin
+        case ($urandom_range(0, 2))
+          0: send(write_beat(band, word, half, $urandom));
+          1: begin
+            send(write_beat(band, word, half, $urandom));
+            send(read_beat(band, word, half));
+          end
+          default: begin
+            send(read_beat(band, word, half));
+            send(write_beat(band, word, half, $urandom));
+            send(read_beat(band, word, half));
+          end
+        endcase
+        sweep_writes++;
+      end else if (roll < 3 && responses.size() == 0) begin
         repeat (4) send(own_read());
-      end else if (roll < 5 && sweep_writes < 8) begin
-        int word, half;
-        word = words[$urandom_range(0, words.size() - 1)];
-        half = $urandom_range(0, 1);
-        send(write_beat(band, word, half, $urandom));
-        if (responses.size() < 4 && $urandom_range(0, 1) == 0) send(read_beat(band, word, half));
-        sweep_writes++;
-      end else if (roll < 7 && responses.size() < 3 && sweep_writes < 8) begin
-        int word, half;
-        word = words[$urandom_range(0, words.size() - 1)];
-        half = $urandom_range(0, 1);
-        send(read_beat(band, word, half));
-        send(write_beat(band, word, half, $urandom));
-        send(read_beat(band, word, half));
-        sweep_writes++;
-      end else if (roll < 45) begin
+      end else if (roll < 40) begin
         send(passing_beat());
       end else begin
         idle(1);
