@@ -23,6 +23,10 @@ SYNTH_VERSION := gatesyn 0.19.0
 PNR         := laypnr -threads $(THREADS) -no_splash -exit
 PNR_VERSION := laypnr 0.25.0
 
+# Detailed routing, also within an ECO, is allowed twice the threads.
+ROUTE_THREADS := 8
+PNR_ROUTE     := laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+
 # ------------------------------------------------------------------------------
 # Simulation and equivalence
 # ------------------------------------------------------------------------------
