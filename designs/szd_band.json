@@ -43,8 +43,9 @@
       "+test=workload",
       "+test=config +band=1 +seed=11",
       "+test=config +band=3 +seed=12",
+      "+test=config +band=2 +seed=17",
       "+test=reset +band=2 +seed=13",
-      "+test=reset +band=1 +seed=14",
+      "+test=reset +band=1 +seed=14 +held=1",
       "+test=saturate +band=1 +seed=15",
       "+test=edges +band=3 +seed=16"
     ]
