@@ -6,7 +6,8 @@
 # Sign-off reads the open flow's platform views of the kit, whose technology
 # LEF names its via rules and TopMetal1 pitch differently from the kit's own.
 # Every view is therefore taken from the platform, and from the kit only
-# where the platform has none (the 256x16 SRAM).
+# where the platform has none (the 256x16 SRAM) or is wrong (the SRAMs'
+# Liberty, below).
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_root     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -48,11 +49,15 @@ set sram_masters {
   RM_IHPSG13_1P_256x16_c2_bm_bist
 }
 
+# The SRAMs' Liberty comes from the kit's own release. The platform's copy
+# differs from it in one line, the A_DOUT capacitance limit, which it gives
+# as 6.4e-14 in a library whose unit is the pF. The kit gives 0.064 pF, the
+# end of the pin's delay tables.
 proc liberty_files {corner} {
-  global corner_cells corner_srams sram_masters
+  global corner_cells corner_srams sram_masters kit_root
   set files [list [kit_view lib sg13g2_stdcell [dict get $corner_cells $corner].lib]]
   foreach master $sram_masters {
-    lappend files [kit_view lib sg13g2_sram ${master}_[dict get $corner_srams $corner].lib]
+    lappend files $kit_root/sg13g2_sram/lib/${master}_[dict get $corner_srams $corner].lib
   }
   return $files
 }
