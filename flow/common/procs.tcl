@@ -26,10 +26,16 @@ proc read_views {} {
 # The flow times the functional mode with scan_en free, so that the shift
 # paths between flops get their hold repair in the same session. Reports of
 # the functional mode as signed off pass "held".
+#
+# scan_en changes only between shift cycles, which take five functional
+# periods, so its own paths get five periods in the flow. Sign-off holds it
+# constant in both modes.
 proc read_constraints {{scan_enable free}} {
   read_sdc $::env(FLOW_SDC)
   if {$scan_enable eq "free"} {
     unset_case_analysis [get_ports scan_en]
+    set_multicycle_path -setup 5 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -from [get_ports scan_en]
   }
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   set_dont_use $::dont_use_layout
