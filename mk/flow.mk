@@ -8,6 +8,11 @@ export FLOW_HOME
 
 HASH := sha256sum
 
+# Open tools for the GDS merge and the layout picture
+PYTHON_EXE   ?= python3
+GDS_MERGE    := $(PYTHON_EXE)
+LAYOUT_IMAGE := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 4
+
 # Files that every stage of every level reads
 FLOW_COMMON := flow/common/kit.tcl flow/common/procs.tcl
 
@@ -48,19 +53,23 @@ $(1)-synth: $(BUILD)/$(1)/synth.v
 .PHONY: $(1)-synth
 endef
 
+# A stage runs with $(PNR) unless PNR_LEVEL_STAGE names another command line,
+# as for detailed routing with more threads.
+stage_command = $(or $(PNR_$(1)_$(2)),$(PNR))
+
 # $(call flow_stage,LEVEL,STAGE,INPUT,OUTPUT)
 # Runs flow/LEVEL/STAGE.tcl, which reads INPUT and writes OUTPUT in
 # $(BUILD)/LEVEL. The stage's own scripts are the files that LEVEL_STAGE_FILES
 # names, besides the shared ones.
 define flow_stage
-$(call input_sum,$(BUILD)/$(1)/$(2).sum,$(PNR_VERSION) $(PNR),$(BUILD)/$(1)/$(3) flow/$(1)/$(2).tcl $(FILES_$(1)) $(FILES_$(1)_$(2)) $(SDC_FILES_$(1)) $(FLOW_COMMON))
+$(call input_sum,$(BUILD)/$(1)/$(2).sum,$(PNR_VERSION) $(call stage_command,$(1),$(2)),$(BUILD)/$(1)/$(3) flow/$(1)/$(2).tcl $(FILES_$(1)) $(FILES_$(1)_$(2)) $(SDC_FILES_$(1)) $(FLOW_COMMON))
 
 $(BUILD)/$(1)/$(4): $(BUILD)/$(1)/$(2).sum
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(1): $(2)"
 	@start=$$$$(date +%s); \
 	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_SDC=$(firstword $(SDC_FILES_$(1))) \
-	  $(PNR) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  $(call stage_command,$(1),$(2)) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" > $(BUILD)/$(1)/logs/$(2).time
 
@@ -81,9 +90,19 @@ APART_szd_band     := szd_lane
 FILES_szd_band           := flow/szd_band/setup.tcl
 FILES_szd_band_floorplan := flow/common/tracks.tcl flow/common/scan_swap.tcl \
                             flow/szd_band/macros.tcl flow/szd_band/pins.tcl
-FILES_szd_band_global    := flow/common/scan_stitch.tcl
+FILES_szd_band_global    := flow/common/scan_stitch.tcl flow/szd_band/read_registers.tcl
+FILES_szd_band_reports   := flow/szd_band/summary.tcl
+FILES_szd_band_cts       := flow/szd_band/summary.tcl
+FILES_szd_band_groute    := flow/szd_band/summary.tcl
+FILES_szd_band_route     := flow/szd_band/summary.tcl
+FILES_szd_band_eco       := flow/szd_band/summary.tcl
+FILES_szd_band_final     := flow/szd_band/summary.tcl
 FILES_szd_band_views_slow := flow/szd_band/views.tcl
+FILES_szd_band_views_typ  := flow/szd_band/views.tcl
 FILES_szd_band_views_fast := flow/szd_band/views.tcl
+
+PNR_szd_band_route := $(PNR_ROUTE)
+PNR_szd_band_eco   := $(PNR_ROUTE)
 
 $(eval $(call synth_stage,szd_band))
 $(eval $(call flow_stage,szd_band,floorplan,synth.v,floorplan.odb))
@@ -91,19 +110,65 @@ $(eval $(call flow_stage,szd_band,grid,floorplan.odb,grid.odb))
 $(eval $(call flow_stage,szd_band,global,grid.odb,global.odb))
 $(eval $(call flow_stage,szd_band,place,global.odb,placed.odb))
 $(eval $(call flow_stage,szd_band,reports,placed.odb,reports/place_area.txt))
-$(eval $(call flow_stage,szd_band,views_slow,placed.odb,views/szd_band_slow.lib))
-$(eval $(call flow_stage,szd_band,views_fast,placed.odb,views/szd_band_fast.lib))
+$(eval $(call flow_stage,szd_band,cts,placed.odb,cts.odb))
+$(eval $(call flow_stage,szd_band,groute,cts.odb,groute.odb))
+$(eval $(call flow_stage,szd_band,route,groute.odb,routed.odb))
+$(eval $(call flow_stage,szd_band,eco,routed.odb,eco.odb))
+$(eval $(call flow_stage,szd_band,final,eco.odb,final.odb))
+$(eval $(call flow_stage,szd_band,views_slow,final.odb,views/szd_band_slow.lib))
+$(eval $(call flow_stage,szd_band,views_typ,final.odb,views/szd_band_typ.lib))
+$(eval $(call flow_stage,szd_band,views_fast,final.odb,views/szd_band_fast.lib))
 
-szd_band-views: szd_band-views_slow szd_band-views_fast
+szd_band-views: szd_band-views_slow szd_band-views_typ szd_band-views_fast
 .PHONY: szd_band-views
 
 $(BUILD)/szd_band/placed.def: $(BUILD)/szd_band/placed.odb
+$(BUILD)/szd_band/final.def: $(BUILD)/szd_band/final.odb
+
+# ------------------------------------------------------------------------------
+# Band partition GDS and picture
+# ------------------------------------------------------------------------------
+
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAMS_szd_band := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# The LEF views are the flow's own, and the layouts the kit's.
+GDS_LEFS_szd_band  := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+                      $(foreach sram,$(SRAMS_szd_band),$(KIT_PLATFORM)/lef/$(sram).lef)
+GDS_CELLS_szd_band := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                      $(foreach sram,$(SRAMS_szd_band),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+
+$(BUILD)/szd_band/final.gds: $(BUILD)/szd_band/final.def scripts/merge_gds.py
+	@echo "szd_band: gds"
+	@start=$$(date +%s); \
+	$(GDS_MERGE) scripts/merge_gds.py --def $< --top szd_band --out $@ \
+	  --map $(KIT_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS_szd_band)) \
+	  $(addprefix --gds ,$(GDS_CELLS_szd_band)) \
+	  > $(BUILD)/szd_band/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/szd_band/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(BUILD)/szd_band/logs/gds.time
+
+# The viewer writes its picture only to an absolute path.
+doc/szd_band_layout.png: $(BUILD)/szd_band/final.def scripts/layout_image.tcl
+	DEF=$< IMAGE=$(abspath $@) IMAGE_WIDTH=600 IMAGE_LEFS="$(GDS_LEFS_szd_band)" \
+	  $(LAYOUT_IMAGE) scripts/layout_image.tcl \
+	  > $(BUILD)/szd_band/logs/image.log 2>&1 || { tail -20 $(BUILD)/szd_band/logs/image.log; exit 1; }
+
+szd_band-gds: $(BUILD)/szd_band/final.gds
+szd_band-image: doc/szd_band_layout.png
+szd_band-all: szd_band-gds szd_band-views
+.PHONY: szd_band-gds szd_band-image szd_band-all
 
 # ------------------------------------------------------------------------------
 # Floorplan check
 # ------------------------------------------------------------------------------
 
 check-floorplan-szd_band: $(BUILD)/szd_band/placed.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/szd_band/setup.tcl
+
+# The same targets on the final layout, with clock tree, repair and fill.
+check-floorplan-szd_band-final: $(BUILD)/szd_band/final.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/szd_band/setup.tcl
 
 # The check must reject a small layout with known faults.
@@ -115,7 +180,7 @@ check-floorplan-fails:
 	@cat $(BUILD)/floorplan_faults.txt
 	@echo "check_floorplan rejected the faulty layout, as it must"
 
-.PHONY: check-floorplan-szd_band check-floorplan-fails
+.PHONY: check-floorplan-szd_band check-floorplan-szd_band-final check-floorplan-fails
 
 # ------------------------------------------------------------------------------
 # Early sign-off

@@ -59,8 +59,64 @@ set supply_pin_layer TopMetal1
 # Placement
 # ------------------------------------------------------------------------------
 
-# The lane guides cover a register column and reach into the band under it,
-# where the lanes meet the crossbar and the scorer.
-set column_a_guide {125.78 482.5 337.2 1470.42}
-set column_b_guide {582.78 482.5 794.2 1470.42}
+# Every net from a register column to the band crosses the banks' south
+# edge (y = 682.5) between the banks, on Metal2 or Metal4 alone. Each lane
+# therefore lies wholly on one side of it. The first lane of each column
+# goes with half of the row register into the band under the column, and
+# the other lanes into the column.
+set column_a_guide {125.78 684.5 337.2 1470.42}
+set column_b_guide {582.78 684.5 794.2 1470.42}
+set band_a_guide   {125.78 400.0 337.2 680.5}
+set band_b_guide   {582.78 400.0 794.2 680.5}
 set place_density 0.62
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too, so no leaf buffer
+# drives more than 8 sinks. The skew bound keeps the tree inside the
+# partition's 0.4 ns share with room for routing.
+set cts_cluster_size 8
+set cts_max_skew     0.30
+set cts_setup_margin 0.0
+
+# Hold into the SRAMs needed 0.1 ns in hand to pass at sign-off.
+set cts_hold_margin  0.10
+
+# Stages after the tree read the constraints with the tree built, so that
+# the port budgets count from the registers' mean arrival.
+proc load_clocked_stage {stage {scan_enable free}} {
+  set ::clock_tree_built 1
+  load_stage $stage $scan_enable
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# About 1,160 nets cross the banks' south edge, all of them within the two
+# register columns and on Metal2 or Metal4, which give 880 tracks each
+# there. Metal2 and Metal4 therefore keep most of their capacity. Metal3
+# carries the turns from the columns to the crossbar between them.
+set route_adjustments {
+  Metal2 0.15
+  Metal3 0.30
+  Metal4 0.05
+  Metal5 0.15
+}
+set route_setup_margin 0.0
+set route_hold_margin  0.10
+
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 10
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# Decap cells break rule M1.b of the kit's deck, so the rows take plain fill.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules  $kit_platform/rcx_patterns.rules
+
