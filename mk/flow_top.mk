@@ -71,6 +71,79 @@ $(eval $(call flow_stage,szd_top,reports,placed.odb,reports/place_area.txt))
 $(BUILD)/szd_top/placed.def: $(BUILD)/szd_top/placed.odb
 
 # ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+FILES_szd_top_cts    := flow/szd_top/summary.tcl
+FILES_szd_top_groute := flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl
+FILES_szd_top_route  := flow/szd_top/summary.tcl
+FILES_szd_top_eco    := flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl
+FILES_szd_top_final  := flow/szd_top/summary.tcl
+
+PNR_szd_top_route := $(PNR_ROUTE)
+PNR_szd_top_eco   := $(PNR_ROUTE)
+
+$(eval $(call flow_stage,szd_top,cts,placed.odb,cts.odb))
+$(eval $(call flow_stage,szd_top,groute,cts.odb,groute.odb))
+$(eval $(call flow_stage,szd_top,route,groute.odb,routed.odb))
+$(eval $(call flow_stage,szd_top,eco,routed.odb,eco.odb))
+$(eval $(call flow_stage,szd_top,final,eco.odb,final.odb))
+
+$(BUILD)/szd_top/final.def: $(BUILD)/szd_top/final.odb
+
+# ------------------------------------------------------------------------------
+# Assembled GDS and picture
+# ------------------------------------------------------------------------------
+
+# The partition's GDS is followed by its hash, as its views are.
+BAND_GDS ?= $(BUILD)/szd_band/final.gds
+
+$(BUILD)/szd_top/band_gds.sum: FORCE
+	@mkdir -p $(@D)
+	@if [ -f $(BAND_GDS) ]; then $(HASH) $(BAND_GDS); else echo "missing $(BAND_GDS)"; fi \
+	  | $(HASH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+TOP_GDS_MERGE := python3
+TOP_IMAGE     := QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit
+TOP_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOP_SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+                 RM_IHPSG13_1P_256x16_c2_bm_bist
+
+# The LEF views are the flow's own and the layouts the kit's. The 256x64
+# SRAM stands only inside the partition, whose GDS takes the top's copy.
+GDS_LEFS_szd_top  := $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+                     $(foreach sram,$(TOP_SRAMS),$(firstword $(wildcard \
+                       $(TOP_PLATFORM)/lef/$(sram).lef $(TOP_KIT_REF)/sg13g2_sram/lef/$(sram).lef))) \
+                     $(BAND_LEF)
+GDS_CELLS_szd_top := $(TOP_KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                     $(foreach sram,$(TOP_SRAMS),$(TOP_KIT_REF)/sg13g2_sram/gds/$(sram).gds)
+
+# The stage writes the DEF beside its database, so rules that read the DEF
+# follow the database, whose date make knows once the stage has run.
+$(BUILD)/szd_top/final.gds: $(BUILD)/szd_top/final.odb $(BUILD)/szd_top/band_gds.sum flow/szd_top/merge_gds.py
+	@echo "szd_top: gds"
+	@mkdir -p $(BUILD)/szd_top/gds_scratch
+	@start=$$(date +%s); \
+	$(TOP_GDS_MERGE) flow/szd_top/merge_gds.py --def $(BUILD)/szd_top/final.def --top szd_top --out $@ \
+	  --map $(TOP_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS_szd_top)) \
+	  $(addprefix --gds ,$(GDS_CELLS_szd_top)) --partition szd_band=$(BAND_GDS) \
+	  --scratch $(BUILD)/szd_top/gds_scratch \
+	  > $(BUILD)/szd_top/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/szd_top/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(BUILD)/szd_top/logs/gds.time
+
+doc/szd_top_layout.png: $(BUILD)/szd_top/final.odb flow/szd_top/image.tcl
+	DEF=$(BUILD)/szd_top/final.def IMAGE=$(abspath $@) IMAGE_WIDTH=600 $(TOP_IMAGE) flow/szd_top/image.tcl \
+	  > $(BUILD)/szd_top/logs/image.log 2>&1 || { tail -20 $(BUILD)/szd_top/logs/image.log; exit 1; }
+
+szd_top-gds: $(BUILD)/szd_top/final.gds
+szd_top-image: doc/szd_top_layout.png
+szd_top-all: szd_top-gds szd_top-image
+.PHONY: szd_top-gds szd_top-image szd_top-all
+
+# ------------------------------------------------------------------------------
 # Early sign-off
 # ------------------------------------------------------------------------------
 

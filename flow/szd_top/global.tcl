@@ -119,6 +119,57 @@ foreach {pipe eastward side} {u_clear_pipe 1 -1 u_return_pipe 0 0} {
 }
 
 # ----------------------------------------------------------------------------
+# South margin blockages
+# ----------------------------------------------------------------------------
+
+# The margin under the partitions is the only way from the west strip to the
+# channels and the east strip. Left open, the placer drew about 700
+# configuration and chain transmitter cells into its west end, and global
+# routing overflowed there by up to 17 tracks a gcell. Partial blockages
+# between the pipeline guides keep it for wires, pipeline stages and the
+# clock and repair buffers.
+set margin_edges [list [expr {[lindex $band_x 0] - $channel}]]
+foreach x [lsort -real $band_x] {
+  set middle [expr {$x + $band_width / 2}]
+  lappend margin_edges [expr {$middle - $margin_guide_width}] [expr {$middle + $margin_guide_width}]
+}
+lappend margin_edges [expr {[lindex $band_x end] + $band_width}]
+foreach {x0 x1} $margin_edges {
+  create_blockage -region [list $x0 $core_y0 $x1 $band_y0] -max_density $margin_density
+}
+
+# ----------------------------------------------------------------------------
+# Channel blockages
+# ----------------------------------------------------------------------------
+
+# The channels between partitions hold only the hop wires, their hold
+# buffers and diodes, and the clock to each partition's clk pin, all within
+# the span of the partition's side pins. Left open, the channels took about
+# 2,000 spectral unit and repair cells up to 2 mm from their SRAMs. The span
+# of side pins keeps a partial blockage and the rest of each channel is
+# closed.
+set band [[ord::get_db] findMaster $band_master]
+set side_pins {}
+foreach mterm [$band getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape xMin] == 0 || [$shape xMax] == [$band getWidth]} {
+        lappend side_pins [microns [$shape yMin]] [microns [$shape yMax]]
+      }
+    }
+  }
+}
+set pins_y0 [expr {$band_y0 + [tcl::mathfunc::min {*}$side_pins] - $channel_pin_reach}]
+set pins_y1 [expr {$band_y0 + [tcl::mathfunc::max {*}$side_pins] + $channel_pin_reach}]
+set band_y1 [expr {$band_y0 + [microns [$band getHeight]]}]
+foreach west [lrange $band_x 0 end-1] east [lrange $band_x 1 end] {
+  set x0 [expr {$west + $band_width}]
+  create_blockage -region [list $x0 $band_y0 $east $pins_y0]
+  create_blockage -region [list $x0 $pins_y0 $east $pins_y1] -max_density $margin_density
+  create_blockage -region [list $x0 $pins_y1 $east $band_y1]
+}
+
+# ----------------------------------------------------------------------------
 # Combiner
 # ----------------------------------------------------------------------------
 
@@ -130,16 +181,56 @@ set combiner_box [list $east_x0 [expr {$band_y0 + [lindex $combiner_span 0]}] \
 guide_region combiner [list $combiner_box] [insts_named {^u_combiner\.}]
 
 # ----------------------------------------------------------------------------
+# West strip units
+# ----------------------------------------------------------------------------
+
+# The spectral unit's phasor stage has few nets to the rest, so the first
+# placement spread about 1,700 of its cells into the channels and the east
+# strip. Every unit of the west strip is therefore guided into it.
+set west_box [list [microns [$core xMin]] $core_y0 [lindex $band_x 0] [microns [$core yMax]]]
+guide_region west_strip [list $west_box] \
+  [insts_named {^u_(receiver|config|spectral|band_power|chain_tx)\.}]
+
+# ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
 global_placement -density $place_density
 source flow/szd_top/scan_stitch.tcl
 
+# Cells that later steps add belong to no guide, and a guide keeps every
+# other cell out, so the buffers of the west strip would go to the east
+# strip. The west strip's guide therefore ends with the first placement.
+set west_region [[block] findRegion west_strip]
+foreach group [$west_region getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $west_region
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -incremental -density $place_density
+
+# ----------------------------------------------------------------------------
+# Guides and partial blockages
+# ----------------------------------------------------------------------------
+
+# The legalizer treats every guide as a fence and fills no partial blockage
+# beyond its density, so both end with global placement. Clock, repair and
+# diode cells then go where their nets need them, the closed parts of the
+# channels aside.
+foreach region [[block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 save_stage global

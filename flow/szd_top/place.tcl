@@ -7,6 +7,10 @@ source flow/szd_top/setup.tcl
 load_stage global
 
 estimate_parasitics -placement
+
+# Sign-off wants a buffer at every port that switches, and repair leaves
+# ports whose nets are short without one.
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 

@@ -85,4 +85,65 @@ set tm2_offset    6.0
 
 set place_density      0.62
 set margin_guide_width 60.0
+set margin_density     10
+set channel_pin_reach  20.0
 set combiner_span      {100.0 900.0}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps
+# the top's part of the tree inside the 0.2 ns allowed between partition
+# clock pins, with room for routing.
+set cts_cluster_size 8
+set cts_max_skew     0.15
+set cts_setup_margin 0.0
+set cts_hold_margin  0.10
+
+# Stages after the tree read the constraints with the tree built, so that
+# the port budgets count from the registers' mean arrival.
+proc load_clocked_stage {stage {scan_enable free}} {
+  set ::clock_tree_built 1
+  load_stage $stage $scan_enable
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Every signal between the west strip, the channels and the east strip runs
+# through the south margin on Metal3 and Metal5, so no layer gives up more
+# than 30% of its capacity.
+set route_adjustments {
+  Metal2    0.30
+  Metal3    0.30
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+set route_setup_margin 0.0
+set route_hold_margin  0.10
+
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 20
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# Setup slack at global route reads worse than on extracted wires, so a
+# small miss there still routes and is left to the ECO.
+set route_entry_miss 0.10
+
+# Decap cells break rule M1.b of the kit's deck, so the rows take plain fill.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules  $kit_platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set eco_setup_margin 0.0
+set eco_hold_margin  0.05
