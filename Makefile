@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile
+# Simulation, flow, sign-off and hand-off targets
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+BUILD       ?= build
+LEVELS      := szd_band szd_top
+
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+include mk/sim.mk
+include mk/sim_band.mk
+include mk/flow.mk
+include mk/flow_top.mk
+include mk/verif.mk
+
+.PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
+        check-flow check-flow-fails signoff signoff-band signoff-top lock handoff
+
+help:
+	@echo "make ci               checks run on every landing"
+	@echo "make sim-band         partition testbench"
+	@echo "make sim-top          top testbench"
+	@echo "make szd_band-all     partition from RTL to GDS and views"
+	@echo "make szd_top-all      top from RTL to the assembled GDS"
+	@echo "make verif            equivalence, scan shift, flat timing, clock figures"
+	@echo "make signoff          every level from a clean checkout, then sign-off"
+	@echo "make handoff          hand-off views in build/handoff"
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+CI := $(BUILD)/ci
+
+ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif
+	@echo "CI PASS"
+
+lock:
+	signoff lock
+
+# Bench and mutants of both levels, from the sources alone
+ci-function:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out $(CI)/$$level-function; \
+	done
+
+# The flow at full size, through detailed routing, at every level
+ci-flow:
+	$(MAKE) szd_band-all
+	$(MAKE) szd_top-all
+
+# Unconstrained endpoints, unmatched constraints, illegal macros, open
+# supplies, unrouted nets, router markers and negative slack fail here unless
+# signoff/pending lists them.
+ci-gate: check-flow check-flow-fails
+
+check-flow: $(foreach level,$(LEVELS),$(CI)/check-flow-$(level).log)
+	@for log in $^; do \
+	  if grep -E "WARNING STA-[0-9]+" $$log | grep -Eiq "not found|no match"; then \
+	    grep -E "WARNING STA-[0-9]+" $$log; echo "a constraint matches nothing ($$log)"; exit 1; \
+	  fi; \
+	done
+
+$(CI)/check-flow-%.log: FORCE
+	@mkdir -p $(@D)
+	FLOW_LEVEL=$* FLOW_RESULTS=$(BUILD)/$* FLOW_SDC=constraints/$*_func.sdc \
+	  $(PNR) scripts/check_flow.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep "FLOW CHECK" $@
+
+# The gate must reject a database without wires and a constraint that
+# matches nothing.
+check-flow-fails:
+	@mkdir -p $(CI)
+	@if FLOW_LEVEL=szd_band FLOW_RESULTS=$(BUILD)/szd_band FLOW_SDC=constraints/szd_band_func.sdc \
+	    CHECK_STAGE=cts $(PNR) scripts/check_flow.tcl > $(CI)/check-flow-fails.log 2>&1; then \
+	  echo "the flow gate passed a database without wires"; exit 1; \
+	fi
+	@grep -q "signal nets without wire" $(CI)/check-flow-fails.log
+	@echo "flow gate rejects the unrouted database"
+	@FLOW_LEVEL=szd_band FLOW_RESULTS=$(BUILD)/szd_band FLOW_SDC=tests/cases/unmatched_constraint.sdc \
+	  $(PNR) scripts/check_flow.tcl > $(CI)/check-flow-unmatched.log 2>&1 || true
+	@if ! grep -E "WARNING STA-[0-9]+" $(CI)/check-flow-unmatched.log | grep -Eiq "not found|no match"; then \
+	  echo "the flow gate missed a constraint that matches nothing"; exit 1; \
+	fi
+	@echo "flow gate rejects the unmatched constraint"
+
+# Constraints and taps of each level's placed database
+ci-early:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def -j $(THREADS) \
+	    --out $(CI)/$$level-early; \
+	done
+
+ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floorplan-fails
+
+ci-verif: equiv-band equiv-top equiv-band-fails
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds every level from committed files, then runs the sign-off command
+# and the project's own scripts. A level's whole run takes most of an hour.
+signoff: signoff-band signoff-top verif sim-top-lanes sim-band-lanes sim-top-4state
+
+signoff-band: szd_band-all
+	signoff run signoff/szd_band.toml -j 8 --out $(BUILD)/signoff/szd_band
+
+signoff-top: szd_top-all signoff-band
+	signoff run signoff/szd_top.toml -j 8 --out $(BUILD)/signoff/szd_top
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+HANDOFF := $(BUILD)/handoff
+
+handoff: szd_band-all szd_top-all
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/szd_band/views/szd_band.lef $(BUILD)/szd_band/views/szd_band_*.lib $(HANDOFF)/
+	cp $(BUILD)/szd_band/views/szd_band.v $(BUILD)/szd_band/views/szd_band.spef $(HANDOFF)/
+	cp $(BUILD)/szd_band/final.gds $(HANDOFF)/szd_band.gds
+	cp $(BUILD)/szd_top/final.gds $(HANDOFF)/szd_top.gds
+	cp constraints/szd_band_ports.sdc constraints/szd_*_func.sdc constraints/szd_*_shift.sdc $(HANDOFF)/
+	@ls -l $(HANDOFF)
