@@ -36,3 +36,7 @@ SIM_VERILATE   := poppy verilate --build-jobs $(THREADS)
 SIM_VERSION    := poppy 2026-12-14
 EQUIV          := eqcheck --threads $(THREADS)
 EQUIV_VERSION  := eqcheck 0.14.0
+
+# Four-state simulation of the top bench, from the file list that
+# mk/sim.mk writes
+SIM4 = poppy sim --threads 1 --build-threads 3 -DFUNCTIONAL -f $(SIM4_FILES) --top $(SIM4_TOP)
