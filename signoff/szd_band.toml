@@ -12,6 +12,15 @@ def   = "build/szd_band/final.def"
 gds   = "build/szd_band/final.gds"
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra rules are left out, as at a release, which sign-off
+# allows over 10,000 cells and which keeps the deck's run short.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
@@ -65,11 +74,21 @@ load_ff   = 10
 # Macros and inserted logic
 # ------------------------------------------------------------------------------
 
+# The SRAMs are timed by the kit's own Liberty, as in the flow. The
+# platform's copy gives A_DOUT a capacitance limit of 6.4e-14 pF.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 [[inserted]]
 hold   = { scan_en = 0 }
