@@ -139,10 +139,12 @@ GDS_LEFS_szd_band  := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg
 GDS_CELLS_szd_band := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                       $(foreach sram,$(SRAMS_szd_band),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds)
 
-$(BUILD)/szd_band/final.gds: $(BUILD)/szd_band/final.def scripts/merge_gds.py
+# The DEF is written with the database, so rules that read it depend on the
+# database, whose rule make knows to have run.
+$(BUILD)/szd_band/final.gds: $(BUILD)/szd_band/final.odb scripts/merge_gds.py
 	@echo "szd_band: gds"
 	@start=$$(date +%s); \
-	$(GDS_MERGE) scripts/merge_gds.py --def $< --top szd_band --out $@ \
+	$(GDS_MERGE) scripts/merge_gds.py --def $(BUILD)/szd_band/final.def --top szd_band --out $@ \
 	  --map $(KIT_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS_szd_band)) \
 	  $(addprefix --gds ,$(GDS_CELLS_szd_band)) \
 	  > $(BUILD)/szd_band/logs/gds.log 2>&1 \
@@ -150,8 +152,8 @@ $(BUILD)/szd_band/final.gds: $(BUILD)/szd_band/final.def scripts/merge_gds.py
 	echo "gds $$(( $$(date +%s) - start )) s" > $(BUILD)/szd_band/logs/gds.time
 
 # The viewer writes its picture only to an absolute path.
-doc/szd_band_layout.png: $(BUILD)/szd_band/final.def scripts/layout_image.tcl
-	DEF=$< IMAGE=$(abspath $@) IMAGE_WIDTH=600 IMAGE_LEFS="$(GDS_LEFS_szd_band)" \
+doc/szd_band_layout.png: $(BUILD)/szd_band/final.odb scripts/layout_image.tcl
+	DEF=$(BUILD)/szd_band/final.def IMAGE=$(abspath $@) IMAGE_WIDTH=600 IMAGE_LEFS="$(GDS_LEFS_szd_band)" \
 	  $(LAYOUT_IMAGE) scripts/layout_image.tcl \
 	  > $(BUILD)/szd_band/logs/image.log 2>&1 || { tail -20 $(BUILD)/szd_band/logs/image.log; exit 1; }
 
@@ -168,8 +170,8 @@ check-floorplan-szd_band: $(BUILD)/szd_band/placed.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/szd_band/setup.tcl
 
 # The same targets on the final layout, with clock tree, repair and fill.
-check-floorplan-szd_band-final: $(BUILD)/szd_band/final.def
-	python3 scripts/check_floorplan.py --def $< --settings flow/szd_band/setup.tcl
+check-floorplan-szd_band-final: $(BUILD)/szd_band/final.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/szd_band/final.def --settings flow/szd_band/setup.tcl
 
 # The check must reject a small layout with known faults.
 check-floorplan-fails:

@@ -29,7 +29,10 @@ set macro_places {
   {\.u_hist3\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist  796.2  682.5  R270
   {\.u_pairw\.u_macro$}  RM_IHPSG13_1P_512x64_c2_bm_bist  130.0    5.0  MX
 }
-set keepout 2.0
+# The kit's SRAMs draw their n-well 0.225 um past their outline, and the
+# cells' n-well reaches past the row ends, so 2 um left 1.71 to 1.77 um of
+# p-well between them, under the 1.8 um of rule NW.b1.
+set keepout 2.5
 
 # ------------------------------------------------------------------------------
 # Areas
