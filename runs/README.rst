@@ -1,0 +1,84 @@
+..
+   ===========================================================================
+   README.rst
+   Layout and sign-off runs of the detector
+   ===========================================================================
+
+============================
+SZD layout and sign-off runs
+============================
+
+The partition ``szd_band`` is taken from its placed database to GDS by the
+stages of ``flow/README.rst``, at the slow corner (1.08 V, 125 C) with hold
+also at the fast corner. Each run below was made from a clean build of the
+stages it names. Records of the runs that decided something lie beside this
+file, and short excerpts of sign-off reports in ``szd_band_signoff_*.json``.
+
+1. Partition runs
+=================
+
+The table gives the last stage each run reached and its figures there.
+Slacks are in ns at the slow corner for setup and at the fast corner for
+hold, from the flow's own extraction after the route and from its estimates
+before. Overflow counts gcell tracks over capacity in global routing, DRC
+the router's markers, and area the placed cell area without fill in mm2.
+
+====  ==========================  ========  ======  ======  =====  ========  ===  ======
+Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC  Area
+====  ==========================  ========  ======  ======  =====  ========  ===  ======
+1     placement as handed over    groute    0.076   0.000   0.093  17,158    n/a  0.4942
+2     lanes on one side of the    groute    0.208   0.000   0.100  0         n/a  0.4947
+      banks' edge, new layer
+      adjustments
+3     read registers fixed        groute    0.096   0.000   0.102  failed    n/a  0.5009
+      before global placement
+4     read registers fixed after  cts       0.007   0.000   0.102  2,991     n/a  0.4923
+      timing-driven placement
+5     ties split, scan_en kept    final     0.133   0.000   0.052  0         0    0.4955
+      from timing-driven
+      placement, kit's SRAM
+      Liberty
+6     port buffers                final     -0.355  -4.715  0.124  0         0    0.5010
+7     scan_en paths at one shift  final     0.088   0.000   0.072  0         0    0.4933
+      cycle, SRAM ties split
+8     keep-out of 2.5 um, ECO     final     0.006   0.000   0.130  0         0    0.4971
+      repairs the route's miss
+====  ==========================  ========  ======  ======  =====  ========  ===  ======
+
+Runs 1, 3 and 4 were global routes with congestion allowed, made only to
+measure the overflow, and their slacks come from the clock tree stage. The
+overflow of run 3 was not measured because the stage stopped at GRT-0116.
+Run 8 missed setup by 0.385 ns after the detailed route (TNS -2.802 ns), and
+its ECO stage repaired that. The table gives its figures after the ECO.
+
+2. Sign-off runs
+================
+
+The sign-off runs of the partition are listed below, each on the layout of
+the run named.
+
+==================  ======  ==========================  ======  ======  ========
+Sign-off run        Layout  Checks                      Setup   Hold    Verdict
+==================  ======  ==========================  ======  ======  ========
+``so_timing``       5       slack, electrical, clocks   0.049   0.037   FAIL
+``so_timing2``      7       slack, electrical, clocks   0.039   0.062   PARTIAL
+``so_full``         7       all                         0.039   0.062   FAIL
+``so_layout2``      8       layout, slack, electrical,  0.023   0.122   PARTIAL
+                            clocks
+==================  ======  ==========================  ======  ======  ========
+
+3. Records
+==========
+
+The records are listed below in the order of the runs.
+
+=====================================  ====================================
+Record                                 Runs
+=====================================  ====================================
+``szd_band_01_column_crossing.rst``    1 and 2, the banks' south edge
+``szd_band_02_sram_read_data.rst``     2 to 4, the SRAMs' output load
+``szd_band_03_constant_trees.rst``     4 and 5, tie and ``scan_en`` trees
+``szd_band_04_port_buffers.rst``       5 to 7, sign-off's port buffers
+``szd_band_05_first_signoff.rst``      7 and 8, the first whole sign-off
+                                       and the keep-out
+=====================================  ====================================
