@@ -25,20 +25,30 @@ set_clock_latency -source 2.4 [get_clocks clk]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Scan shift gives every port 12.0 ns of its 40.0 ns period, as at the top.
+# The shift constraints set port_mode before they source this file.
+if {[info exists port_mode] && $port_mode eq "shift"} {
+  set chain_budget 12.0
+  set side_budget  12.0
+} else {
+  set chain_budget 5.0
+  set side_budget  4.0
+}
+
 # Chain bus and score chain
 set chain_inputs  [get_ports {chain_in_* score_in*}]
 set chain_outputs [get_ports {chain_out_* score_out*}]
 
-set_input_delay  {*}$outside -max  5.0 $chain_inputs
+set_input_delay  {*}$outside -max $chain_budget $chain_inputs
 set_input_delay  {*}$outside -min  0.0 $chain_inputs
-set_output_delay {*}$outside -max  5.0 $chain_outputs
+set_output_delay {*}$outside -max $chain_budget $chain_outputs
 set_output_delay {*}$outside -min -0.6 $chain_outputs
 
 # Reset, band tie-off and scan
 set side_inputs  [get_ports {rst_n band_id* scan_en scan_in*}]
 set side_outputs [get_ports {scan_out*}]
 
-set_input_delay  {*}$outside -max  4.0 $side_inputs
+set_input_delay  {*}$outside -max $side_budget $side_inputs
 set_input_delay  {*}$outside -min  0.0 $side_inputs
-set_output_delay {*}$outside -max  4.0 $side_outputs
+set_output_delay {*}$outside -max $side_budget $side_outputs
 set_output_delay {*}$outside -min -0.6 $side_outputs

@@ -32,4 +32,5 @@ set_case_analysis 1 [get_ports scan_en]
 # Ports
 # ------------------------------------------------------------------------------
 
+set port_mode shift
 source constraints/szd_band_ports.sdc

@@ -60,8 +60,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "constraints/szd_band_func.sdc",
-      "constraints/szd_band_ports.sdc"
+      "constraints/szd_band_func.sdc"
     ]
   },
   "goal": {
