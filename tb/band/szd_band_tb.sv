@@ -533,7 +533,8 @@ module szd_band_tb;
   // Phasors
   // --------------------------------------------------------------------------
 
-  typedef enum {PHASOR_RANDOM, PHASOR_EDGE, PHASOR_CORNER, PHASOR_ZERO, PHASOR_GRID} phasor_kind_t;
+  typedef enum {PHASOR_RANDOM, PHASOR_EDGE, PHASOR_CORNER, PHASOR_ZERO, PHASOR_GRID,
+                PHASOR_CARRY} phasor_kind_t;
 
   function automatic logic [7:0] edge_part();
     case ($urandom_range(0, 5))
@@ -554,12 +555,83 @@ module szd_band_tb;
     endcase
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Magnitudes next to 2^24
+  // --------------------------------------------------------------------------
+
+  // Rows 0 to 7 meet channel 127, which holds 1 + 0j in every slot, so each
+  // of these pairs sums to the row's own 32-slot sum. Those sums put
+  // re^2 + im^2 within 512 of 2^24, above it for rows 0 to 3 and below it
+  // for rows 4 to 7, with every sign of re and im. Both parts are odd and
+  // |re| has bit 8 set, so a lost low bit in the absolute value or in the
+  // middle-by-low partial product moves the magnitude by one.
+  localparam int     CARRY_ROWS   = 8;
+  localparam int     CARRY_COLUMN = 127;
+  localparam int     CARRY_WINDOW = 512;
+  localparam int     CARRY_LIMIT  = SLOTS * 127 - 1;
+  localparam longint CARRY_EDGE   = 64'd1 << 24;
+
+  int carry_re [CARRY_ROWS];
+  int carry_im [CARRY_ROWS];
+
+  function automatic void find_carry_sums();
+    for (int row = 0; row < CARRY_ROWS; row++) begin
+      bit     above;
+      int     sign_re;
+      int     sign_im;
+      bit     found;
+      above   = row < CARRY_ROWS / 2;
+      sign_re = row[0] ? -1 : 1;
+      sign_im = row[1] ? -1 : 1;
+      found   = 0;
+      for (int size = CARRY_LIMIT; size > 0 && !found; size -= 2) begin
+        longint rest;
+        longint total;
+        int     other;
+        if (!size[8]) continue;
+        rest  = CARRY_EDGE - longint'(size) * size;
+        other = $rtoi($sqrt(real'(rest)));
+        while (longint'(other) * other > rest) other--;
+        while (longint'(other + 1) * (other + 1) <= rest) other++;
+        if (above && longint'(other) * other < rest) other++;
+        if (!above && longint'(other) * other == rest) other--;
+        total = longint'(size) * size + longint'(other) * other;
+        if (other % 2 == 1 && other <= CARRY_LIMIT &&
+            (above ? total - CARRY_EDGE < CARRY_WINDOW : CARRY_EDGE - total <= CARRY_WINDOW)) begin
+          carry_re[row] = sign_re * size;
+          carry_im[row] = sign_im * other;
+          found = 1;
+        end
+      end
+      if (!found) fail($sformatf("bench: no row sum next to 2^24 for row %0d", row));
+    end
+  endfunction
+
+  // One slot's part of a 32-slot sum, with the remainder spread over the
+  // first slots
+  function automatic logic [7:0] slot_share(int sum, int slot);
+    int base;
+    int rest;
+    base = sum / SLOTS;
+    rest = sum - SLOTS * base;
+    if (slot < (rest < 0 ? -rest : rest)) base += (rest < 0 ? -1 : 1);
+    return 8'(base);
+  endfunction
+
+  function automatic logic [15:0] carry_phasor(int channel, int slot);
+    if (channel < CARRY_ROWS)
+      return {slot_share(carry_re[channel], slot), slot_share(carry_im[channel], slot)};
+    if (channel == CARRY_COLUMN) return 16'h0100;
+    return 16'h0000;
+  endfunction
+
   function automatic logic [15:0] make_phasor(phasor_kind_t kind, int channel, int slot);
     case (kind)
       PHASOR_RANDOM: return 16'($urandom);
       PHASOR_EDGE:   return {edge_part(), edge_part()};
       PHASOR_CORNER: return 16'h8080;
       PHASOR_GRID:   return {grid_part(channel + slot), grid_part(channel / 3 + 2 * slot)};
+      PHASOR_CARRY:  return carry_phasor(channel, slot);
       default:       return 16'h0000;
     endcase
   endfunction
@@ -883,6 +955,14 @@ module szd_band_tb;
     fill_history(frame, SLOTS - 1, PHASOR_GRID);
     set_score(SCORE_ALIGNED, 0, VALUE_RANDOM, '0);
     send_frame(frame + SLOTS - 1, PHASOR_GRID, TRAFFIC_LIGHT);
+    wait_sweep(TRAFFIC_LIGHT);
+
+    // Magnitudes next to 2^24, every pair weighted
+    find_carry_sums();
+    load_weights(1);
+    fill_history(frame, SLOTS - 1, PHASOR_CARRY);
+    set_score(SCORE_LATE, $urandom_range(1, 40), VALUE_RANDOM, '0);
+    send_frame(frame + SLOTS - 1, PHASOR_CARRY, TRAFFIC_LIGHT);
     wait_sweep(TRAFFIC_LIGHT);
   endtask
 
