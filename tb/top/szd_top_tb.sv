@@ -405,6 +405,18 @@ module szd_top_tb;
     end
   endtask
 
+  // Every pair of every band, weights 1 to 15
+  task automatic dense_weights();
+    for (int band = 0; band < 4; band++) begin
+      for (int word = 0; word < 508; word++) begin
+        for (int pair = 0; pair < 16; pair++) begin
+          weight_words[band][word][4 * pair +: 4] = 4'(pick(1, 15));
+        end
+        weight_dirty[band][word] = 1'b1;
+      end
+    end
+  endtask
+
   // After a reset every pair weight is zero again, so the shadow is resent.
   task automatic forget_weights();
     for (int band = 0; band < 4; band++) begin
@@ -695,6 +707,15 @@ module szd_top_tb;
       push_beat(header(KIND_RESERVED, 14'(index)), 0);
     end
     send_read(ADDR_RSVD_COUNT);
+
+    // each counter cleared alone while the other counts
+    send_write(ADDR_DROP_COUNT, 32'd0);
+    send_read(ADDR_RSVD_COUNT);
+    push_beat({16'h1234, 16'h7FFF}, 0);
+    push_beat(header(KIND_RESERVED, 14'h0042), 0);
+    send_write(ADDR_RSVD_COUNT, 32'd0);
+    send_read(ADDR_RSVD_COUNT);
+    send_read(ADDR_DROP_COUNT);
     send_write(ADDR_DROP_COUNT, 32'd0);
     send_write(ADDR_RSVD_COUNT, 32'd0);
 
@@ -987,7 +1008,9 @@ module szd_top_tb;
   endtask
 
   // Frames at slots 0 and 1, FRAME preset to 32 so that slot 0 and 1 are
-  // written again, then to 16382 so that the frame number wraps.
+  // written again, then to 16382 so that the frame number wraps. Every pair
+  // is weighted, so the slots written again reach all 8,128 sums of each
+  // band.
   task automatic run_wrap();
     szd_scene scene;
     start_run();
@@ -996,6 +1019,8 @@ module szd_top_tb;
     scene = standard_scene();
     scene.tone(0, 7, 20000.0, 23.0, 0.2);
     standard_config();
+    dense_weights();
+    send_weights();
     send_write(ADDR_THR_ON, 32'd40000);
 
     send_frame(scene);
