@@ -45,16 +45,16 @@ the plan and the test or run that covers it.
      - serious
      - A ceiling of 0.50 mm2 of placed cells with tree and repair cells.
        Area is recovered in the design before ``LANES`` is lowered.
-     - cell area at each synthesis and placement, the top's die-area goal,
-       the floorplan check
+     - the area reports of every layout stage, the floorplan check
+       (``make check-floorplan-szd_band``), the top's die-area goal
    * - R2
      - The logic band (0.42 mm2) would hold 0.40 to 0.48 mm2 of cells, while
        the register columns held only their port registers.
      - serious
      - The lanes and the row register are split between the south parts of
        the two register columns.
-     - the floorplan check's band and column densities, the placement
-       congestion map
+     - the floorplan check's band and column densities, the global-route
+       congestion report (``runs/szd_band_01_column_crossing.rst``)
    * - R3
      - The 512x64 read takes 6.42 to 6.56 ns, which leaves 0.64 ns for wire
        and skew on ``u_pairw``, ``u_state0`` and ``u_state1``.
@@ -62,48 +62,50 @@ the plan and the test or run that covers it.
      - Read time stated per macro. Every read register sits at its pins
        with no logic before it. A two-cycle read with an asserted
        multicycle path is the fallback.
-     - the slow-corner setup report of each placement run, by instance
+     - ``reports/place_pairw.txt`` of each partition run and the top's
+       state-SRAM paths, the sign-off slack check
    * - R4
      - A 500 um west strip at the top would be 80 to 90% full while the east
        strip stayed under 20%.
      - serious
      - West strip about 580 um, east strip about 60 um.
      - the top's placement run and its strip densities
+       (``runs/szd_top_01_placement_spill.rst``)
    * - R5
      - After a reset in mid-packet the receiver takes a data beat as a
        header, and every later packet stays out of phase.
      - serious
      - A sync pattern in every header. Beats are dropped and counted until a
        header matches.
-     - top bench runs on reset in mid-packet and malformed headers
+     - top bench run ``reset_packet``
    * - R6
      - A pair-weight read response has no slot on the two-cycle chain, so
        it overwrites a passing beat or delays the chain.
      - moderate
      - The partition consumes its own reads and sends the responses from a
        queue of 4 in idle slots. Reads are issued against 4 credits.
-     - partition bench run with reads during a sweep and its two-cycle hop
-       assertion, top bench run with back-to-back reads
+     - partition bench runs ``config`` with the two-cycle hop check, top
+       bench run ``reads``
    * - R7
      - A reset pulse shorter than the partitions' reset lag lets a stale
        score or read beat into the freshly reset combiner.
      - moderate
      - The combiner and frame-done logic ignore partition outputs until the
        top's clearing has finished.
-     - top bench run with a one-cycle reset in mid-sweep and mid-read
+     - top bench run ``short_reset``, partition bench runs ``reset``
    * - R8
      - With ``det_ready`` low, frame-done still released the next frame, so a
        record was dropped or took an entry reserved for a read response.
      - moderate
      - Frame-done only once the record is queued and an unreserved entry is
        free, so backpressure reaches ``acq_ready``.
-     - top bench run with ``det_ready`` low for several frames
+     - top bench run ``backpressure``
    * - R9
      - ``u_pairw`` ran 0.48 um past the core, and the register columns
        touched the SRAM pin edges.
      - minor
      - ``u_pairw`` at x = 130.0 and a 2 um keep-out on every SRAM pin edge.
-     - macro legality in the flow, the floorplan check
+     - the flow gate (``make check-flow``), the floorplan check
    * - R10
      - The top's grid reached neither the turned state SRAMs nor the top's
        cell rails.
@@ -120,7 +122,7 @@ the plan and the test or run that covers it.
      - The pattern is 0x8000, which the front end never sends as an
        even-channel sample. Configuration data travels in the upper halves
        of two beats, with zero low halves.
-     - top bench run on reset in mid-packet with header-like samples
+     - top bench run ``reset_packet`` (sample beats shaped like headers)
    * - S2
      - A coefficient or threshold write right after a frame's last sample
        was applied while that frame was still in flight, so two channels or
@@ -129,4 +131,4 @@ the plan and the test or run that covers it.
      - Configuration writes wait until earlier samples have left the
        spectral unit. Thresholds and enable travel with the frame in a
        thresholds beat ahead of its frame-end beat.
-     - top bench run with writes right after a frame's last sample
+     - top bench run ``ordering``
