@@ -292,7 +292,10 @@ register. ``u_pairw`` lies flat along the south edge with its pins facing north
 and its east end flush with the core, which leaves the south-west corner free
 for the south pins. The logic band between them holds the chain hop,
 sequencer, crossbar (at its north edge between the columns) and scorer. A
-2 um keep-out lines every SRAM's pin edge. The first placement is given in um
+2.5 um keep-out lines every SRAM's pin edge. The review asked for 2 um, but
+the SRAMs' n-well reaches 0.225 um past their outline, so 2 um left less than
+the 1.8 um of p-well that rule NW.b1 needs between n-wells of different
+nets. The first placement is given in um
 from the partition's origin.
 
 ======================  ================  ================  =================
