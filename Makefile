@@ -42,10 +42,10 @@ ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif
 lock:
 	signoff lock
 
-# Bench and mutants of both levels, from the sources alone
+# Bench, coverage and mutants of both levels, from the sources alone
 ci-function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(THREADS) \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI)/$$level-function; \
 	done
 
