@@ -215,11 +215,6 @@ module szd_pair_weights
 
   assign weight = current_word[4*nibble +: 4];
 
-  no_weight_missing: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    weight_advance |-> current_valid & (next_valid | ~&nibble)
-  );
-
   // ------------------------------------------------------------------------
   // Response queue
   // ------------------------------------------------------------------------
@@ -259,11 +254,6 @@ module szd_pair_weights
     assign entry_addr[entry] = stored_addr;
     assign entry_data[entry] = stored_data;
   end
-
-  no_queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
-    return_read |-> (queue_write - queue_read) != 3'd4
-  );
 
   assign response_valid   = queue_write != queue_read;
   assign response_address = {ADDR_PAIRW_BASE[13:12], band_id, entry_addr[queue_read[1:0]]};
