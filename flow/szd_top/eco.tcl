@@ -27,6 +27,7 @@ puts "eco: misses $misses"
 if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
   puts "eco: the routed database meets timing, limits and the router's rules"
   save_stage eco
+  report_stage eco
   exit
 }
 

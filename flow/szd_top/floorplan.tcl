@@ -129,7 +129,7 @@ foreach inst [insts_of_master RM_*] {
 
 # Rows stop at the partitions and SRAMs, and a hard blockage lines each SRAM
 # pin edge so that no cell lands in front of the pins.
-cut_rows
+cut_rows -halo_width_x $keepout -halo_width_y $keepout
 
 foreach inst [insts_of_master RM_*] {
   set box [$inst getBBox]

@@ -105,9 +105,12 @@ def main():
         sys.exit(f"merge_gds: the DEF holds no cell {args.top}")
 
     # Reading a cell library into the layout fills the empty cells that the
-    # DEF's instances refer to.
+    # DEF's instances refer to. The SRAMs share leaf cells of the same name,
+    # which are taken once, so that no shape stands twice.
+    library = db.LoadLayoutOptions()
+    library.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, library)
 
     # A partition's GDS is read the same way, after its kit cells are
     # emptied, so the top's copies serve both levels.
@@ -119,7 +122,7 @@ def main():
         partition, copied = partition_layout(path, name, taken)
         staged = f"{args.scratch}/{name}.gds"
         partition.write(staged)
-        layout.read(staged)
+        layout.read(staged, library)
         print(f"merge_gds: {name} from {path}, {copied} pin shapes copied to the drawing datatype")
 
     # Some SRAM leaf cells are empty as the kit ships them, so only the
@@ -138,7 +141,11 @@ def main():
     copied = drawn_pins(top, layout)
     print(f"merge_gds: {copied} top pin shapes copied to the drawing datatype")
 
-    layout.write(args.out)
+    # Long polygons of the DEF's special wiring are split, because GDS
+    # records hold at most 8,191 points.
+    options = db.SaveLayoutOptions()
+    options.gds2_max_vertex_count = 4000
+    layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with {layout.cells()} cells, "
           f"{len(extra)} unused library cells left out")
 

@@ -51,7 +51,11 @@ set aspect       3.0
 
 set state_sram   RM_IHPSG13_1P_512x64_c2_bm_bist
 set weight_sram  RM_IHPSG13_1P_256x16_c2_bm_bist
-set keepout      2.0
+
+# The SRAMs' n-well reaches 0.225 um past their outline, so rows stop 2.5 um
+# from them to leave the 1.8 um of p-well that rule NW.b1 asks between
+# n-wells of different nets.
+set keepout      2.5
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -73,9 +77,14 @@ set signal_layers Metal1-TopMetal1
 # Power grid
 # ----------------------------------------------------------------------------
 
+# A turned 512x64 SRAM carries its periphery supply (VDD!) on Metal4 pins
+# only 38.8 um long, beside its pin edge. With 12 sets a partition pitch, no
+# VDD strap crossed that strip on u_state1, whose periphery n-well then
+# stood apart from the array's and broke NW.b1 258 times. 14 sets put a VDD
+# strap over the strip of both state SRAMs.
 set strap_width   2.2
 set strap_gap     4.0
-set tm1_sets      12
+set tm1_sets      14
 set tm2_pitch     75.6
 set tm2_offset    6.0
 
