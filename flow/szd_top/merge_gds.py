@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # merge_gds.py
-# Top DEF, kit layouts and partition GDS to one GDS
+# Top DEF merged with kit and partition layouts
 # ============================================================================
 
 import argparse
