@@ -78,10 +78,10 @@ set signal_layers Metal1-TopMetal1
 # ----------------------------------------------------------------------------
 
 # A turned 512x64 SRAM carries its periphery supply (VDD!) on Metal4 pins
-# only 38.8 um long, beside its pin edge. With 12 sets a partition pitch, no
-# VDD strap crossed that strip on u_state1, whose periphery n-well then
-# stood apart from the array's and broke NW.b1 258 times. 14 sets put a VDD
-# strap over the strip of both state SRAMs.
+# only 38.8 um long, beside its pin edge. With 12 sets a partition pitch no
+# VDD strap crossed that strip on u_state1, which was then fed only through
+# its four VDD! pins that run the SRAM's full width. 14 sets put a VDD strap
+# over the strip of both state SRAMs.
 set strap_width   2.2
 set strap_gap     4.0
 set tm1_sets      14
