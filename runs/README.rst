@@ -8,11 +8,13 @@
 SZD layout and sign-off runs
 ============================
 
-The partition ``szd_band`` is taken from its placed database to GDS by the
-stages of ``flow/README.rst``, at the slow corner (1.08 V, 125 C) with hold
-also at the fast corner. Each run below was made from a clean build of the
-stages it names. Records of the runs that decided something lie beside this
-file, and short excerpts of sign-off reports in ``szd_band_signoff_*.json``.
+The partition ``szd_band`` and the top ``szd_top`` are taken from their
+placed databases to GDS by the stages of ``flow/README.rst``, at the slow
+corner (1.08 V, 125 C) with hold also at the fast corner. Each run below was
+made from a clean build of the stages it names. Records of the runs that
+decided something lie beside this file, and short excerpts of sign-off
+reports in ``LEVEL_signoff_*.json``. ``signoff.csv`` holds the figures that
+the last whole run with ``--record`` wrote.
 
 1. Partition runs
 =================
@@ -81,4 +83,61 @@ Record                                 Runs
 ``szd_band_04_port_buffers.rst``       5 to 7, sign-off's port buffers
 ``szd_band_05_first_signoff.rst``      7 and 8, the first whole sign-off
                                        and the keep-out
+``szd_top_01_placement_spill.rst``     top runs 1 to 7, cells outside the
+                                       west strip
+``szd_top_02_first_signoff.rst``       top runs 7 to 9, the first sign-off
+                                       runs
 =====================================  ====================================
+
+4. Top runs
+===========
+
+The table gives the top's runs in the same way. Runs 1 to 6 stopped in
+global routing at GRT-0116, and their overflow is the router's count of
+tracks over 115% of capacity (GRT-9012). The slacks of run 1 come from its
+clock tree stage, and those of runs 2 to 6 were not kept. Area is the top's
+own cell area without fill, in mm2, at the last stage reached.
+
+====  ==========================  ========  ======  ======  =====  ========  ===  ======
+Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC  Area
+====  ==========================  ========  ======  ======  =====  ========  ===  ======
+1     placement as handed over    groute    0.091   0.000   0.101  13,741    n/a  0.3609
+2     margin partially blocked    groute    n/a     n/a     n/a    5,184     n/a  n/a
+3     channels closed outside     groute    n/a     n/a     n/a    52,239    n/a  n/a
+      the side pins
+4     west strip guided to the    groute    n/a     n/a     n/a    576,222   n/a  n/a
+      end of placement
+5     guide ended after timing    groute    n/a     n/a     n/a    149,200   n/a  n/a
+      placement
+6     guide ended after the       groute    n/a     n/a     n/a    28,070    n/a  n/a
+      first placement
+7     guides and partial          final     0.536   0.000   0.106  0         0    0.3636
+      blockages ended with
+      global placement
+8     port buffers                final     0.419   0.000   0.108  0         0    0.3634
+9     keep-out of 2.5 um, 14      final     0.288   0.000   0.101  0         0    0.3642
+      TopMetal1 sets, partition
+      run 8 views
+====  ==========================  ========  ======  ======  =====  ========  ===  ======
+
+Runs 1 and 2 used the partition's views from its placement, runs 3 to 8 its
+views of run 7, and run 9 those of its run 8. The die is 6.824 mm2 in every
+run.
+
+5. Top sign-off runs
+====================
+
+The sign-off runs of the top are listed below, each on the layout of the
+run named.
+
+==================  ======  ==========================  ======  ======  ========
+Sign-off run        Layout  Checks                      Setup   Hold    Verdict
+==================  ======  ==========================  ======  ======  ========
+``so_timing``       7       slack, electrical, clocks   0.497   0.086   FAIL
+``so_timing2``      8       slack, electrical, clocks   0.413   0.078   PARTIAL
+``so_full``         8       all                         0.413   0.078   FAIL
+``so_timing3``      9       slack, electrical, clocks   0.306   0.088   PARTIAL
+``so_full2``        9       all                         0.306   0.088   FAIL
+==================  ======  ==========================  ======  ======  ========
+
+The failures of ``so_full2`` and their causes stand in ``signoff/pending``.

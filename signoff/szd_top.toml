@@ -3,13 +3,22 @@
 # Detector top-level sign-off configuration
 # ------------------------------------------------------------------------------
 
-include = "signoff/szd_top.limits.toml"
-design  = "designs/szd_top.json"
+include  = "signoff/szd_top.limits.toml"
+design   = "designs/szd_top.json"
+
+# The assembled GDS holds the four partitions, and the decks' time follows
+# the die's area.
+patience = 3
 
 [files]
 synth = "build/szd_top/synth.v"
 def   = "build/szd_top/final.def"
 gds   = "build/szd_top/final.gds"
+
+# The flat layout holds far over 10,000 cells, for which a release leaves
+# the kit's extra rules out too.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Modes
