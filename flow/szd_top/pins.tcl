@@ -32,17 +32,17 @@ set_io_pin_constraint -pin_names {det_valid det_ready det_data*} \
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# The scan inputs enter under the west strip, east of the weight SRAM, where
-# the chains start. The scan outputs leave under u_band3, beside its own
-# scan pins.
-set weight_box [[lindex [insts_of_master $weight_sram] 0] getBBox]
+# The scan inputs enter under u_band0, beside its own scan pins, where the
+# chains start. The scan outputs leave under the west strip, east of the
+# weight SRAM, where the top's segments end.
+set first_band [lindex $partitions 0]
+set first_x [microns [[$first_band getBBox] xMin]]
 set_io_pin_constraint -pin_names {scan_in*} \
-  -region bottom:[expr {[microns [$weight_box xMax]] + 20}]-[expr {$band_x0 - $channel}]
+  -region bottom:$first_x-[expr {$first_x + 200}]
 
-set last_band [lindex $partitions end]
-set last_x [microns [[$last_band getBBox] xMin]]
+set weight_box [[lindex [insts_of_master $weight_sram] 0] getBBox]
 set_io_pin_constraint -pin_names {scan_out*} \
-  -region bottom:$last_x-[expr {$last_x + 200}]
+  -region bottom:[expr {[microns [$weight_box xMax]] + 20}]-[expr {$band_x0 - $channel}]
 
 place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer \
   -corner_avoidance 20 -min_distance 4

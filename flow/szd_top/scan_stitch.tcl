@@ -3,20 +3,21 @@
 # Top scan segments stitched by location
 # ============================================================================
 
-# Chain k enters at scan_in[k], runs through a quarter of the top's scan
-# flops and then into the partition pin that the RTL joins to that port, so
-# the partitions follow in their RTL order behind the top's segment. The
-# flops are taken in a serpentine over columns from west to east, so that a
-# segment covers a compact area and consecutive flops stay close.
+# Chain k runs from scan_in[k] through the partitions in their RTL order,
+# then through a quarter of the top's scan flops, to scan_out[k]. The top's
+# segment comes last so that every partition pin stays joined as in the RTL,
+# and only the scan_out ports are rewired. The flops are taken in a
+# serpentine over columns from west to east, so that a segment covers a
+# compact area and consecutive flops stay close.
 set column_width 40.0
 
 proc partition_pin_on {net} {
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isOutputSignal]} {
       return $iterm
     }
   }
-  error "scan_stitch: [$net getName] reaches no partition"
+  error "scan_stitch: [$net getName] is driven by no partition"
 }
 
 proc output_net {iterm name} {
@@ -49,7 +50,7 @@ if {$total < $chain_count} {
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set port [[block] findBTerm "scan_in\[$chain\]"]
+  set port [[block] findBTerm "scan_out\[$chain\]"]
   set port_net [$port getNet]
   set partition_pin [partition_pin_on $port_net]
 
@@ -57,24 +58,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set last  [expr {($chain + 1) * $total / $chain_count - 1}]
   set segment [lrange $ordered $first $last]
 
-  # The segment starts from whichever end lies nearer the port.
+  # The segment ends at whichever end lies nearer the port.
   set port_box [[lindex [$port getBPins] 0] getBBox]
   lassign [[lindex $segment 0] getLocation] head_x head_y
   lassign [[lindex $segment end] getLocation] tail_x tail_y
   set head_distance [expr {abs($head_x - [$port_box xMin]) + abs($head_y - [$port_box yMin])}]
   set tail_distance [expr {abs($tail_x - [$port_box xMin]) + abs($tail_y - [$port_box yMin])}]
-  if {$tail_distance < $head_distance} {
+  if {$head_distance < $tail_distance} {
     set segment [lreverse $segment]
   }
 
   $partition_pin disconnect
-  set previous $port_net
+  set previous [odb::dbNet_create [block] "scan_chain${chain}_entry"]
+  $partition_pin connect $previous
   set link 0
   foreach inst $segment {
     [$inst findITerm SCD] connect $previous
     set previous [output_net [$inst findITerm Q] "scan_chain${chain}_$link"]
     incr link
   }
-  $partition_pin connect $previous
-  puts "scan_stitch: chain $chain holds $link top flops ahead of [[$partition_pin getInst] getName]"
+
+  # The port leaves its old net, which then holds no pin.
+  $port connect $previous
+  if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+    odb::dbNet_destroy $port_net
+  }
+  puts "scan_stitch: chain $chain holds $link top flops behind [[$partition_pin getInst] getName]"
 }
