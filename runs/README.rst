@@ -67,7 +67,13 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``so_full``         7       all                         0.039   0.062   FAIL
 ``so_layout2``      8       layout, slack, electrical,  0.023   0.122   PARTIAL
                             clocks
+``szd_band``        8       all, with ``--record``      0.023   0.122   FAIL
+``szd_band`` (2)    8       all                         0.023   0.122   PASS
 ==================  ======  ==========================  ======  ======  ========
+
+The recorded run failed only its record check, because the pending row that
+asked for the record no longer had anything under it. With the row removed
+the next whole run passed all 29 checks (``szd_band_signoff_full_2.json``).
 
 3. Records
 ==========
