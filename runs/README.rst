@@ -93,6 +93,8 @@ Record                                 Runs
                                        west strip
 ``szd_top_02_first_signoff.rst``       top runs 7 to 9, the first sign-off
                                        runs
+``szd_top_03_scan_order.rst``          top run 10, the scan segment behind
+                                       the partitions
 =====================================  ====================================
 
 4. Top runs
@@ -124,6 +126,8 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
 9     keep-out of 2.5 um, 14      final     0.288   0.000   0.101  0         0    0.3642
       TopMetal1 sets, partition
       run 8 views
+10    top's scan segment after    final     0.443   0.000   0.081  0         0    0.3748
+      the partitions
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1 and 2 used the partition's views from its placement, runs 3 to 8 its
@@ -144,6 +148,12 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``so_full``         8       all                         0.413   0.078   FAIL
 ``so_timing3``      9       slack, electrical, clocks   0.306   0.088   PARTIAL
 ``so_full2``        9       all                         0.306   0.088   FAIL
+``szd_top``         10      all, with ``--record``      0.318   0.071   PASS
 ==================  ======  ==========================  ======  ======  ========
 
-The failures of ``so_full2`` and their causes stand in ``signoff/pending``.
+The run on layout 10, after the scan segment moved behind the partitions
+and the partition's own run passed, passed all 30 checks
+(``szd_top_signoff_full_3.json``).
+
+The failures of ``so_full2`` and their causes are given in
+``szd_top_02_first_signoff.rst`` and ``szd_top_03_scan_order.rst``.

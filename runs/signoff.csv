@@ -15,15 +15,15 @@ szd_band,timed_endpoints,17562
 szd_band,wire_length_um,1.94542e+06
 szd_top,bench_cycles,1.032e+06
 szd_top,bench_detect_latency,27928
-szd_top,cell_area_um2,364201
+szd_top,cell_area_um2,374786
 szd_top,core_area_um2,6.77818e+06
 szd_top,die_area_um2,6.82391e+06
 szd_top,excepted_endpoints,0
 szd_top,exceptions,2
-szd_top,hold_slack_ns,0.087723
+szd_top,hold_slack_ns,0.070998
 szd_top,period_ns,8
-szd_top,power_mw,12.7008
-szd_top,setup_slack_ns,0.306382
+szd_top,power_mw,259.774
+szd_top,setup_slack_ns,0.317939
 szd_top,synth_cells,22257
 szd_top,timed_endpoints,10176
-szd_top,wire_length_um,1.44535e+06
+szd_top,wire_length_um,1.57561e+06
