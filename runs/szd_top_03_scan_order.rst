@@ -74,7 +74,8 @@ it, passed all 30 checks (``szd_top_signoff_full_3.json``).
    PASS  levels       1 of 1 items passed
    SIGNOFF PASS szd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The off-grid pin markers of run 9 did not return. They came from the merged
-GDS, which since 2866227 takes the SRAMs' shared leaf cells once, so the
-pending row that blamed the sign-off command was wrong and has been
-removed. Setup slack is 0.318 ns and hold slack 0.071 ns.
+The 20,480 off-grid pin markers of run 9 did not return in this run, whose
+GDS was merged anew by the current merge script. Which change cleared them
+was not established. The pending row that blamed the sign-off command for
+them had nothing left under it and has been removed. Setup slack is
+0.318 ns and hold slack 0.071 ns.
