@@ -98,7 +98,7 @@ ci-early:
 
 ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floorplan-fails
 
-ci-verif: equiv-band equiv-top equiv-band-fails
+ci-verif: equiv-band equiv-top equiv-band-fails sim-band-4state sim-top-4state
 
 FORCE:
 
@@ -108,7 +108,7 @@ FORCE:
 
 # Rebuilds every level from committed files, then runs the sign-off command
 # and the project's own scripts. A level's whole run takes most of an hour.
-signoff: signoff-band signoff-top verif sim-top-lanes sim-band-lanes sim-top-4state
+signoff: signoff-band signoff-top verif sim-top-lanes sim-band-lanes sim-top-4state sim-band-4state
 
 signoff-band: szd_band-all
 	signoff run signoff/szd_band.toml -j 8 --out $(BUILD)/signoff/szd_band

@@ -125,3 +125,31 @@ sim-band-lanes: $(foreach lanes,$(BAND_LANES),$(BAND_SIM_DIR)/lanes$(lanes)/obj/
 	  fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Four-state run
+# ----------------------------------------------------------------------------
+
+# A reset run of the partition in four states: the bench fails on any
+# unknown valid, or unknown data beside a valid, once reset has acted.
+BAND_4STATE_DIR   := $(BAND_SIM_DIR)/4state
+BAND_4STATE_FILES := $(BAND_4STATE_DIR)/files.f
+BAND_4STATE_RUN   := +test=reset +band=2 +seed=13 $(BAND_PERIOD)
+
+$(BAND_4STATE_FILES): $(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_MODEL) $(BAND_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_KIT) $(BAND_MODEL) $(BAND_BENCH) > $@
+
+.PHONY: sim-band-4state
+sim-band-4state: SIM4_FILES = $(BAND_4STATE_FILES)
+sim-band-4state: SIM4_TOP = szd_band_tb
+sim-band-4state: $(BAND_4STATE_FILES)
+	@test -n '$(SIM4)' || { echo "SIM4 is not defined"; exit 1; }
+	@log=$(BAND_4STATE_DIR)/reset.log; rc=0; \
+	$(SIM4) $(BAND_4STATE_RUN) > $$log 2>&1 || rc=$$?; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "PASS four-state partition reset run"; \
+	else \
+	  tail -n 5 $$log; echo "FAIL four-state partition reset run"; exit 1; \
+	fi

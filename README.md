@@ -60,7 +60,7 @@ parasitics.
 | Mutants, all / control | 26 of 30, 14 of 20 | partition 29 / 20, top 28 / 19 | sign-off |
 | Equivalence of the last netlist | proved | proved at both levels | `make equiv-band equiv-top` |
 | Scan shift through every chain | 4 chains | 992 to 993 flops (partition), 4,518 to 4,522 (top) | `make scan-band scan-top` |
-| No control output unknown after reset | none | none | `make sim-top-4state` |
+| No control output unknown after reset | none | none at either level | `make sim-top-4state sim-band-4state` |
 
 
 ## Using the repository
@@ -70,7 +70,7 @@ parasitics.
 | `make ci` | the landing checks, which `.ci/run` calls |
 | `make sim-band`, `make sim-top` | the self-checking benches of both levels |
 | `make sim-band-lanes`, `make sim-top-lanes` | both benches at `LANES` = 3 and 10 |
-| `make sim-top-4state` | four-state run, no control output unknown after reset |
+| `make sim-top-4state`, `make sim-band-4state` | four-state runs, no control output unknown after reset |
 | `make szd_band-all`, `make szd_top-all` | each level from RTL to GDS and views |
 | `make verif` | equivalence, scan shift, flat timing, clock figures |
 | `make signoff` | every level rebuilt, then sign-off and the own scripts |
