@@ -34,6 +34,7 @@ parasitics.
 | Partition hold WNS, func / shift | >= 0 | +0.122 / +0.122 ns | sign-off |
 | Top setup WNS, func / shift | >= 0 | +0.318 / +24.437 ns | sign-off |
 | Top hold WNS, func / shift | >= 0 | +0.071 / +0.071 ns | sign-off |
+| TNS, every mode and corner | 0 | 0 at both levels and flat | sign-off, `make flat-timing` |
 | Flat setup WNS, slow / fast | >= 0 | +0.443 / +2.497 ns | `make flat-timing` |
 | Flat hold WNS, slow / fast | >= 0 | +0.179 / +0.080 ns | `make flat-timing` |
 | Partition hops, setup / hold (worst) | >= 0 | +3.175 / +0.342 ns | `make flat-timing` |
@@ -47,7 +48,7 @@ parasitics.
 | Sweep length, `LANES` = 3 / 10 | 32 G(L) + pipeline | 88,078 / 27,886 cycles | `make sim-band-lanes` |
 | Partition placed cell area | <= 0.50 mm2 | 0.4971 mm2 | sign-off |
 | Partition utilization (plan's definition) | 62% | 61.2% | `make check-floorplan-szd_band-final` |
-| Partition outline, aspect | about 1.6 | 920.0 x 1,474.2 um, 1.60 | sign-off |
+| Partition outline, aspect | about 1.6 | 920.0 x 1,474.2 um, 1.60; 62% would give about 920 x 1,463 um | sign-off, plan section 7.2 |
 | Top outline | 3:1, under 7 mm2 | 4,524.5 x 1,508.2 um, 3.00, 6.824 mm2 | sign-off goal |
 | Channels between partitions | <= 30 um | 30 um | floorplan |
 | Static IR drop, partition / top | 1.0% / 1.5% | 0.074% / 0.149% | sign-off |
