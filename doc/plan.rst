@@ -348,7 +348,7 @@ At RTL freeze the routed partition held 0.4971 mm2 of placed cells, 61.2%
 of its 0.812 mm2 of free core. At 62% the free core would be 0.802 mm2 and
 the core 1.325 mm2, which at 1.6 gives about 910 x 1,456 um, so the die
 would be about 920 x 1,463 um. The built outline of 920 x 1,474.2 um is
-kept: it is 0.8% larger, and the turned banks fix the north part's height.
+kept, because it is only 0.8% larger.
 
 The top grows by 3 x 1.6 = 4.8 um of width for each um of partition width,
 and the widest 3:1 row under 7 mm2 is about 4,580 um. A partition larger than
