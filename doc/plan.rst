@@ -363,7 +363,7 @@ strip (about 580 um) holds ``u_state0`` and ``u_state1`` as turned strips
 facing a register column in the north part, and the receiver, spectral unit,
 ``u_bpw``, configuration and chain transmitter in the south part, at about 65%
 for the top's estimate. The four partitions follow with 30 um channels, all
-in the same orientation. The east strip holds the combiner. The plan gave it
+in the same orientation. The east strip holds the combiner. The first floorplan gave it
 about 60 um, but the combiner (about 2,500 cells) then spread along the whole
 strip and missed timing by 2.2 ns, so the strip takes the 167 um that the 3:1
 die leaves beside the partition row, and the combiner is held to a box level
