@@ -110,11 +110,15 @@ FORCE:
 # and the project's own scripts. A level's whole run takes most of an hour.
 signoff: signoff-band signoff-top verif sim-top-lanes sim-band-lanes sim-top-4state sim-band-4state
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff-band: szd_band-all
-	signoff run signoff/szd_band.toml -j 8 --out $(BUILD)/signoff/szd_band
+	signoff run signoff/szd_band.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_band
 
 signoff-top: szd_top-all signoff-band
-	signoff run signoff/szd_top.toml -j 8 --out $(BUILD)/signoff/szd_top
+	signoff run signoff/szd_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -35,14 +35,16 @@ if {[info exists port_mode] && $port_mode eq "shift"} {
   set side_budget  4.0
 }
 
-# Chain bus and score chain
+# Chain bus and score chain. The negative minimum output delay makes every
+# output path hold 0.3 ns against the skew between port registers of
+# abutting instances, which flat timing measured at 0.227 ns at most.
 set chain_inputs  [get_ports {chain_in_* score_in*}]
 set chain_outputs [get_ports {chain_out_* score_out*}]
 
 set_input_delay  {*}$outside -max $chain_budget $chain_inputs
 set_input_delay  {*}$outside -min  0.0 $chain_inputs
 set_output_delay {*}$outside -max $chain_budget $chain_outputs
-set_output_delay {*}$outside -min -0.6 $chain_outputs
+set_output_delay {*}$outside -min -0.3 $chain_outputs
 
 # Reset, band tie-off and scan
 set side_inputs  [get_ports {rst_n band_id* scan_en scan_in*}]
@@ -51,4 +53,4 @@ set side_outputs [get_ports {scan_out*}]
 set_input_delay  {*}$outside -max $side_budget $side_inputs
 set_input_delay  {*}$outside -min  0.0 $side_inputs
 set_output_delay {*}$outside -max $side_budget $side_outputs
-set_output_delay {*}$outside -min -0.6 $side_outputs
+set_output_delay {*}$outside -min -0.3 $side_outputs

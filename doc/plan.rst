@@ -269,9 +269,16 @@ total                               6.55 ns
 
 The chain transmitter drives ``u_band0`` from registers at its west pins, and
 the combiner takes ``u_band3``'s outputs into registers at its east pins, so
-both ends meet the same budget. Hold budgets carry the 0.6 ns skew
-allowance. The budget is reworked once from flat timing with extracted
-parasitics, with the figures before and after recorded in runs/.
+both ends meet the same budget.
+
+The first budget made every output path hold 0.6 ns (a minimum output delay
+of -0.6 ns), the whole skew allowance. Flat timing of the first routed
+layouts, with extracted parasitics, measured at most 0.227 ns of skew between
+the port registers of any hop and at least 3.18 ns of setup slack on every
+hop, while the partition's own output paths kept only 0.023 ns of setup slack
+because of the delay that the 0.6 ns hold bound put into them. The budget was
+reworked once: outputs now hold 0.3 ns, which still covers the measured skew
+with margin. The figures before and after are recorded in runs/.
 
 6.3 Hops
 --------

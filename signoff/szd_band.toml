@@ -37,12 +37,12 @@ sdc  = ["constraints/szd_band_shift.sdc"]
 # ------------------------------------------------------------------------------
 
 # The partition's budget of the plan, shared by all four instances. The
-# negative hold bound on outputs carries the 0.6 ns skew allowance.
+# negative hold bound on outputs carries 0.3 ns of skew, set from flat timing.
 [[timing.port]]
 name      = "chain_*"
 modes     = ["func"]
 input_ns  = [0.0, 5.0]
-output_ns = [-0.6, 5.0]
+output_ns = [-0.3, 5.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
@@ -50,7 +50,7 @@ load_ff   = 10
 name      = "score_*"
 modes     = ["func"]
 input_ns  = [0.0, 5.0]
-output_ns = [-0.6, 5.0]
+output_ns = [-0.3, 5.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
@@ -58,7 +58,7 @@ load_ff   = 10
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 4.0]
-output_ns = [-0.6, 4.0]
+output_ns = [-0.3, 4.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
@@ -66,7 +66,7 @@ load_ff   = 10
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 12.0]
-output_ns = [-0.6, 12.0]
+output_ns = [-0.3, 12.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 
