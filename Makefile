@@ -16,6 +16,7 @@ include mk/sim_band.mk
 include mk/flow.mk
 include mk/flow_top.mk
 include mk/verif.mk
+include mk/floorplan_top.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
         check-flow check-flow-fails signoff signoff-band signoff-top lock handoff
@@ -96,7 +97,8 @@ ci-early:
 	    --out $(CI)/$$level-early; \
 	done
 
-ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floorplan-fails
+ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floorplan-fails \
+              check-floorplan-szd_top check-floorplan-top-fails
 
 ci-verif: equiv-band equiv-top equiv-band-fails sim-band-4state sim-top-4state
 

@@ -351,11 +351,11 @@ standard-cell area, with clock-tree and repair cells and without fill, over
 the core area less the SRAM footprints. At RTL freeze the outline is set from
 62% of that and a 1.6 aspect.
 
-At RTL freeze the routed partition held 0.4971 mm2 of placed cells, 61.2%
-of its 0.812 mm2 of free core. At 62% the free core would be 0.802 mm2 and
-the core 1.325 mm2, which at 1.6 gives about 910 x 1,456 um, so the die
-would be about 920 x 1,463 um. The built outline of 920 x 1,474.2 um is
-kept, because it is only 0.8% larger.
+After the rework of its port budget the routed partition holds 0.4918 mm2
+of placed cells, 60.6% of its 0.812 mm2 of free core. At 62% the free core
+would be 0.793 mm2 and the core 1.316 mm2, which at 1.6 gives about
+907 x 1,451 um, so the die would be about 917 x 1,459 um. The built outline
+of 920 x 1,474.2 um is kept, because its core is only 1.4% larger.
 
 The top grows by 3 x 1.6 = 4.8 um of width for each um of partition width,
 and the widest 3:1 row under 7 mm2 is about 4,580 um. A partition larger than
@@ -370,11 +370,11 @@ strip (about 580 um) holds ``u_state0`` and ``u_state1`` as turned strips
 facing a register column in the north part, and the receiver, spectral unit,
 ``u_bpw``, configuration and chain transmitter in the south part, at about 65%
 for the top's estimate. The four partitions follow with 30 um channels, all
-in the same orientation. The east strip holds the combiner. The first floorplan gave it
-about 60 um, but the combiner (about 2,500 cells) then spread along the whole
-strip and missed timing by 2.2 ns, so the strip takes the 167 um that the 3:1
-die leaves beside the partition row, and the combiner is held to a box level
-with the detection pins. A
+in the same orientation. The east strip holds the combiner. The first
+floorplan gave it about 60 um, but the combiner (about 2,500 cells) then
+spread along the whole strip and missed timing by 2.2 ns, so the strip takes
+the 167 um that the 3:1 die leaves beside the partition row, and the
+combiner is held to a box level with the detection pins. A
 25 um south margin carries the clock spine, the reset, the scan hops, and the
 frame-done and credit signals back to the west, with pipeline registers about
 every 1.2 mm. The top routes signals up to TopMetal1.
