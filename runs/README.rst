@@ -45,6 +45,8 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
       cycle, SRAM ties split
 8     keep-out of 2.5 um, ECO     final     0.006   0.000   0.130  0         0    0.4971
       repairs the route's miss
+9     output hold budget 0.3 ns   final     0.591   0.000   0.079  0         0    0.4918
+      (``rebudget_01.rst``)
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1, 3 and 4 were global routes with congestion allowed, made only to
@@ -69,6 +71,7 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
                             clocks
 ``szd_band``        8       all, with ``--record``      0.023   0.122   FAIL
 ``szd_band`` (2)    8       all                         0.023   0.122   PASS
+``szd_band`` (3)    9       all, with ``--record``      0.461   0.052   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -128,6 +131,8 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
       run 8 views
 10    top's scan segment after    final     0.443   0.000   0.081  0         0    0.3748
       the partitions
+11    partition run 9 views       final     0.366   0.000   0.057  0         0    0.3645
+      (``rebudget_01.rst``)
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1 and 2 used the partition's views from its placement, runs 3 to 8 its
@@ -149,7 +154,14 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``so_timing3``      9       slack, electrical, clocks   0.306   0.088   PARTIAL
 ``so_full2``        9       all                         0.306   0.088   FAIL
 ``szd_top``         10      all, with ``--record``      0.318   0.071   PASS
+``szd_top`` (2)     11      all, with ``--record``      0.190   0.044   PASS
 ==================  ======  ==========================  ======  ======  ========
+
+Partition run 9 and top run 11 were built and signed off by one
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout whose design,
+constraint and flow files equal those of commit ``042289e``. The same run
+passed the project's own scripts
+(``szd_band_signoff_full_3.json``, ``szd_top_signoff_full_4.json``).
 
 The run on layout 10, after the scan segment moved behind the partitions
 and the partition's own run passed, passed all 30 checks
