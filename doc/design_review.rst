@@ -104,7 +104,8 @@ the plan and the test or run that covers it.
      - ``u_pairw`` ran 0.48 um past the core, and the register columns
        touched the SRAM pin edges.
      - minor
-     - ``u_pairw`` at x = 130.0 and a 2 um keep-out on every SRAM pin edge.
+     - ``u_pairw`` at x = 130.0 and a keep-out on every SRAM pin edge
+       (2.5 um as built, because of the well rule of the plan's section 7.1).
      - the flow gate (``make check-flow``), the floorplan check
    * - R10
      - The top's grid reached neither the turned state SRAMs nor the top's
