@@ -105,3 +105,4 @@ hold 0.3 ns instead of 0.6 ns), with the figures before and after in
 | Flow-only exception | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles. Sign-off holds `scan_en` by case analysis in both modes. |
 | Thin margins | top hold +0.044 ns at the fast corner, skew over every flop 0.571 ns of 0.6. |
 | Scorer lane select | for index values past the last lane, which never occur, the RTL reads past the end of the lane results; the RTL-to-netlist proof of the project's own equivalence run treats the unknowns as don't-care. |
+| Partial proofs | sign-off's RTL check rests 594 of 13,426 compare points of the partition (lane products) and 129 of 7,796 of the top (band power) on 20,000 random cycles, as its notes say. |
