@@ -29,3 +29,12 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# outline at 62% utilization and a 1.6 aspect, about 917 x 1,459 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1340000
