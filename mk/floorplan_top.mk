@@ -14,7 +14,7 @@ check-floorplan-szd_top:
 # The check must reject a small top layout with known faults, and for the
 # faults planted in it rather than for a missing view.
 TOP_FAULTS_REPORT := $(BUILD)/floorplan_top_faults.txt
-TOP_FAULTS_FOUND  := "channel 1 is 44.96 um" "u_band2 is placed MY, not R0" \
+TOP_FAULTS_FOUND  := "channel 1 is 48.16 um" "u_band2 is placed MY, not R0" \
                      "u_state0 is PLACED, not FIXED" "u_state1 pins face east, not west" \
                      "u_bpw: 1 cells in its keep-out" "acq_valid on the east edge" \
                      "det_ready on TopMetal2, above TopMetal1" "1 flops without scan" \

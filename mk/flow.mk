@@ -171,7 +171,7 @@ check-floorplan-szd_band: $(BUILD)/szd_band/placed.def
 
 # The same targets on the final layout, with clock tree, repair and fill.
 check-floorplan-szd_band-final: $(BUILD)/szd_band/final.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/szd_band/final.def --settings flow/szd_band/setup.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/szd_band/final.def --settings flow/szd_band/setup.tcl --final
 
 # The check must reject a small layout with known faults.
 check-floorplan-fails:

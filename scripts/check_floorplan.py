@@ -14,8 +14,8 @@ from collections import defaultdict
 # Targets
 # ------------------------------------------------------------------------------
 
-DIE_WIDTH = 920.0
-DIE_HEIGHT = 1472.0
+DIE_WIDTH = 917.0
+DIE_HEIGHT = 1459.0
 DIE_TOLERANCE = 5.0
 ASPECT_RANGE = (1.55, 1.65)
 CORE_ORIGIN = (5.0, 5.0)
@@ -23,22 +23,25 @@ CORE_TOLERANCE = 1.3
 
 # Instance, master, lower-left corner and the edge that its pins face
 MACROS = [
-    ("u_hist0", "RM_IHPSG13_1P_256x64_c2_bm_bist", 5.0, 682.5, "east"),
-    ("u_hist1", "RM_IHPSG13_1P_256x64_c2_bm_bist", 339.2, 682.5, "west"),
-    ("u_hist2", "RM_IHPSG13_1P_256x64_c2_bm_bist", 462.0, 682.5, "east"),
-    ("u_hist3", "RM_IHPSG13_1P_256x64_c2_bm_bist", 796.2, 682.5, "west"),
-    ("u_pairw", "RM_IHPSG13_1P_512x64_c2_bm_bist", 130.0, 5.0, "north"),
+    ("u_hist0", "RM_IHPSG13_1P_256x64_c2_bm_bist", 5.0, 667.38, "east"),
+    ("u_hist1", "RM_IHPSG13_1P_256x64_c2_bm_bist", 337.76, 667.38, "west"),
+    ("u_hist2", "RM_IHPSG13_1P_256x64_c2_bm_bist", 460.56, 667.38, "east"),
+    ("u_hist3", "RM_IHPSG13_1P_256x64_c2_bm_bist", 793.32, 667.38, "west"),
+    ("u_pairw", "RM_IHPSG13_1P_512x64_c2_bm_bist", 127.12, 5.0, "north"),
 ]
 MACRO_TOLERANCE = 0.005
 FLUSH_TOLERANCE = 1.0
 KEEPOUT = 2.0
 
-UTILIZATION_MAX = 62.0
+# Utilization counts clock-tree and repair cells, so the window holds only
+# on the final layout, and a placed layout is held to its upper end.
+UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 1.0
 CELL_AREA_MAX = 0.50e6
 DENSITY_MAX = 75.0
 LANE_SHARE_MIN = 0.90
 
-PIN_BAND = (206.0, 672.0)
+PIN_BAND = (206.0, 657.0)
 PIN_BAND_TOLERANCE = 20.0
 CLOCK_PIN_TOLERANCE = 20.0
 SOUTH_PIN_X_MAX = 130.0
@@ -366,7 +369,7 @@ def check_layers(check, layers, settings):
     check.expect(supply == SUPPLY_PIN_LAYER, "supply pins are set on %s" % (supply or "nothing"))
 
 
-def check_density(check, layout, masters, core, boxes):
+def check_density(check, layout, masters, core, boxes, final):
     if not core or len(boxes) != len(MACROS):
         check.failures.append("density not measured: outline or macros missing")
         return
@@ -415,8 +418,13 @@ def check_density(check, layout, masters, core, boxes):
     utilization = 100.0 * cell_area / free
     check.figure("cell area", "%.4f mm2" % (cell_area / 1e6), "%.2f mm2" % (CELL_AREA_MAX / 1e6))
     check.expect(cell_area <= CELL_AREA_MAX, "cell area is %.4f mm2" % (cell_area / 1e6))
-    check.figure("utilization", "%.1f %%" % utilization, "%.0f %%" % UTILIZATION_MAX)
-    check.expect(utilization <= UTILIZATION_MAX, "utilization is %.1f %%" % utilization)
+    low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
+    if final:
+        check.figure("utilization", "%.1f %%" % utilization, "%.0f to %.0f %%" % (low, high))
+        check.expect(low <= utilization <= high, "utilization is %.1f %%" % utilization)
+    else:
+        check.figure("utilization", "%.1f %%" % utilization, "%.0f %% at most" % high)
+        check.expect(utilization <= high, "utilization is %.1f %%" % utilization)
     for part, limits in parts.items():
         density = 100.0 * inside[part] / area(limits)
         check.figure("density " + part, "%.1f %%" % density, "%.0f %%" % DENSITY_MAX)
@@ -516,6 +524,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--final", action="store_true", help="the layout has its clock tree and repairs")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2"))
     arguments = parser.parse_args()
@@ -534,7 +543,7 @@ def main():
     check_keepouts(check, layout, masters, boxes, settings)
     check_pins(check, layout, layers, settings)
     check_layers(check, layers, settings)
-    check_density(check, layout, masters, core, boxes)
+    check_density(check, layout, masters, core, boxes, arguments.final)
     check_scan(check, layout)
 
     width = max(len(name) for name, _, _ in check.figures)

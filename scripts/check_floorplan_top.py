@@ -34,11 +34,12 @@ MACROS = [
 KEEPOUT = 2.5
 
 # The west strip is sized for 65 % of the top's estimate, and its register
-# column shares that figure. The east strip has no figure of its own, so it
-# is held to the density that global placement spreads to, and the south
-# margin, which is kept for wires, to the density of its partial blockages.
+# column shares that figure. The east strip must keep the width that the
+# combiner met timing in, and is held to the density that global placement
+# spreads to. The south margin, which is kept for wires, is held to the
+# density of its partial blockages.
 WEST_DENSITY_MAX = 65.0
-EAST_STRIP_MIN = 60.0
+EAST_STRIP_MIN = 160.0
 UNIT_SHARE_MIN = 0.90
 
 CLOCK_PIN_TOLERANCE = 1.0
@@ -57,7 +58,7 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 
 REQUIRED_SECTIONS = ("COMPONENTS", "PINS", "BLOCKAGES", "NETS")
-REQUIRED_SETTINGS = ("band_master", "site_width", "row_height", "edge_rows", "south_rows",
+REQUIRED_SETTINGS = ("band_master", "site_width", "row_height", "edge_rows", "south_rows", "north_rows",
                      "channel", "west_strip", "aspect", "state_sram", "weight_sram",
                      "keepout", "west_pin_span", "east_pin_span", "edge_pin_layers",
                      "signal_layers", "place_density", "margin_density")
@@ -106,10 +107,11 @@ def check_outline(check, layout, band, settings):
                  and abs(height / DIE_PLAN[1] - 1) <= DIE_PLAN_TOLERANCE,
                  "die is %.2f x %.2f um" % (width, height))
 
-    # Height is the partition's plus the south margin and one row at each
-    # edge. Snapping the partition to the pin tracks can add one more row.
+    # Height is the partition's plus the south margin, the north rows and one
+    # row at each edge. Snapping the partition to the pin tracks can add one
+    # more row.
     row_height = number(settings, "row_height")
-    rows = 2 * number(settings, "edge_rows") + number(settings, "south_rows")
+    rows = 2 * number(settings, "edge_rows") + number(settings, "south_rows") + number(settings, "north_rows")
     expected = band["height"] + rows * row_height
     check.figure("die height", "%.2f um" % height,
                  "%.2f to %.2f um" % (expected, expected + row_height))

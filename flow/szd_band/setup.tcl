@@ -9,11 +9,12 @@ source flow/common/procs.tcl
 # Outline
 # ------------------------------------------------------------------------------
 
-# Rows start on the site grid from the die corner, so the core runs from
-# (4.80, 3.78), the grid point nearest (5, 5) that keeps u_hist0 and u_pairw
-# inside it. It is 1896 sites by 388 rows.
-set die_area  {0 0 920.0 1474.2}
-set core_area {4.8 3.78 914.88 1470.42}
+# The outline holds the placed cells of the last routed layout at 62% of
+# the core outside the SRAMs, with the die about 1.6 times taller than
+# wide. The core runs from (4.80, 3.78) on the site grid and is 1890 sites
+# by 384 rows, with 4.8 um to the die edge on both sides.
+set die_area  {0 0 916.8 1459.08}
+set core_area {4.8 3.78 912.0 1455.30}
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -23,11 +24,11 @@ set core_area {4.8 3.78 914.88 1470.42}
 # every signal pin on their south edge, so R90 faces the pins east, R270
 # west and MX north.
 set macro_places {
-  {\.u_hist0\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist    5.0  682.5  R90
-  {\.u_hist1\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist  339.2  682.5  R270
-  {\.u_hist2\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist  462.0  682.5  R90
-  {\.u_hist3\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist  796.2  682.5  R270
-  {\.u_pairw\.u_macro$}  RM_IHPSG13_1P_512x64_c2_bm_bist  130.0    5.0  MX
+  {\.u_hist0\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist    5.00  667.38  R90
+  {\.u_hist1\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist  337.76  667.38  R270
+  {\.u_hist2\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist  460.56  667.38  R90
+  {\.u_hist3\.u_macro$}  RM_IHPSG13_1P_256x64_c2_bm_bist  793.32  667.38  R270
+  {\.u_pairw\.u_macro$}  RM_IHPSG13_1P_512x64_c2_bm_bist  127.12    5.00  MX
 }
 # The kit's SRAMs draw their n-well 0.225 um past their outline, and the
 # cells' n-well reaches past the row ends, so 2 um left 1.71 to 1.77 um of
@@ -38,15 +39,15 @@ set keepout 2.5
 # Areas
 # ------------------------------------------------------------------------------
 
-set band_area     {4.8 198.34 914.88 680.5}
-set column_a_area {125.78 682.5 337.2 1470.42}
-set column_b_area {582.78 682.5 794.2 1470.42}
+set band_area     {4.8 198.34 912.0 665.38}
+set column_a_area {125.78 667.38 335.76 1455.30}
+set column_b_area {581.34 667.38 791.32 1455.30}
 
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
-set chain_pin_span   {206.0 672.0}
+set chain_pin_span   {206.0 656.88}
 set chain_pin_layers {Metal3 Metal5}
 set south_pin_span   {15.0 115.0}
 set south_pin_layers {Metal2 Metal4}
@@ -63,14 +64,14 @@ set supply_pin_layer TopMetal1
 # ------------------------------------------------------------------------------
 
 # Every net from a register column to the band crosses the banks' south
-# edge (y = 682.5) between the banks, on Metal2 or Metal4 alone. Each lane
+# edge (y = 667.38) between the banks, on Metal2 or Metal4 alone. Each lane
 # therefore lies wholly on one side of it. The first lane of each column
 # goes with half of the row register into the band under the column, and
 # the other lanes into the column.
-set column_a_guide {125.78 684.5 337.2 1470.42}
-set column_b_guide {582.78 684.5 794.2 1470.42}
-set band_a_guide   {125.78 400.0 337.2 680.5}
-set band_b_guide   {582.78 400.0 794.2 680.5}
+set column_a_guide {125.78 669.38 335.76 1455.30}
+set column_b_guide {581.34 669.38 791.32 1455.30}
+set band_a_guide   {125.78 400.0  335.76 665.38}
+set band_b_guide   {581.34 400.0  791.32 665.38}
 set place_density 0.62
 
 # ------------------------------------------------------------------------------

@@ -59,7 +59,7 @@ set shift_x [expr {fmod(fmod($core_x0, 0.48) - fmod([pin_centre $band "scan_in\[
 set shift_y [expr {fmod(fmod($edge_margin, 0.42) - fmod([pin_centre $band chain_in_valid y], 0.42) + 0.84, 0.42)}]
 
 set band_y      [expr {[snap_down [expr {$edge_margin + $south_rows * $row_height}] 0.42] + $shift_y}]
-set core_y1     [expr {$edge_margin + [snap_up [expr {$band_y + $band_height - $edge_margin}] $row_height]}]
+set core_y1     [expr {$edge_margin + [snap_up [expr {$band_y + $band_height + $north_rows * $row_height - $edge_margin}] $row_height]}]
 set die_height  [expr {$core_y1 + $edge_margin}]
 set die_width   [snap [expr {$aspect * $die_height}] $site_width]
 set core_x1     [expr {$die_width - $core_x0}]
@@ -77,7 +77,7 @@ set_routing_layers -signal $signal_layers
 
 # The instances stand in a row, all R0, so that the east pins of one face
 # the west pins of the next across the channel.
-set band_pitch [snap [expr {$band_width + $channel}] 0.48]
+set band_pitch [snap_down [expr {$band_width + $channel}] 0.48]
 set band_x0 [expr {[snap [expr {$core_x0 + $west_strip}] 0.48] + $shift_x}]
 
 set index 0

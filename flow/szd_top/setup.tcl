@@ -33,14 +33,16 @@ proc read_views {} {
 # ----------------------------------------------------------------------------
 
 # The die is three times as wide as high. Its height is the partition's plus
-# the south margin and one row at each edge. The west strip includes the
-# channel to u_band0. The east strip takes the rest of the width, about
-# 170 um, because at 60 um the combiner filled the strip from end to end and
-# missed the clock by 2 ns.
+# the south margin, the north rows and one row at each edge. The west strip
+# includes the channel to u_band0. The east strip takes the rest of the
+# width, because at 60 um the combiner filled the strip from end to end and
+# missed the clock by 2 ns. Three north rows widen the die until the strip
+# is about 170 um again.
 set site_width   0.48
 set row_height   3.78
 set edge_rows    1
 set south_rows   6
+set north_rows   3
 set channel      30.0
 set west_strip   580.0
 set aspect       3.0
