@@ -19,7 +19,8 @@ include mk/verif.mk
 include mk/floorplan_top.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
-        check-flow check-flow-fails signoff signoff-band signoff-top lock handoff
+        check-flow check-flow-fails signoff signoff-band signoff-top signoff-excerpts \
+        signoff-excerpts-fails lock handoff
 
 help:
 	@echo "make ci               checks run on every landing"
@@ -100,7 +101,9 @@ ci-early:
 ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floorplan-fails \
               check-floorplan-szd_top check-floorplan-top-fails
 
-ci-verif: equiv-band equiv-top equiv-band-fails sim-band-4state sim-top-4state
+ci-verif: equiv-band equiv-top equiv-band-fails sim-band-4state sim-top-4state \
+          clock-figures-fails scan-band-protocol-fails scan-enable-arrival scan-enable-arrival-fails \
+          worst-paths-fails signoff-excerpts-fails
 
 FORCE:
 
@@ -121,6 +124,26 @@ signoff-band: szd_band-all
 
 signoff-top: szd_top-all signoff-band
 	signoff run signoff/szd_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top
+
+# Short records of the last whole runs, with every goal and its figure, for
+# runs/. SIGNOFF_RUN names the run in each record.
+SIGNOFF_RUN ?= whole sign-off run in $(BUILD)
+
+signoff-excerpts:
+	for level in $(LEVELS); do \
+	  python3 scripts/signoff_excerpt.py --report $(BUILD)/signoff/$$level/report.json \
+	    --run "$(SIGNOFF_RUN)" --out $(BUILD)/signoff/$$level.excerpt.json; \
+	done
+
+# The record must refuse a goal whose figure the report lacks.
+signoff-excerpts-fails:
+	@mkdir -p $(CI)
+	@if python3 scripts/signoff_excerpt.py --report tests/cases/report_goal_without_figure.json \
+	      --run fault --out $(CI)/excerpt_fault.json > $(CI)/excerpt_fault.txt 2>&1; then \
+	  echo "signoff_excerpt passed a goal without its figure"; exit 1; \
+	fi
+	@grep -q "goal figures missing from the report: bench_max_detect_latency" $(CI)/excerpt_fault.txt
+	@echo "signoff_excerpt rejected the goal without its figure, as it must"
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -414,3 +414,37 @@ named by its run in the verification plan.
 * Configuration writes during a sweep, and coefficient and threshold writes
   right after a frame's last sample beat.
 * The wrap of the 32-slot window, with ``FRAME`` preset.
+
+4. Scan
+=======
+
+4.1 Shift and capture
+---------------------
+
+Both levels use full scan with four chains. In shift, ``scan_en`` is high and
+every flip-flop loads its scan input at each rising edge of ``clk``, so
+``scan_in[k]`` enters chain ``k`` and ``scan_out[k]`` gives its last
+flip-flop. Shift runs at 25 MHz (40.0 ns). In capture, ``scan_en`` is low and
+the flip-flops load their functional inputs, with ``clk`` at the functional
+period of 8.0 ns.
+
+4.2 Changing scan_en
+--------------------
+
+``scan_en`` changes only while ``clk`` is held low. Its distribution is timed
+over five functional periods and not over one, so the edge that uses a new
+value of ``scan_en`` must come at least 5 cycles after the change. The table
+gives the least number of cycles of 8.0 ns for each interval, counted at the
+ports of the level.
+
+===========================================  ================  ==================
+Interval                                     Entering capture  Returning to shift
+===========================================  ================  ==================
+last ``clk`` edge to the ``scan_en`` change  1                 1
+``scan_en`` change to the next ``clk`` edge  5                 5
+===========================================  ================  ==================
+
+Entering capture, the last edge is the last shift edge and the next edge is
+the capture edge. Returning to shift, they are the last capture edge and the
+first shift edge. ``clk`` therefore stays low for at least 6 cycles (48 ns)
+around each change.

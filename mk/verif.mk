@@ -160,16 +160,17 @@ SCAN_MODELS := $(VERIF)/models/cells.v scripts/clock_gate_model.v $(SRAM_FILES)
 NETLISTS_szd_band := $(call netlist,szd_band)
 NETLISTS_szd_top  := $(call netlist,szd_band) $(call netlist,szd_top)
 
-# $(call scan_run,LEVEL,FOLDER,NETLISTS)
-# Traces each chain through the netlists for its length, then shifts a
-# pattern through all four and expects it out after exactly that many cycles.
+# $(call scan_run,LEVEL,FOLDER,NETLISTS[,PLUSARGS])
+# Traces each chain through the netlists for its length, then runs one
+# capture by the scan protocol, shifts a pattern through all four and
+# expects it out after exactly that many cycles.
 scan_run = mkdir -p $(2); \
 	printf '%s\n' $(SCAN_MODELS) $(3) scripts/scan_shift_tb.sv > $(2)/files.f; \
 	start=$$(date +%s); \
 	$(PYTHON) scripts/scan_chains.py --top $(1) --out $(2)/chains.txt $(3) || exit 1; \
 	plusargs=$$(awk '{printf "+length%d=%d +inverted%d=%d ", $$1, $$2, $$1, $$3}' $(2)/chains.txt); \
-	status=0; $(call scan_sim,$(2)/files.f,$(1)) $$plusargs > $(2)/shift.log 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL) chain' $(2)/shift.log; \
+	status=0; $(call scan_sim,$(2)/files.f,$(1)) $$plusargs $(4) > $(2)/shift.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) (chain|scan_en)' $(2)/shift.log; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/shift.log)" = "SCAN PASS" ]; then \
 	  echo "SCAN $(1) PASS, $$seconds s"; \
@@ -200,6 +201,20 @@ scan-band-fails: $(NETLISTS_szd_band) $(SCAN_MODELS) scripts/scan_chains.py scri
 	  echo "the scan check passed a broken chain"; exit 1; \
 	fi
 	@echo "the scan check rejected the broken chain, as it must"
+
+# The testbench drives scan_en four cycles before each edge, one short of
+# the scan protocol, and its protocol check must fail the run.
+SCAN_PROTOCOL_FAULT := $(VERIF)/scan_protocol_fault
+
+.PHONY: scan-band-protocol-fails
+
+scan-band-protocol-fails: $(NETLISTS_szd_band) $(SCAN_MODELS) scripts/scan_chains.py scripts/scan_shift_tb.sv
+	@if ( $(call scan_run,szd_band,$(SCAN_PROTOCOL_FAULT),$(NETLISTS_szd_band),+enable_setup=4) ); then \
+	  echo "the scan check passed an early capture edge"; exit 1; \
+	fi
+	@grep -q '^FAIL scan_en: capture edge 32.0 ns after scan_en changed' $(SCAN_PROTOCOL_FAULT)/shift.log \
+	  || { echo "the early capture edge was not named"; exit 1; }
+	@echo "the scan check rejected the early edges, as it must"
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -274,6 +289,12 @@ clock-figures: $(VERIF)/flat/func/summary.txt scripts/clock_figures.py
 # the trees are missing.
 CLOCK_FAULT := $(VERIF)/clock_fault/clock_arrivals.txt
 
+# A committed case holds 0.45 ns between the port registers of one hop,
+# within the skew over every flop but beyond the port register bound. That
+# must be the only figure to fail.
+CLOCK_HOP_CASE    := tests/cases/clock_arrivals_hop_skew.txt
+CLOCK_HOP_FIGURES := $(VERIF)/clock_fault/hop_skew.txt
+
 clock-figures-fails: $(VERIF)/flat/func/summary.txt scripts/clock_figures.py
 	@mkdir -p $(dir $(CLOCK_FAULT))
 	@grep -v '^entry u_band2 ' $(VERIF)/flat/func/clock_arrivals.txt \
@@ -286,3 +307,119 @@ clock-figures-fails: $(VERIF)/flat/func/summary.txt scripts/clock_figures.py
 	@grep -q "u_band2/clk.*no arrival at the partition's clk pin" $(dir $(CLOCK_FAULT))/figures.txt \
 	  || { echo "the missing clock entry of u_band2 was not named"; exit 1; }
 	@echo "the clock figures rejected the missing input, as they must"
+	@if $(PYTHON) scripts/clock_figures.py $(CLOCK_HOP_CASE) --top szd_top \
+	      --partitions $(PARTITION_COUNT) > $(CLOCK_HOP_FIGURES); then \
+	  cat $(CLOCK_HOP_FIGURES); echo "the clock figures passed 0.45 ns between hop registers"; exit 1; \
+	fi
+	@grep 'FAIL\|every flop' $(CLOCK_HOP_FIGURES)
+	@test "$$(grep -c ' FAIL ' $(CLOCK_HOP_FIGURES))" -eq 1 \
+	  && grep -q 'port registers u_band1 to u_band2 *0.450 *0.30  FAIL' $(CLOCK_HOP_FIGURES) \
+	  || { echo "the hop skew of u_band1 to u_band2 was not the only figure to fail"; exit 1; }
+	@echo "the clock figures rejected the hop skew, as they must"
+
+# ------------------------------------------------------------------------------
+# scan_en arrival
+# ------------------------------------------------------------------------------
+
+# Cycles from a scan_en change to the next clk edge in the scan protocol of
+# the interface specification
+SCAN_ENABLE_CYCLES := 5
+
+# $(call scan_enable_run,LEVEL,SDC,REPORT)
+scan_enable_run = rm -f $(3); \
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_SDC=$(2) SCAN_ENABLE_CYCLES=$(SCAN_ENABLE_CYCLES) \
+	SCAN_ENABLE_SPEF=$(call final_spef,$(1),slow) SCAN_ENABLE_REPORT=$(3) \
+	  $(PNR) scripts/scan_enable_arrival.tcl > $(basename $(3)).log 2>&1 \
+	  || { tail -20 $(basename $(3)).log; exit 1; }; \
+	test -s $(3) || { tail -20 $(basename $(3)).log; echo "no report in $(3)"; exit 1; }
+
+# The final databases are read as they stand, so these targets never start
+# the flow. A missing database fails.
+# $(call scan_enable_target,LEVEL)
+define scan_enable_target
+scan-enable-arrival-$(1): scripts/scan_enable_arrival.tcl
+	@mkdir -p $(VERIF)/scan_enable
+	@echo "$(1): scan_en arrival on the final database"
+	@$(call scan_enable_run,$(1),constraints/$(1)_func.sdc,$(VERIF)/scan_enable/$(1).txt)
+	@cat $(VERIF)/scan_enable/$(1).txt
+	@tail -n 1 $(VERIF)/scan_enable/$(1).txt | grep -q 'SCAN ENABLE $(1) PASS'
+
+.PHONY: scan-enable-arrival-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_enable_target,$(level))))
+
+scan-enable-arrival: $(foreach level,$(LEVELS),scan-enable-arrival-$(level))
+
+.PHONY: scan-enable-arrival scan-enable-arrival-fails
+
+# The partition's constraints with scan_en given a whole shift cycle of
+# input delay, which the protocol's cycles can't cover.
+scan-enable-arrival-fails: scripts/scan_enable_arrival.tcl tests/cases/scan_enable_late.sdc
+	@mkdir -p $(VERIF)/scan_enable_fault
+	@$(call scan_enable_run,szd_band,tests/cases/scan_enable_late.sdc,$(VERIF)/scan_enable_fault/szd_band.txt)
+	@grep -E '^(FAIL|SCAN ENABLE)' $(VERIF)/scan_enable_fault/szd_band.txt
+	@tail -n 1 $(VERIF)/scan_enable_fault/szd_band.txt | grep -q 'SCAN ENABLE szd_band FAIL' \
+	  && grep -q '^FAIL scan_en misses ' $(VERIF)/scan_enable_fault/szd_band.txt \
+	  || { echo "the scan_en check passed a late scan_en"; exit 1; }
+	@echo "the scan_en check rejected the late scan_en, as it must"
+
+# ------------------------------------------------------------------------------
+# Worst paths
+# ------------------------------------------------------------------------------
+
+# Each level's excerpt in runs/ comes from sign-off's timing reports and from
+# the project's own timing of the final database. Both are read as they
+# stand, so these targets start neither the flow nor sign-off. PATHS_RUN
+# names the build in the text.
+PATHS_RUN ?= $(BUILD)
+PATHS     := $(VERIF)/paths
+
+signoff_report = $(wildcard $(BUILD)/signoff/$(1)/timing/$(2)/$(3)_*/$(4).rpt)
+
+# $(call path_classes,LEVEL,MODE)
+path_classes = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)_$(2).sdc \
+	PATHS_MODE=$(2) PATHS_OUT=$(PATHS)/$(1)_$(2).txt \
+	PATHS_SPEF="slow $(call final_spef,$(1),slow) fast $(call final_spef,$(1),fast)" \
+	  $(PNR) scripts/path_classes.tcl > $(PATHS)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(PATHS)/$(1)_$(2).log; exit 1; }
+
+# $(call worst_paths,LEVEL,SETUP_FUNC_REPORT,OUT)
+worst_paths = $(PYTHON) scripts/worst_paths.py --level $(1) --run "$(PATHS_RUN)/signoff/$(1)" \
+	--report-json $(BUILD)/signoff/$(1)/report.json \
+	--setup-func "$(2)" \
+	--hold-func "$(call signoff_report,$(1),func,fast,hold)" \
+	--setup-shift "$(call signoff_report,$(1),shift,slow,setup)" \
+	--hold-shift "$(call signoff_report,$(1),shift,fast,hold)" \
+	--classes-func $(PATHS)/$(1)_func.txt --classes-shift $(PATHS)/$(1)_shift.txt --out $(3)
+
+# $(call worst_paths_target,LEVEL)
+define worst_paths_target
+worst-paths-$(1): scripts/path_classes.tcl scripts/worst_paths.py
+	@mkdir -p $(PATHS)
+	@echo "$(1): worst paths of sign-off in $(BUILD)/signoff/$(1)"
+	@$(call path_classes,$(1),func)
+	@$(call path_classes,$(1),shift)
+	@$(call worst_paths,$(1),$(call signoff_report,$(1),func,slow,setup),runs/$(1)_worst_paths.rst)
+
+.PHONY: worst-paths-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call worst_paths_target,$(level))))
+
+worst-paths: $(foreach level,$(LEVELS),worst-paths-$(level))
+
+.PHONY: worst-paths worst-paths-fails
+
+# The partition's setup report cut inside its first path, as a report that
+# sign-off stopped writing. The generator must refuse it.
+worst-paths-fails: scripts/worst_paths.py tests/cases/worst_paths_cut.rpt
+	@mkdir -p $(PATHS)
+	@if $(call worst_paths,szd_band,tests/cases/worst_paths_cut.rpt,$(PATHS)/fault.rst) \
+	    > $(PATHS)/fault.txt; then \
+	  echo "the worst paths were written from a cut report"; exit 1; \
+	fi
+	@cat $(PATHS)/fault.txt
+	@grep -q '^FAIL .*worst_paths_cut.rpt: path from .* has no slack' $(PATHS)/fault.txt \
+	  || { echo "the cut path was not named"; exit 1; }
+	@echo "the worst paths generator rejected the cut report, as it must"

@@ -12,6 +12,10 @@ TOP_INSERTION       = 5.1
 PARTITION_INSERTION = 2.7
 SKEW                = 0.6
 
+# The partition's outputs hold 0.3 ns (a minimum output delay of -0.3 ns),
+# which covers no more skew than this between the port registers of a hop.
+PORT_REGISTER_SKEW  = 0.3
+
 CORNERS = (("slow", "late"), ("fast", "early"))
 
 
@@ -25,7 +29,7 @@ def read_arrivals(path):
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             words = line.split()
-            if not words:
+            if not words or words[0].startswith("#"):
                 continue
             if words[0] in ("clocks", "parasitics"):
                 header[words[0]] = " ".join(words[1:])
@@ -77,17 +81,17 @@ def figures(rows, top):
         if row[0] in ("launch", "capture") and row[1] not in hops:
             hops.append(row[1])
     if not hops:
-        yield "skew, port registers of each hop", None, SKEW, "no hop registers"
+        yield "skew, port registers of each hop", None, PORT_REGISTER_SKEW, "no hop registers"
     for hop in hops:
         launch = [row[3] for row in rows if row[0] == "launch" and row[1] == hop]
         capture = [row[3] for row in rows if row[0] == "capture" and row[1] == hop]
         label = f"skew, port registers {hop.replace('>', ' to ')}"
         if not launch or not capture:
-            yield label, None, SKEW, "launch or capture registers missing"
+            yield label, None, PORT_REGISTER_SKEW, "launch or capture registers missing"
             continue
         for index, (corner, side) in enumerate(CORNERS):
             value = spread([times[index] for times in launch], [times[index] for times in capture])
-            yield label, value, SKEW, f"{corner}, {side}"
+            yield label, value, PORT_REGISTER_SKEW, f"{corner}, {side}"
 
 
 def main():

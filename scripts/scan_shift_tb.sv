@@ -1,6 +1,6 @@
 // ==============================================================================
 // scan_shift_tb.sv
-// Pattern shift through every scan chain of a netlist
+// Scan protocol and pattern shift through every chain
 // ==============================================================================
 
 `timescale 1ns/1ps
@@ -10,15 +10,24 @@ module scan_shift_tb;
   localparam int    CHAINS = 4;
   localparam int    EXTRA  = 256;
   localparam int    WINDOW = 64;
+  localparam int    PRIME  = 2;
+  localparam real   CYCLE  = 8.0;
   localparam real   PERIOD = 40.0;
+
+  // scan_en changes at least ENABLE_HOLD cycles of the functional period
+  // after a clk edge and settles ENABLE_SETUP cycles before the next one.
+  // The layout times scan_en over the same five periods.
+  localparam int    ENABLE_SETUP = 5;
+  localparam int    ENABLE_HOLD  = 1;
+  localparam real   TOLERANCE    = 0.001;
 
   logic              clk     = 1'b0;
   logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // Inputs other than these stay open. In shift every flop loads its scan
-  // input and every clock gate passes the clock, so they only reach D pins.
+  // Inputs other than these stay open, so the capture loads unknown values,
+  // which the pattern then shifts out.
   `SCAN_DUT dut (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -31,6 +40,43 @@ module scan_shift_tb;
   bit   inverted [CHAINS];
   bit   pattern  [CHAINS][];
   logic seen     [CHAINS][];
+
+  // ----------------------------------------------------------------------------
+  // Scan protocol
+  // ----------------------------------------------------------------------------
+
+  realtime last_edge       = -1.0e9;
+  realtime last_change     = -1.0e9;
+  logic    previous_enable = 1'b1;
+  int      enable_changes  = 0;
+  int      capture_edges   = 0;
+  int      protocol_errors = 0;
+
+  always @(posedge clk) begin
+    assert ($realtime - last_change >= ENABLE_SETUP * CYCLE - TOLERANCE)
+    else begin
+      protocol_errors++;
+      $display("FAIL scan_en: %s edge %.1f ns after scan_en changed, %0d cycles (%.1f ns) needed",
+               scan_en ? "shift" : "capture", $realtime - last_change, ENABLE_SETUP,
+               ENABLE_SETUP * CYCLE);
+    end
+    capture_edges += scan_en === 1'b0;
+    last_edge = $realtime;
+  end
+
+  always @(scan_en) begin
+    if (scan_en !== previous_enable) begin
+      assert ($realtime - last_edge >= ENABLE_HOLD * CYCLE - TOLERANCE)
+      else begin
+        protocol_errors++;
+        $display("FAIL scan_en: changed %.1f ns after a clk edge, %0d cycle (%.1f ns) needed",
+                 $realtime - last_edge, ENABLE_HOLD, ENABLE_HOLD * CYCLE);
+      end
+      enable_changes++;
+      last_change = $realtime;
+    end
+    previous_enable = scan_en;
+  end
 
   // ----------------------------------------------------------------------------
   // Expected chains
@@ -101,16 +147,58 @@ module scan_shift_tb;
   endfunction
 
   // ----------------------------------------------------------------------------
+  // Clocking
+  // ----------------------------------------------------------------------------
+
+  // +enable_setup=N drives scan_en N cycles before each edge instead, to see
+  // the protocol check fail.
+  int enable_setup = ENABLE_SETUP;
+
+  // The shift edge lies in the middle of its cycle, and the output is read a
+  // quarter cycle after it.
+  task automatic shift_cycle(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] out);
+    scan_in = bits;
+    #(PERIOD / 2) clk = 1'b1;
+    #(PERIOD / 4) out = scan_out;
+    #(PERIOD / 4) clk = 1'b0;
+  endtask
+
+  // scan_en changes only while clk is stopped low.
+  task automatic change_scan_enable(input logic value);
+    realtime hold_left;
+    hold_left = last_edge + ENABLE_HOLD * CYCLE - $realtime;
+    if (hold_left > 0) begin
+      #(hold_left);
+    end
+    scan_en = value;
+  endtask
+
+  task automatic capture_cycle();
+    change_scan_enable(1'b0);
+    #(enable_setup * CYCLE) clk = 1'b1;
+    #(CYCLE / 2) clk = 1'b0;
+    change_scan_enable(1'b1);
+    if (enable_setup * CYCLE > PERIOD / 2) begin
+      #(enable_setup * CYCLE - PERIOD / 2);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Shift
   // ----------------------------------------------------------------------------
 
   initial begin
-    int cycles;
-    int delay;
-    int wrong;
-    int failed;
+    int                cycles;
+    int                delay;
+    int                wrong;
+    int                failed;
+    logic [CHAINS-1:0] bits;
+    logic [CHAINS-1:0] out;
 
     read_chains();
+    if ($value$plusargs("enable_setup=%d", enable_setup)) begin
+      $display("scan_shift_tb: scan_en driven %0d cycles before the next edge", enable_setup);
+    end
     failed = 0;
     cycles = EXTRA;
     foreach (length[chain]) begin
@@ -118,16 +206,30 @@ module scan_shift_tb;
     end
     draw_patterns(cycles);
 
+    // One capture between shift edges, so that the pattern below also
+    // shows that every chain shifts again after it.
+    for (int cycle = 0; cycle < PRIME; cycle++) begin
+      shift_cycle('0, out);
+    end
+    capture_cycle();
+
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        scan_in[chain] = pattern[chain][cycle];
+        bits[chain] = pattern[chain][cycle];
       end
-      #(PERIOD / 2) clk = 1'b1;
-      #(PERIOD / 4);
+      shift_cycle(bits, out);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain][cycle] = scan_out[chain];
+        seen[chain][cycle] = out[chain];
       end
-      #(PERIOD / 4) clk = 1'b0;
+    end
+
+    if (protocol_errors > 0 || enable_changes != 2 || capture_edges != 1) begin
+      failed++;
+      $display("FAIL scan_en: %0d changes and %0d capture edges seen, %0d outside the protocol",
+               enable_changes, capture_edges, protocol_errors);
+    end else begin
+      $display("PASS scan_en: %0d changes, %0d capture edge, settled %0d cycles before each edge",
+               enable_changes, capture_edges, enable_setup);
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -149,7 +251,7 @@ module scan_shift_tb;
     end
 
     if (failed > 0) begin
-      $error("scan_shift_tb: %0d of %0d chains failed", failed, CHAINS);
+      $error("scan_shift_tb: %0d of %0d checks failed", failed, CHAINS + 1);
       $display("SCAN FAIL");
     end else begin
       $display("SCAN PASS");
