@@ -206,10 +206,11 @@ derates on cells and nets.
 
 Insertion delay is at most 2.7 ns inside a partition and 5.1 ns from the
 top's root to any flip-flop, so the top's branch to each partition's ``clk``
-pin has 2.4 ns. Skew is at most 0.6 ns, including between the east port
-registers of one partition and the west port registers of the next. It is
-split as 0.2 ns between the partitions' clock pins and 0.4 ns inside a
-partition.
+pin has 2.4 ns. Skew is at most 0.6 ns over every flip-flop. It is split as
+0.2 ns between the partitions' clock pins and 0.4 ns inside a partition.
+Between the east port registers of one partition and the west port
+registers of the next it is at most 0.3 ns, which the partition's output
+hold budget covers (section 6.2).
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. The gated groups are each lane, the row register, the scorer and
@@ -295,7 +296,7 @@ from a partition's west pins to its east pins.
 7.1 Partition
 -------------
 
-The partition is about 920 x 1,472 um (1.6 times taller than wide). The
+The partition is 916.8 x 1,459.08 um (1.59 times taller than wide). The
 history banks stand as vertical strips in the north part, turned 90 degrees,
 in two facing pairs. Each pair faces a register column that holds the banks'
 port registers and, in its south part, half of the lanes and of the row
@@ -306,32 +307,31 @@ sequencer, crossbar (at its north edge between the columns) and scorer. A
 2.5 um keep-out lines every SRAM's pin edge. The review asked for 2 um, but
 the SRAMs' n-well reaches 0.225 um past their outline, so 2 um left less than
 the 1.8 um of p-well that rule NW.b1 needs between n-wells of different
-nets. The first placement is given in um
-from the partition's origin.
+nets. The placement is given in um from the partition's origin.
 
 ======================  ================  ================  =================
 Object                  x                 y                 Notes
 ======================  ================  ================  =================
-``u_hist0``             5.0               682.5             turned, pins east
-register column A       125.8 to 337.2    682.5 to 1,467    ``u_hist0`` and
+``u_hist0``             5.00              667.38            turned, pins east
+register column A       125.78 to 335.76  667.38 to 1,455   ``u_hist0`` and
                                                             ``u_hist1`` ports,
                                                             lanes 0 to
                                                             LANES/2 - 1
-``u_hist1``             339.2             682.5             turned, pins west
-``u_hist2``             462.0             682.5             turned, pins east
-register column B       582.8 to 794.2    682.5 to 1,467    ``u_hist2`` and
+``u_hist1``             337.76            667.38            turned, pins west
+``u_hist2``             460.56            667.38            turned, pins east
+register column B       581.34 to 791.32  667.38 to 1,455   ``u_hist2`` and
                                                             ``u_hist3`` ports,
                                                             other lanes
-``u_hist3``             796.2             682.5             turned, pins west
-``u_pairw``             130.0             5.0               flat, mirrored,
+``u_hist3``             793.32            667.38            turned, pins west
+``u_pairw``             127.12            5.00              flat, mirrored,
                                                             pins north
-logic band              5 to 915          about 206 to 672  hop, sequencer,
+logic band              4.8 to 912        198.34 to 665.38  hop, sequencer,
                                                             crossbar, scorer
 ======================  ================  ================  =================
 
 The turned 256x64 strip is 118.78 x 784.48 um and the 512x64 is 784.48 x
-191.34 um. ``u_pairw`` ends at 130.0 + 784.48 = 914.48 um, inside the core
-edge at 915 um. The chain and score pins lie on the logic band's west and
+191.34 um. ``u_pairw`` ends at 127.12 + 784.48 = 911.60 um, 0.4 um inside
+the core edge at 912.0 um. The chain and score pins span 206 to 657 um. The chain and score pins lie on the logic band's west and
 east edges at equal heights, so that the east pins of one instance face the
 west pins of the next. ``clk`` and ``rst_n`` enter on the west edge at
 mid-height of the logic band. ``band_id`` and scan enter on the south edge in
@@ -344,18 +344,21 @@ crossbar on Metal2 and Metal4. Partition signals route on Metal1 to Metal5.
 7.2 Partition area and outline
 ------------------------------
 
-The core (910 x 1,462 um) is 1.330 mm2. The SRAMs cover 4 x 0.0932 +
-0.1501 = 0.523 mm2, so about 0.81 mm2 is placeable: 0.45 mm2 in the band and
-its corner, and 0.34 mm2 in the columns. Utilization is the placed
+The core (907.2 x 1,451.52 um) is 1.317 mm2. The SRAMs cover 4 x 0.0932 +
+0.1501 = 0.523 mm2, so 0.794 mm2 is placeable. Utilization is the placed
 standard-cell area, with clock-tree and repair cells and without fill, over
 the core area less the SRAM footprints. At RTL freeze the outline is set from
 62% of that and a 1.6 aspect.
 
-After the rework of its port budget the routed partition holds 0.4918 mm2
-of placed cells, 60.6% of its 0.812 mm2 of free core. At 62% the free core
-would be 0.793 mm2 and the core 1.316 mm2, which at 1.6 gives about
-907 x 1,451 um, so the die would be about 917 x 1,459 um. The built outline
-of 920 x 1,474.2 um is kept, because its core is only 1.4% larger.
+The routed partition after the rework of its port budget held 0.4918 mm2 of
+placed cells. At 62% that needs 0.793 mm2 of free core and a core of
+1.316 mm2, which at 1.6 gives about 907 x 1,451 um. On the site grid
+(0.48 um) and the rows (3.78 um) the core is 1,890 sites by 384 rows, and with
+4.8 um to the die edge east and west and one row south and north the die is
+916.8 x 1,459.08 um (1.338 mm2, aspect 1.59). The history banks move 15.12 um
+south and each register column gives up 1.44 um of width, so most of the
+loss falls on the logic band, the least dense part (57%), while the columns
+stay under 75%.
 
 The top grows by 3 x 1.6 = 4.8 um of width for each um of partition width,
 and the widest 3:1 row under 7 mm2 is about 4,580 um. A partition larger than
@@ -365,16 +368,17 @@ with clock-tree and repair cells, must stay within 0.50 mm2.
 7.3 Top
 -------
 
-The top is a 3:1 rectangle of about 4,520 x 1,507 um (6.8 mm2). Its west
+The top is a 3:1 rectangle of 4,513.44 x 1,504.44 um (6.79 mm2). Its west
 strip (about 580 um) holds ``u_state0`` and ``u_state1`` as turned strips
 facing a register column in the north part, and the receiver, spectral unit,
 ``u_bpw``, configuration and chain transmitter in the south part, at about 65%
-for the top's estimate. The four partitions follow with 30 um channels, all
-in the same orientation. The east strip holds the combiner. The first
+for the top's estimate. The four partitions follow with channels of 29.76 um (the pitch rounded down
+to the site grid), all in the same orientation. The east strip holds the combiner. The first
 floorplan gave it about 60 um, but the combiner (about 2,500 cells) then
 spread along the whole strip and missed timing by 2.2 ns, so the strip takes
-the 167 um that the 3:1 die leaves beside the partition row, and the
-combiner is held to a box level with the detection pins. A
+the 169 um that the 3:1 die leaves beside the partition row, and the
+combiner is held to a box level with the detection pins. Three rows north of
+the partitions keep that width with the shorter partition. A
 25 um south margin carries the clock spine, the reset, the scan hops, and the
 frame-done and credit signals back to the west, with pipeline registers about
 every 1.2 mm. The top routes signals up to TopMetal1.
