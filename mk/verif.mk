@@ -9,8 +9,8 @@ VERIF    := $(BUILD)/verif
 PYTHON   ?= python3
 KIT_TCL  := FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) tclsh
 
-.PHONY: verif equiv-band equiv-top equiv-band-fails scan-band scan-top scan-band-fails \
-        flat-timing flat-timing-fails clock-figures clock-figures-fails
+.PHONY: verif equiv-band equiv-top equiv-band-fails equiv-x-fails scan-band scan-top \
+        scan-band-fails flat-timing flat-timing-fails clock-figures clock-figures-fails
 
 verif: equiv-band equiv-top scan-band scan-top flat-timing clock-figures
 
@@ -106,7 +106,7 @@ define equiv_run
 	EQUIV_WORK=$(2) EQUIV_TOP=$(1) EQUIV_SOURCES="$(SOURCES_$(1))" EQUIV_LIBERTY="$(LIBERTY_SLOW)" \
 	EQUIV_BLACKBOX="$(4)" EQUIV_SYNTH=$(BUILD)/$(1)/synth.v EQUIV_STAGES=$(VERIF)/$(1)/hints/stages \
 	EQUIV_SYNTH_COPY=$(VERIF)/$(1)/synth/$(1)_equiv.v EQUIV_NETLIST=$(3) \
-	EQUIV_CONSTANTS="scan_en: 0" EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	EQUIV_CONSTANTS="scan_en: 0" EQUIV_GLITCH_RULE=$(EQUIV_GLITCH_RULE_$(1)) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	  $(EQUIV_LEVEL)
 endef
 
@@ -146,6 +146,27 @@ equiv-band-fails: $(call stage_dir,szd_band)/szd_band_equiv.v $(VERIF)/szd_band/
 	else \
 	  echo "the equivalence check did not find the changed gate (status $$status)"; exit 1; \
 	fi
+
+# A ten-lane select read by a four-bit index holds x past the last lane. The
+# run must stop at the reference with status 2 and name the read, before any
+# proof starts.
+EQUIV_X_FAULT := tests/cases/select_past_end.sv
+EQUIV_X_WORK  := $(VERIF)/equiv_x_fault
+
+equiv-x-fails: $(EQUIV_X_FAULT) tools/equiv.sh
+	@mkdir -p $(VERIF)
+	@status=0; \
+	EQUIV_WORK=$(EQUIV_X_WORK) EQUIV_TOP=select_past_end EQUIV_SOURCES=$(EQUIV_X_FAULT) \
+	EQUIV_LIBERTY="$(LIBERTY_SLOW)" EQUIV_BLACKBOX= EQUIV_CONSTANTS= EQUIV_GLITCH_RULE=on \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	EQUIV_SYNTH=/dev/null EQUIV_STAGES=/dev/null EQUIV_SYNTH_COPY=/dev/null EQUIV_NETLIST=/dev/null \
+	  $(EQUIV_LEVEL) > $(EQUIV_X_WORK).log 2>&1 || status=$$?; \
+	cat $(EQUIV_X_WORK).log; \
+	if [ $$status -ne 2 ] || ! grep -q 'holds x, which the proof does not accept' $(EQUIV_X_WORK).log \
+	   || ! grep -q 'select_past_end.sv:.*can pass the end' $(EQUIV_X_WORK).log; then \
+	  echo "the equivalence run did not stop at the read past the end (status $$status)"; exit 1; \
+	fi; \
+	echo "EQUIV select_past_end FAIL as it must, x rule"
 
 # ------------------------------------------------------------------------------
 # Scan shift

@@ -95,7 +95,7 @@ module szd_chain_hop
         chain_out_kind <= west_kind;
         chain_out_addr <= beat_addr;
         chain_out_data <= beat_data;
-      end else if (response_taken) begin
+      end else if (response_valid) begin
         chain_out_kind <= KIND_READ_DATA;
         chain_out_addr <= '0;
         chain_out_data <= {18'd0, response_address, response_data};

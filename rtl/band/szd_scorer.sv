@@ -6,8 +6,9 @@
 module szd_scorer
   import szd_pkg::*;
 #(
-  localparam int COUNT_WIDTH = $clog2(LANES + 1),
-  localparam int INDEX_WIDTH = $clog2(LANES)
+  localparam int COUNT_WIDTH  = $clog2(LANES + 1),
+  localparam int INDEX_WIDTH  = $clog2(LANES),
+  localparam int PADDED_LANES = 2 ** INDEX_WIDTH
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -48,6 +49,8 @@ module szd_scorer
   logic                    scaled_last;
   logic                    local_ready;
 
+  logic signed [21:0]      padded_re [PADDED_LANES];
+  logic signed [21:0]      padded_im [PADDED_LANES];
   logic signed [21:0]      select [2];
   logic [20:0]             absolute [2];
   logic [ 4:0]             high [2];
@@ -138,8 +141,20 @@ module szd_scorer
   // Select and absolute value
   // ------------------------------------------------------------------------
 
-  assign select[0] = result_re[lane_index];
-  assign select[1] = result_im[lane_index];
+  // After a full group the index rests one past the last lane, so the
+  // results are padded with zeros to 2^INDEX_WIDTH entries.
+  for (genvar lane = 0; lane < PADDED_LANES; lane++) begin : g_pad
+    if (lane < LANES) begin : g_result
+      assign padded_re[lane] = result_re[lane];
+      assign padded_im[lane] = result_im[lane];
+    end else begin : g_zero
+      assign padded_re[lane] = '0;
+      assign padded_im[lane] = '0;
+    end
+  end
+
+  assign select[0] = padded_re[lane_index];
+  assign select[1] = padded_im[lane_index];
 
   // A 32-slot sum is at most 2^20 in size, so 21 bits hold its magnitude.
   always_ff @(posedge gated_clk) begin

@@ -86,12 +86,7 @@ module szd_sweep_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (sweep_start) begin
-      read_slot       <= '0;
-      group_remaining <= 7'd127;
-      row_remaining   <= 7'd127;
-      first_group     <= 1'b1;
-    end else if (read_valid) begin
+    if (read_valid) begin
       read_slot <= read_slot + 1'b1;
       if (&read_slot) begin
         if (last_group) begin
@@ -103,6 +98,11 @@ module szd_sweep_sequencer
           first_group     <= 1'b0;
         end
       end
+    end else if (start) begin
+      read_slot       <= '0;
+      group_remaining <= 7'd127;
+      row_remaining   <= 7'd127;
+      first_group     <= 1'b1;
     end
   end
 

@@ -128,16 +128,21 @@ module szd_acq_receiver
         frame_open <= 1'b0;
       end
 
+      if (header & (kind == PACKET_SAMPLES)) begin
+        next_index <= '0;
+      end
+
       if (take) begin
         case (state)
           EXPECT_HEADER: begin
             if (!sync) begin
               drop_event <= 1'b1;
             end else begin
+              // Every kind writes the state, because items that leave a
+              // register to hold give the equivalence reference an unknown.
               case (kind)
                 PACKET_SAMPLES: begin
-                  state      <= SAMPLE_BEATS;
-                  next_index <= '0;
+                  state <= SAMPLE_BEATS;
                   if (sample_set == LAST_SET) begin
                     frame_open <= 1'b1;
                   end
@@ -146,9 +151,11 @@ module szd_acq_receiver
                   state <= WRITE_LOW;
                 end
                 PACKET_READ: begin
+                  state         <= EXPECT_HEADER;
                   command_valid <= 1'b1;
                 end
                 default: begin
+                  state          <= EXPECT_HEADER;
                   reserved_event <= 1'b1;
                 end
               endcase

@@ -83,7 +83,7 @@ module szd_band_power (
       sram_lower <= 1'b1;
     end else if (result_valid) begin
       sram_addr <= {result_channel, result_band[1]};
-    end else if (weight_grant) begin
+    end else if (weight_request) begin
       sram_addr  <= weight_addr[8:1];
       sram_byte  <= weight_data;
       sram_upper <= weight_addr[0];

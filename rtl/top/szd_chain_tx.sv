@@ -124,15 +124,15 @@ module szd_chain_tx
         chain_kind <= KIND_PHASOR;
         chain_addr <= {frame[4:0], phasor_channel};
         chain_data <= {phasor, collect};
-      end else if (send_thresholds) begin
+      end else if (thresholds_pending) begin
         chain_kind <= KIND_THRESHOLDS;
         chain_addr <= {11'd0, enable};
         chain_data <= {thr_off, thr_on};
-      end else if (send_end) begin
+      end else if (end_pending) begin
         chain_kind <= KIND_FRAME_END;
         chain_addr <= frame[11:0];
         chain_data <= {18'd0, frame, power_score};
-      end else if (send_config) begin
+      end else if (config_valid) begin
         chain_kind <= config_kind;
         chain_addr <= config_addr;
         chain_data <= {17'd0, config_data};

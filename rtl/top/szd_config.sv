@@ -193,10 +193,8 @@ module szd_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDITS;
-    end else if (read_command & ~credit_return) begin
-      credits <= credits - 3'd1;
-    end else if (credit_return & ~read_command) begin
-      credits <= credits + 3'd1;
+    end else if (read_command != credit_return) begin
+      credits <= read_command ? credits - 3'd1 : credits + 3'd1;
     end
   end
 

@@ -195,17 +195,21 @@ module szd_spectral (
 
       if (clear_active) begin
         state0_addr <= clear_addr;
-      end else if (~phase & issue) begin
-        state0_addr <= {issue_channel, issue_band};
-      end else if (phase & valid_c) begin
+      end else if (!phase) begin
+        if (issue) begin
+          state0_addr <= {issue_channel, issue_band};
+        end
+      end else if (valid_c) begin
         state0_addr <= {channel_c, band_c};
       end
 
       if (clear_active) begin
         state1_addr <= clear_addr;
-      end else if (phase & valid_a) begin
-        state1_addr <= {channel_a, band_a};
-      end else if (~phase & valid_c) begin
+      end else if (phase) begin
+        if (valid_a) begin
+          state1_addr <= {channel_a, band_a};
+        end
+      end else if (valid_c) begin
         state1_addr <= {channel_c, band_c};
       end
     end
