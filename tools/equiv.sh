@@ -6,9 +6,9 @@
 
 # Reads EQUIV_WORK, EQUIV_TOP, EQUIV_SOURCES, EQUIV_LIBERTY, EQUIV_BLACKBOX,
 # EQUIV_SYNTH, EQUIV_STAGES, EQUIV_SYNTH_COPY, EQUIV_NETLIST, EQUIV_CONSTANTS,
-# EQUIV_THREADS and EQUIV_WALL_S from the environment. Exits with 0 when
-# both proofs pass, 1 when one finds a difference and 2 for any other end,
-# an undecided proof included.
+# EQUIV_GLITCH_RULE, EQUIV_THREADS and EQUIV_WALL_S from the environment.
+# Exits with 0 when both proofs pass, 1 when one finds a difference and 2 for
+# any other end, an RTL that holds x and an undecided proof included.
 #
 # Repair rebuilds some logic cones in layout, and a direct proof of the final
 # netlist against the RTL was still undecided after nine minutes. The proof
@@ -18,6 +18,11 @@
 # netlists, because the RTL has no chains.
 
 set -uo pipefail
+
+case "${EQUIV_GLITCH_RULE:-}" in
+  on|off) ;;
+  *) echo "equiv: EQUIV_GLITCH_RULE must be on or off"; exit 2 ;;
+esac
 
 # ------------------------------------------------------------------------------
 # Work folder
@@ -57,25 +62,30 @@ prove() {
 # RTL against the synthesized netlist
 # ------------------------------------------------------------------------------
 
+findings="$work/rtl/in/findings.txt"
 if ! gatesyn ref --top "$EQUIV_TOP" "${libraries[@]}" "${boxes[@]}" \
-       --threads "$EQUIV_THREADS" --findings "$work/rtl/in/findings.txt" \
+       --threads "$EQUIV_THREADS" --findings "$findings" \
        -o "$work/rtl/in/ref.v" $EQUIV_SOURCES > "$work/rtl/ref.log" 2>&1; then
   tail -n 20 "$work/rtl/ref.log"
   echo "equiv: no reference was written"
   exit 2
 fi
-if grep -q '^stop' "$work/rtl/in/findings.txt"; then
-  grep '^stop' "$work/rtl/in/findings.txt"
+if [ ! -s "$findings" ]; then
+  echo "equiv: the reference step wrote no findings"
+  exit 2
+fi
+if grep -q '^stop' "$findings"; then
+  grep '^stop' "$findings"
   exit 2
 fi
 
-# An x of the RTL (a case default, a read past the end of an array) may take
-# any value in the netlist, which golden_x: free would count as a difference.
-golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/rtl/in/findings.txt"; then
-  golden_x=dont_care
-  echo "equiv: the RTL holds x, so golden_x is dont_care:"
-  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/rtl/in/findings.txt" | sed 's/^/  /'
+# An x of the RTL (a read past the end of an array, an unknown default, an
+# undriven net) has no one value in hardware, so the run stops and names the
+# places rather than prove around them.
+if grep -Eq '^(x|z|undriven|full_case|parallel_case) ' "$findings"; then
+  echo "equiv: the RTL of $EQUIV_TOP holds x, which the proof does not accept:"
+  grep -E '^(x|z|undriven|full_case|parallel_case|warning) ' "$findings" | sed 's/^/  /' | cut -c1-300
+  exit 2
 fi
 
 cp "$EQUIV_SYNTH" "$work/rtl/in/net.v" || exit 2
@@ -91,7 +101,7 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [$liberty_yaml]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {$EQUIV_CONSTANTS}
@@ -109,9 +119,6 @@ first=$?
 # Synthesized netlist against the layout's
 # ------------------------------------------------------------------------------
 
-# The control rule is off here, because the stitched chains give registers
-# that drive clock gate enables new readers (the next flop's scan input),
-# which the rule takes for a hazard although scan_en holds them unselected.
 cp "$EQUIV_SYNTH_COPY" "$work/layout/in/synth.v" || exit 2
 cp "$EQUIV_NETLIST" "$work/layout/in/net.v" || exit 2
 cp "$work/rtl/in/ref.v.boxes" "$work/layout/in/boxes.v" || exit 2
@@ -124,7 +131,7 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [$liberty_yaml]
 registers: paired
-control_rule: off
+control_rule: $EQUIV_GLITCH_RULE
 clock: ['clk']
 constants: {$EQUIV_CONSTANTS}
 report_json: 'report.json'

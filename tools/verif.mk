@@ -14,6 +14,10 @@ SYNTH_WITH_STAGES := SYNTH_THREADS=$(THREADS) gatesyn tools/synth_stages.tcl
 EQUIV_LEVEL  := EQUIV_THREADS=$(THREADS) tools/equiv.sh
 EQUIV_WALL_S ?= 1800
 
+# Glitch rule of the layout step, by level
+EQUIV_GLITCH_RULE_szd_band := on
+EQUIV_GLITCH_RULE_szd_top  := off
+
 # ------------------------------------------------------------------------------
 # Gate-level simulation
 # ------------------------------------------------------------------------------
