@@ -61,7 +61,8 @@
       "+test=ordering",
       "+test=wrap",
       "+test=random +seed=1",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=hysteresis"
     ]
   },
   "spec": "doc/interface.rst",

@@ -46,7 +46,8 @@ TOP_RUNS ?= test=workload \
             test=ordering \
             test=wrap \
             test=random,seed=1 \
-            test=saturate
+            test=saturate \
+            test=hysteresis
 
 TOP_PERIOD      := +period_ns=8
 TOP_LANES       := 3 10
@@ -76,6 +77,13 @@ $(TOP_SIM_DIR)/lanes%/obj/Vszd_top_tb: $(TOP_SIM_DIR)/lanes%/szd_pkg.sv $(TOP_CO
 	$(VERILATOR) $(TOP_VERILATOR_FLAGS) --Mdir $(TOP_SIM_DIR)/lanes$*/obj \
 	  $< $(TOP_COMMON) $(TOP_RTL) $(TOP_KIT) $(TOP_MODEL) $(TOP_BENCH) \
 	  > $(TOP_SIM_DIR)/lanes$*/build.log 2>&1 || { tail -n 40 $(TOP_SIM_DIR)/lanes$*/build.log; exit 1; }
+
+# The bench with its clock-gate checks, which read the RTL's gated clocks
+$(TOP_SIM_DIR)/gates/obj/Vszd_top_tb: $(TOP_PKG) $(TOP_COMMON) $(TOP_RTL) $(TOP_MODEL) $(TOP_BENCH)
+	mkdir -p $(TOP_SIM_DIR)/gates
+	$(VERILATOR) $(TOP_VERILATOR_FLAGS) -DSZD_GATE_CHECKS --Mdir $(TOP_SIM_DIR)/gates/obj \
+	  $(TOP_PKG) $(TOP_COMMON) $(TOP_RTL) $(TOP_KIT) $(TOP_MODEL) $(TOP_BENCH) \
+	  > $(TOP_SIM_DIR)/gates/build.log 2>&1 || { tail -n 40 $(TOP_SIM_DIR)/gates/build.log; exit 1; }
 
 # File list of the four-state run, one path a line
 SIM4_FILES := $(TOP_SIM_DIR)/4state/files.f
@@ -110,13 +118,21 @@ define top_run
 	printf '%-4s %-24s %9s cycles  latency %6s  %6s s\n' $$verdict $(2) "$$cycles" "$${latency:--}" $$seconds
 endef
 
-.PHONY: sim-top sim-top-lanes sim-top-4state
+.PHONY: sim-top sim-top-gates sim-top-lanes sim-top-4state
 .PRECIOUS: $(TOP_SIM_DIR)/lanes%/szd_pkg.sv
 
 sim-top: $(TOP_SIM_BIN)
 	@status=0; total=0; \
 	for run in $(TOP_RUNS); do \
 	  $(call top_run,$(TOP_SIM_BIN),$$run,$(TOP_SIM_DIR)); \
+	done; \
+	echo "all runs $$total s"; \
+	exit $$status
+
+sim-top-gates: $(TOP_SIM_DIR)/gates/obj/Vszd_top_tb
+	@status=0; total=0; \
+	for run in $(TOP_RUNS); do \
+	  $(call top_run,$<,$$run,$(TOP_SIM_DIR)/gates); \
 	done; \
 	echo "all runs $$total s"; \
 	exit $$status

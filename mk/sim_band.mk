@@ -99,7 +99,7 @@ define band_run
 	printf '%-4s %-32s %9s cycles  sweep %6s  %6s s\n' $$verdict $(2) "$$cycles" "$$sweep" $$seconds
 endef
 
-.PHONY: sim-band sim-band-lanes
+.PHONY: sim-band sim-band-gates sim-band-lanes
 .PRECIOUS: $(BAND_SIM_DIR)/lanes%/szd_pkg.sv
 
 sim-band: $(BAND_SIM_BIN)
@@ -112,6 +112,21 @@ sim-band: $(BAND_SIM_BIN)
 
 # The bench itself holds the sweep to 32 G(LANES) plus its pipeline allowance,
 # and the figure is checked here once more against G.
+# The bench with its clock-gate checks, which read the RTL's gated clocks
+$(BAND_SIM_DIR)/gates/obj/Vszd_band_tb: $(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_MODEL) $(BAND_BENCH)
+	mkdir -p $(BAND_SIM_DIR)/gates
+	$(VERILATOR) $(BAND_VERILATOR_FLAGS) -DSZD_GATE_CHECKS --Mdir $(BAND_SIM_DIR)/gates/obj \
+	  $(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_KIT) $(BAND_MODEL) $(BAND_BENCH) \
+	  > $(BAND_SIM_DIR)/gates/build.log 2>&1 || { tail -n 40 $(BAND_SIM_DIR)/gates/build.log; exit 1; }
+
+sim-band-gates: $(BAND_SIM_DIR)/gates/obj/Vszd_band_tb
+	@status=0; total=0; \
+	for run in $(BAND_RUNS); do \
+	  $(call band_run,$<,$$run,$(BAND_SIM_DIR)/gates); \
+	done; \
+	echo "all runs $$total s"; \
+	exit $$status
+
 sim-band-lanes: $(foreach lanes,$(BAND_LANES),$(BAND_SIM_DIR)/lanes$(lanes)/obj/Vszd_band_tb)
 	@status=0; total=0; \
 	for lanes in $(BAND_LANES); do \
@@ -153,3 +168,30 @@ sim-band-4state: $(BAND_4STATE_FILES)
 	else \
 	  tail -n 5 $$log; echo "FAIL four-state partition reset run"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Directed RTL mutants
+# ----------------------------------------------------------------------------
+
+# Mutants that sign-off's draw leaves alive, built with the clock-gate checks.
+# Every one must be caught, and a case that changes nothing must fail.
+RTL_MUTANTS       := tests/cases/rtl_mutants.txt
+RTL_MUTANTS_NOOP  := tests/cases/rtl_mutants_noop.txt
+RTL_MUTANTS_DIR   := build/sim/mutants
+
+.PHONY: mutants-rtl mutants-rtl-fails
+mutants-rtl: $(RTL_MUTANTS) scripts/rtl_mutants.py
+	$(PYTHON) scripts/rtl_mutants.py --cases $< --out $(RTL_MUTANTS_DIR)/band --verilator "$(VERILATOR)" \
+	  --level band --bench-top szd_band_tb --flags "$(BAND_VERILATOR_FLAGS) -DSZD_GATE_CHECKS" \
+	  --files "$(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_KIT) $(BAND_MODEL) $(BAND_BENCH)"
+	$(PYTHON) scripts/rtl_mutants.py --cases $< --out $(RTL_MUTANTS_DIR)/top --verilator "$(VERILATOR)" \
+	  --level top --bench-top szd_top_tb --flags "$(TOP_VERILATOR_FLAGS) -DSZD_GATE_CHECKS" --jobs 3 \
+	  --files "$(TOP_PKG) $(TOP_COMMON) $(TOP_RTL) $(TOP_KIT) $(TOP_MODEL) $(TOP_BENCH)"
+
+mutants-rtl-fails: $(RTL_MUTANTS_NOOP) scripts/rtl_mutants.py
+	@if $(PYTHON) scripts/rtl_mutants.py --cases $< --out $(RTL_MUTANTS_DIR)/noop --verilator "$(VERILATOR)" \
+	    --level top --bench-top szd_top_tb --flags "$(TOP_VERILATOR_FLAGS) -DSZD_GATE_CHECKS" \
+	    --files "$(TOP_PKG) $(TOP_COMMON) $(TOP_RTL) $(TOP_KIT) $(TOP_MODEL) $(TOP_BENCH)"; then \
+	  echo "a mutant that changes nothing was reported caught"; exit 1; \
+	fi
+	@echo "the mutant check failed on a mutant that changes nothing, as it must"

@@ -127,6 +127,7 @@ module szd_band_tb;
     $display("beats passed %0d, dropped %0d, writes %0d, reads %0d, responses %0d, scores %0d",
              passed_beats, dropped_beats, writes_taken, reads_taken, responses_seen, scores_seen);
     $display("sweeps with writes %0d, late score_in %0d", choice_sweeps, late_hops);
+    gates_summary();
     if (sweep_cycles > 0) $display("FIGURE sweep_cycles %0d", sweep_cycles);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
@@ -230,6 +231,7 @@ module szd_band_tb;
   function automatic void reset_seen();
     checking   = 1;
     last_reset = cycle;
+    gates_reset();
     model.clear();
     responses.delete();
     sweep       = null;
@@ -276,6 +278,7 @@ module szd_band_tb;
 
     head = responses.pop_front();
     responses_seen++;
+    gates_response();
     if (chain_out_addr !== 12'h000 || chain_out_data[31:0] !== head.value ||
         chain_out_data[45:32] !== head.address || chain_out_data[46] !== 1'b0)
       fail($sformatf("read data: expected address %04h data %08h, east pins show %s",
@@ -343,6 +346,7 @@ module szd_band_tb;
     end
 
     scores_seen++;
+    gates_sweep_end();
     sweep = null;
   endfunction
 
@@ -399,6 +403,7 @@ module szd_band_tb;
         response.value   = model.read_pair_weight(word, half);
         responses.push_back(response);
         reads_taken++;
+        gates_read_taken();
       end
       return;
     end
@@ -412,6 +417,7 @@ module szd_band_tb;
       if (sweep != null) fail("bench: frame-end beat during a sweep");
       sweep = new(cycle);
       sweep.local_at_start = model.local_score();
+      gates_sweep_start();
       if (score_held) begin
         sweep.score_in_seen  = 1;
         sweep.score_in_cycle = cycle;
@@ -420,6 +426,237 @@ module szd_band_tb;
       end
     end
   endfunction
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Clock gating is part of the function: every gated clock must stand still
+  // while its unit has nothing to do, and run while it has. The checks read
+  // the gated clocks by their RTL names. Sign-off builds this bench with the
+  // same defines on the RTL, on both netlists and on the flattened design
+  // of its mutant runs, where those names do not exist, and its design
+  // check bars a bench that reaches inside dut. The checks are therefore
+  // built only with the define SZD_GATE_CHECKS, which no sign-off run sets:
+  // make sim-band BAND_VERILATOR_FLAGS="... -DSZD_GATE_CHECKS".
+  //
+  // Each gated clock's rising edges are counted. At every falling edge the
+  // edge just past is compared with what the monitor knew before it:
+  //
+  //   sweep gates      (lanes, lane results, scorer, row register, history
+  //                    reads, weight prefetch and buffer) stopped with no
+  //                    sweep in flight, from the second edge after a reset
+  //                    on; in every sweep that ends with its score, each
+  //                    runs for exactly as many edges as it has work (see
+  //                    gates_sweep_end), so that the lanes and the scorer
+  //                    also stop between the groups that need them
+  //   read-queue gates one edge for each own read taken, on the queue's
+  //                    entries in turn, before the read's data leaves the
+  //                    east pins, and none at any other time
+  //
+  // A sweep is in flight from its frame-end beat at the west pins to its
+  // score_out. Reads and sweeps cut by a reset are forgotten after the
+  // reset's own edge.
+
+`ifdef SZD_GATE_CHECKS
+
+  localparam int GATE_RESULT  = LANES;
+  localparam int GATE_SCORER  = 2 * LANES;
+  localparam int GATE_ROW     = GATE_SCORER + 1;
+  localparam int GATE_HISTORY = GATE_SCORER + 2;
+  localparam int GATE_NEXT    = GATE_SCORER + 6;
+  localparam int GATE_CURRENT = GATE_SCORER + 7;
+  localparam int GATE_ENTRY   = GATE_SCORER + 8;
+  localparam int GATES        = GATE_SCORER + 12;
+  localparam int GATE_SETTLE  = 2;
+
+  typedef int unsigned gate_counts_t [GATES];
+
+  wire [GATES-1:0] gate_clock;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_taps
+    assign gate_clock[lane]               = dut.g_lane[lane].u_lane.gated_clk;
+    assign gate_clock[GATE_RESULT + lane] = dut.g_lane[lane].u_lane.result_clk;
+  end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_taps
+    assign gate_clock[GATE_HISTORY + bank] = dut.u_history.read_clk[bank];
+    assign gate_clock[GATE_ENTRY + bank]   = dut.u_pair_weights.entry_clk[bank];
+  end
+  assign gate_clock[GATE_SCORER]  = dut.u_scorer.gated_clk;
+  assign gate_clock[GATE_ROW]     = dut.u_row_register.gated_clk;
+  assign gate_clock[GATE_NEXT]    = dut.u_pair_weights.next_clk;
+  assign gate_clock[GATE_CURRENT] = dut.u_pair_weights.current_clk;
+
+  gate_counts_t gate_ticks;
+  gate_counts_t gate_seen;
+  gate_counts_t sweep_mark;
+
+  bit  gates_sweep_idle = 0;
+  bit  gates_settled    = 0;
+  bit  gates_forget     = 0;
+  int  gate_reads_taken = 0;
+  int  reads_gated      = 0;
+  int  reads_answered   = 0;
+  int  gates_idle_edges = 0;
+  int  gates_sweeps     = 0;
+  int  gates_reads      = 0;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_count
+    always @(posedge gate_clock[gate]) gate_ticks[gate]++;
+  end
+
+  function automatic string gate_name(int gate);
+    if (gate < GATE_RESULT)  return $sformatf("g_lane[%0d].u_lane.u_gate", gate);
+    if (gate < GATE_SCORER)  return $sformatf("g_lane[%0d].u_lane.u_result_gate", gate - GATE_RESULT);
+    if (gate == GATE_SCORER) return "u_scorer.u_gate";
+    if (gate == GATE_ROW)    return "u_row_register.u_gate";
+    if (gate < GATE_NEXT)    return $sformatf("u_history.g_read_gate[%0d].u_read_gate", gate - GATE_HISTORY);
+    if (gate == GATE_NEXT)   return "u_pair_weights.u_next_gate";
+    if (gate == GATE_CURRENT) return "u_pair_weights.u_current_gate";
+    return $sformatf("u_pair_weights.g_entry[%0d].u_entry_gate", gate - GATE_ENTRY);
+  endfunction
+
+  function automatic void gates_sweep_start();
+    sweep_mark = gate_ticks;
+  endfunction
+
+  // Groups of a sweep in which a lane takes part, and the runs of
+  // consecutive such groups. Rows of 127 down to 1 columns follow each
+  // other in groups of LANES columns, the last group of a row smaller, and
+  // groups follow without a gap.
+  function automatic void lane_work(int lane, output int groups, output int runs);
+    bit used;
+    bit was_used;
+    groups   = 0;
+    runs     = 0;
+    was_used = 0;
+    for (int columns = 127; columns > 0; columns--) begin
+      for (int first = 0; first < columns; first += LANES) begin
+        used = columns - first > lane;
+        if (used) groups++;
+        if (used && !was_used) runs++;
+        was_used = used;
+      end
+    end
+  endfunction
+
+  // Edges of each gate in one sweep, so that a gate left open between the
+  // groups that need it adds edges:
+  //   lane               32 for each of its groups, and 2 more for the
+  //                      product and sum stages after each run of groups
+  //   lane result        one for each of its groups
+  //   scorer             one for each of the 8,128 pairs, 4 more to drain
+  //                      each group, one at the sweep's start
+  //   row register and   one for each of the 32 G operand slots
+  //   history banks
+  //   weight prefetch    one for each of the words 0 to 508
+  //   and buffer
+  function automatic void gates_sweep_end();
+    int unsigned ran;
+    int unsigned expected;
+    int          groups;
+    int          runs;
+    gates_sweeps++;
+    for (int gate = 0; gate < GATE_ENTRY; gate++) begin
+      ran = gate_ticks[gate] - sweep_mark[gate];
+      if (gate < GATE_RESULT) begin
+        lane_work(gate, groups, runs);
+        expected = 32 * groups + 2 * runs;
+      end else if (gate < GATE_SCORER) begin
+        lane_work(gate - GATE_RESULT, groups, runs);
+        expected = groups;
+      end else if (gate == GATE_SCORER) begin
+        expected = 8128 + 4 * group_count(LANES) + 1;
+      end else if (gate < GATE_NEXT) begin
+        expected = 32 * group_count(LANES);
+      end else begin
+        expected = 509;
+      end
+      if (ran != expected)
+        fail($sformatf("clock gate %s ran on %0d edges of the sweep, expected %0d",
+                       gate_name(gate), ran, expected));
+    end
+  endfunction
+
+  function automatic void gates_read_taken();
+    gate_reads_taken++;
+  endfunction
+
+  function automatic void gates_response();
+    reads_answered++;
+    if (reads_answered > reads_gated)
+      fail("read data left the east pins with no edge of the read-queue clock gates");
+  endfunction
+
+  function automatic void gates_reset();
+    gates_forget = 1;
+  endfunction
+
+  // At most one sweep gate is reported for each edge.
+  always @(negedge clk) begin
+    bit ran;
+    bit failed;
+    bit in_flight;
+    failed = 0;
+    for (int gate = 0; gate < GATES; gate++) begin
+      ran = (gate_ticks[gate] != gate_seen[gate]);
+      gate_seen[gate] = gate_ticks[gate];
+      if (ran && gate < GATE_ENTRY && gates_sweep_idle && !failed) begin
+        fail($sformatf("clock gate %s ran with no sweep in flight", gate_name(gate)));
+        failed = 1;
+      end
+      if (ran && gate >= GATE_ENTRY && gates_settled) begin
+        if (reads_gated >= gate_reads_taken)
+          fail($sformatf("clock gate %s ran with no own read in flight", gate_name(gate)));
+        else if (gate != GATE_ENTRY + reads_gated % 4)
+          fail($sformatf("clock gate %s ran for the read that entry %0d holds",
+                         gate_name(gate), reads_gated % 4));
+        reads_gated++;
+        gates_reads++;
+      end
+    end
+    gates_idle_edges += gates_sweep_idle;
+    if (gates_forget) begin
+      gates_forget     = 0;
+      gate_reads_taken = 0;
+      reads_gated      = 0;
+      reads_answered   = 0;
+    end
+
+    // what the next rising edge may do
+    gates_settled    = checking && cycle - 1 - last_reset >= GATE_SETTLE;
+    // The handle is compared on its own, because inside the expression
+    // below the simulator (Verilator 5.046) gave the flag a stale value.
+    in_flight        = (sweep != null);
+    gates_sweep_idle = gates_settled && !in_flight;
+  end
+
+  function automatic void gates_summary();
+    $display("clock gates: sweep gates stopped on %0d edges, %0d sweeps and %0d own reads checked",
+             gates_idle_edges, gates_sweeps, gates_reads);
+  endfunction
+
+`else
+
+  function automatic void gates_sweep_start();
+  endfunction
+
+  function automatic void gates_sweep_end();
+  endfunction
+
+  function automatic void gates_read_taken();
+  endfunction
+
+  function automatic void gates_response();
+  endfunction
+
+  function automatic void gates_reset();
+  endfunction
+
+  function automatic void gates_summary();
+  endfunction
+
+`endif
 
   // ==========================================================================
   // Stimulus primitives

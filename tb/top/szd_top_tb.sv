@@ -97,6 +97,9 @@ module szd_top_tb;
   logic [47:0] held_data;
   bit          alarm_rose;
   bit          alarm_fell;
+  int          alarm_between;
+  int          alarm_held;
+  int          alarm_kept_off;
 
   int          reset_left;
   longint      reset_trigger;
@@ -149,6 +152,7 @@ module szd_top_tb;
     end
     expected = model.score_records.pop_front();
     latency  = cycle - latency_start.pop_front();
+    gates_score();
     if (record !== expected) begin
       fail($sformatf("got %s, expected %s", record_text(record), record_text(expected)));
     end
@@ -167,6 +171,23 @@ module szd_top_tb;
       alarm_fell = 1'b1;
     end
     score_count++;
+  endtask
+
+  // Frames whose total lies between the thresholds, as the model takes
+  // them: with the alarm on it must hold, with the alarm off stay off.
+  task automatic note_alarm(bit alarm_before);
+    logic [31:0] low;
+    logic [31:0] high;
+    low  = (model.thr_off < model.thr_on) ? model.thr_off : model.thr_on;
+    high = (model.thr_off < model.thr_on) ? model.thr_on : model.thr_off;
+    if (model.last_total >= low && model.last_total < high) begin
+      alarm_between++;
+      if (alarm_before && model.alarm) begin
+        alarm_held++;
+      end else if (!alarm_before && !model.alarm) begin
+        alarm_kept_off++;
+      end
+    end
   endtask
 
   // Pair-weight responses of one band keep their order, and the top's
@@ -191,6 +212,7 @@ module szd_top_tb;
                      record_text(model.read_responses[match])));
     end
     model.read_responses.delete(match);
+    gates_response(record[45:32]);
     response_count++;
   endtask
 
@@ -201,6 +223,9 @@ module szd_top_tb;
   always @(posedge clk) begin
     int score_total;
     int frames_total;
+    int responses_total;
+    bit alarm_before;
+    bit in_samples;
     bit in_reset;
     bit entering;
     cycle++;
@@ -260,11 +285,18 @@ module szd_top_tb;
 
       // acquisition
       if (acq_valid && acq_ready === 1'b1) begin
-        score_total  = model.score_records.size();
-        frames_total = model.frames_done;
+        score_total     = model.score_records.size();
+        frames_total    = model.frames_done;
+        responses_total = model.read_responses.size();
+        alarm_before    = model.alarm;
+        in_samples      = (model.state == SAMPLE_BEATS);
         model.accept_beat(acq_data);
+        gates_accepted(in_samples, model.frames_done != frames_total,
+                       model.score_records.size() > score_total,
+                       model.read_responses.size() > responses_total);
         if (model.frames_done != frames_total) begin
           frame_end_cycle = cycle;
+          note_alarm(alarm_before);
         end
         if (model.score_records.size() > score_total) begin
           latency_start.push_back(cycle);
@@ -294,6 +326,7 @@ module szd_top_tb;
       held                = 1'b0;
       model.reset();
       latency_start.delete();
+      gates_reset();
     end
     was_in_reset = in_reset;
 
@@ -346,6 +379,301 @@ module szd_top_tb;
     // detection driver
     det_ready <= (cycle_random.range(0, 99) < det_ready_percent);
   end
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // Clock gating is part of the function: every gated clock must stand still
+  // while its unit has nothing to do, and run while it has. The checks read
+  // the gated clocks by their RTL names. Sign-off builds this bench with the
+  // same defines on the RTL, on both netlists and on the flattened design
+  // of its mutant runs, where those names do not exist, and its design
+  // check bars a bench that reaches inside dut. The checks are therefore
+  // built only with the define SZD_GATE_CHECKS, which no sign-off run sets:
+  // make sim-top TOP_VERILATOR_FLAGS="... -DSZD_GATE_CHECKS".
+  //
+  // Each gated clock's rising edges are counted. At every falling edge of
+  // clk the edge just past is compared with what the bench knew, at the
+  // falling edge before it, of the work in the design:
+  //
+  //   u_spectral.u_gate     stopped once no sample beat was accepted for
+  //                         SPECTRAL_TAIL cycles; runs on the SPECTRAL_RUN
+  //                         edges after each accepted sample beat
+  //   u_combiner.u_gate     stopped outside a frame's fourth sample set (whose
+  //                         phasor beats pass the partitions to the
+  //                         combiner), with no frame, read response or
+  //                         record in flight and det_valid low; runs while
+  //                         det_valid is high
+  //   sweep gates of each   (lanes, lane results, scorer, row register,
+  //   band                  history reads, weight prefetch and buffer)
+  //                         stopped with no frame in flight; each runs
+  //                         between a frame's last sample beat and its
+  //                         record (the partition bench counts their edges)
+  //   read-queue gates of   one edge for each pair-weight read of the band,
+  //   each band             between its acceptance and its response, and
+  //                         none at any other time
+  //
+  // "Frame in flight" is a frame whose record has not arrived, or one sent
+  // with CTRL.enable low in the last LATENCY_LIMIT cycles. All checks wait
+  // for the end of clearing after a reset, which also covers the partitions'
+  // reset lag.
+
+`ifdef SZD_GATE_CHECKS
+
+  localparam int LANE_COUNT    = szd_pkg::LANES;
+  localparam int GATE_RESULT   = LANE_COUNT;
+  localparam int GATE_SCORER   = 2 * LANE_COUNT;
+  localparam int GATE_ROW      = GATE_SCORER + 1;
+  localparam int GATE_HISTORY  = GATE_SCORER + 2;
+  localparam int GATE_NEXT     = GATE_SCORER + 6;
+  localparam int GATE_CURRENT  = GATE_SCORER + 7;
+  localparam int GATE_ENTRY    = GATE_SCORER + 8;
+  localparam int BAND_GATES    = GATE_SCORER + 12;
+  localparam int SPECTRAL_TAIL = 48;
+  localparam int SPECTRAL_RUN  = 16;
+
+  typedef int unsigned band_counts_t [4][BAND_GATES];
+
+  wire [BAND_GATES-1:0] band_clock [4];
+
+  `define SZD_BAND_TAPS(INST, B) \
+    for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_taps_``INST`` \
+      assign band_clock[B][lane]               = dut.INST.g_lane[lane].u_lane.gated_clk; \
+      assign band_clock[B][GATE_RESULT + lane] = dut.INST.g_lane[lane].u_lane.result_clk; \
+    end \
+    for (genvar bank = 0; bank < 4; bank++) begin : g_banks_``INST`` \
+      assign band_clock[B][GATE_HISTORY + bank] = dut.INST.u_history.read_clk[bank]; \
+      assign band_clock[B][GATE_ENTRY + bank]   = dut.INST.u_pair_weights.entry_clk[bank]; \
+    end \
+    assign band_clock[B][GATE_SCORER]  = dut.INST.u_scorer.gated_clk; \
+    assign band_clock[B][GATE_ROW]     = dut.INST.u_row_register.gated_clk; \
+    assign band_clock[B][GATE_NEXT]    = dut.INST.u_pair_weights.next_clk; \
+    assign band_clock[B][GATE_CURRENT] = dut.INST.u_pair_weights.current_clk;
+
+  `SZD_BAND_TAPS(u_band0, 0)
+  `SZD_BAND_TAPS(u_band1, 1)
+  `SZD_BAND_TAPS(u_band2, 2)
+  `SZD_BAND_TAPS(u_band3, 3)
+  `undef SZD_BAND_TAPS
+
+  wire spectral_clock = dut.u_spectral.gated_clk;
+  wire combiner_clock = dut.u_combiner.gated_clk;
+
+  int unsigned  spectral_ticks;
+  int unsigned  combiner_ticks;
+  band_counts_t band_ticks;
+  int unsigned  spectral_seen;
+  int unsigned  combiner_seen;
+  band_counts_t band_seen;
+  band_counts_t sweep_marks [$];
+
+  longint       last_sample_cycle  = -64'sd1_000_000;
+  longint       last_discard_cycle = -64'sd1_000_000;
+  int           spectral_owed;
+  int           reads_accepted [4];
+  int           reads_gated [4];
+  int           reads_answered [4];
+
+  bit           armed;
+  bit           gates_forget;
+  longint       checked_edges [6];
+  bit           spectral_idle;
+  bit           spectral_busy;
+  bit           combiner_idle;
+  bit           combiner_busy;
+  bit           sweep_idle;
+  bit           settled;
+
+  always @(posedge spectral_clock) spectral_ticks++;
+  always @(posedge combiner_clock) combiner_ticks++;
+
+  for (genvar band = 0; band < 4; band++) begin : g_count
+    for (genvar gate = 0; gate < BAND_GATES; gate++) begin : g_gate
+      always @(posedge band_clock[band][gate]) band_ticks[band][gate]++;
+    end
+  end
+
+  function automatic string gate_name(int band, int gate);
+    string name;
+    if (gate < GATE_RESULT) begin
+      name = $sformatf("g_lane[%0d].u_lane.u_gate", gate);
+    end else if (gate < GATE_SCORER) begin
+      name = $sformatf("g_lane[%0d].u_lane.u_result_gate", gate - GATE_RESULT);
+    end else if (gate == GATE_SCORER) begin
+      name = "u_scorer.u_gate";
+    end else if (gate == GATE_ROW) begin
+      name = "u_row_register.u_gate";
+    end else if (gate < GATE_NEXT) begin
+      name = $sformatf("u_history.g_read_gate[%0d].u_read_gate", gate - GATE_HISTORY);
+    end else if (gate == GATE_NEXT) begin
+      name = "u_pair_weights.u_next_gate";
+    end else if (gate == GATE_CURRENT) begin
+      name = "u_pair_weights.u_current_gate";
+    end else begin
+      name = $sformatf("u_pair_weights.g_entry[%0d].u_entry_gate", gate - GATE_ENTRY);
+    end
+    return $sformatf("u_band%0d.%s", band, name);
+  endfunction
+
+  task automatic gates_accepted(bit sample, bit frame_ended, bit recorded, bit read_taken);
+    logic [13:0] addr;
+    if (sample) begin
+      last_sample_cycle = cycle;
+      spectral_owed     = SPECTRAL_RUN;
+    end
+    if (frame_ended && !recorded) begin
+      last_discard_cycle = cycle;
+    end
+    if (recorded) begin
+      sweep_marks.push_back(band_ticks);
+    end
+    if (read_taken) begin
+      addr = model.read_responses[model.read_responses.size() - 1][45:32];
+      if (read_target(addr) != 0) begin
+        reads_accepted[read_target(addr) - 1]++;
+      end
+    end
+  endtask
+
+  // A record ends its frame's sweep in every band.
+  task automatic gates_score();
+    band_counts_t mark;
+    if (sweep_marks.size() == 0) begin
+      return;
+    end
+    mark = sweep_marks.pop_front();
+    checked_edges[5]++;
+    for (int band = 0; band < 4; band++) begin
+      for (int gate = 0; gate < GATE_ENTRY; gate++) begin
+        if (band_ticks[band][gate] == mark[band][gate]) begin
+          fail($sformatf("clock gate %s did not run in the sweep of the frame whose record arrived",
+                         gate_name(band, gate)));
+        end
+      end
+    end
+  endtask
+
+  task automatic gates_response(logic [13:0] addr);
+    int band;
+    if (read_target(addr) == 0) begin
+      return;
+    end
+    band = read_target(addr) - 1;
+    reads_answered[band]++;
+    if (reads_answered[band] > reads_gated[band]) begin
+      fail($sformatf("read response of band %0d with no edge of its read-queue clock gates", band));
+    end
+  endtask
+
+  // The gates' edges at the reset's own edge still belong to the work
+  // before it, so the counts are cleared after that edge is taken.
+  task automatic gates_reset();
+    gates_forget = 1'b1;
+  endtask
+
+  always @(negedge clk) begin
+    bit spectral_ran;
+    bit combiner_ran;
+    bit ran;
+    bit phasors_sent;
+    int outstanding;
+
+    // the rising edge just past
+    spectral_ran  = (spectral_ticks != spectral_seen);
+    combiner_ran  = (combiner_ticks != combiner_seen);
+    spectral_seen = spectral_ticks;
+    combiner_seen = combiner_ticks;
+    if (armed) begin
+      checked_edges[0] += spectral_idle;
+      checked_edges[1] += spectral_busy;
+      checked_edges[2] += combiner_idle;
+      checked_edges[3] += combiner_busy;
+      checked_edges[4] += sweep_idle;
+      if (spectral_idle && spectral_ran) begin
+        fail($sformatf("clock gate u_spectral.u_gate ran with no sample beat in the last %0d cycles",
+                       SPECTRAL_TAIL));
+      end
+      if (spectral_busy && !spectral_ran) begin
+        fail($sformatf("clock gate u_spectral.u_gate stopped %0d cycles after a sample beat",
+                       cycle - last_sample_cycle));
+      end
+      if (combiner_idle && combiner_ran) begin
+        fail("clock gate u_combiner.u_gate ran with no beat, score or record for the combiner");
+      end
+      if (combiner_busy && !combiner_ran) begin
+        fail("clock gate u_combiner.u_gate stopped with det_valid high");
+      end
+    end
+    for (int band = 0; band < 4; band++) begin
+      for (int gate = 0; gate < BAND_GATES; gate++) begin
+        ran = (band_ticks[band][gate] != band_seen[band][gate]);
+        band_seen[band][gate] = band_ticks[band][gate];
+        if (armed && ran && gate < GATE_ENTRY && sweep_idle) begin
+          fail($sformatf("clock gate %s ran with no frame in flight", gate_name(band, gate)));
+        end
+        if (armed && ran && gate >= GATE_ENTRY && settled) begin
+          reads_gated[band]++;
+          if (reads_gated[band] > reads_accepted[band]) begin
+            fail($sformatf("clock gate %s ran with no pair-weight read of band %0d in flight",
+                           gate_name(band, gate), band));
+          end
+        end
+      end
+    end
+    if (spectral_ran && spectral_owed > 0) begin
+      spectral_owed--;
+    end
+    if (gates_forget) begin
+      gates_forget  = 1'b0;
+      spectral_owed = 0;
+      sweep_marks.delete();
+      for (int band = 0; band < 4; band++) begin
+        reads_accepted[band] = 0;
+        reads_gated[band]    = 0;
+        reads_answered[band] = 0;
+      end
+    end
+
+    // what the next rising edge may do
+    outstanding  = model.score_records.size();
+    phasors_sent = (model.state == SAMPLE_BEATS && model.sample_set == 3);
+    settled       = reset_seen && !was_in_reset && since_reset > CLEAR_WAIT;
+    sweep_idle    = settled && outstanding == 0 && cycle - last_discard_cycle > LATENCY_LIMIT;
+    spectral_idle = settled && cycle - last_sample_cycle > SPECTRAL_TAIL;
+    spectral_busy = settled && spectral_owed > 0;
+    combiner_idle = sweep_idle && !phasors_sent && model.read_responses.size() == 0
+                    && det_valid === 1'b0;
+    combiner_busy = reset_seen && det_valid === 1'b1;
+    armed         = reset_seen;
+  end
+
+  task automatic gates_summary();
+    int reads;
+    reads = reads_gated[0] + reads_gated[1] + reads_gated[2] + reads_gated[3];
+    $display("clock gates: spectral stopped on %0d edges and running on %0d, combiner %0d and %0d, sweep gates stopped on %0d, %0d sweeps checked, %0d pair-weight reads since the last reset",
+             checked_edges[0], checked_edges[1], checked_edges[2], checked_edges[3],
+             checked_edges[4], checked_edges[5], reads);
+  endtask
+
+`else
+
+  task automatic gates_accepted(bit sample, bit frame_ended, bit recorded, bit read_taken);
+  endtask
+
+  task automatic gates_score();
+  endtask
+
+  task automatic gates_response(logic [13:0] addr);
+  endtask
+
+  task automatic gates_reset();
+  endtask
+
+  task automatic gates_summary();
+  endtask
+
+`endif
 
   // ==========================================================================
   // Stimulus helpers
@@ -485,6 +813,7 @@ module szd_top_tb;
         model.score_records.delete();
         model.read_responses.delete();
         latency_start.delete();
+        gates_reset();
         return;
       end
       @(posedge clk);
@@ -1187,6 +1516,41 @@ module szd_top_tb;
     end
   endtask
 
+  // Alarm hysteresis with THR_OFF = 30 below THR_ON = 100. All poles are at
+  // zero, so each channel's phasor follows the sign of its last sample, and
+  // the only weighted pair, channels 0 and 1 of band 0, makes the total
+  // floor((16129 d)^2 / 2^24) with d the number of slots where the two
+  // agree less those where they differ: 15, 62 and 139 for d = 1, 2, 3.
+  // The total rises above THR_ON, stays between the thresholds for three
+  // frames (the alarm holds), falls below THR_OFF, and stays between them
+  // for two frames (the alarm stays off).
+  task automatic run_hysteresis();
+    szd_scene scene;
+    int       steps [9] = '{1, 1, 1, -1, 0, 0, -1, 1, 0};
+    start_run();
+
+    scene = new(stimulus_random);
+    clear_weights();
+    set_pair(0, 0, 1, 1);
+    send_weights();
+    for (int band = 0; band < 4; band++) begin
+      send_write(ADDR_COEF0 + 14'(band), 32'd0);
+    end
+    send_write(ADDR_THR_ON, 32'd100);
+    send_write(ADDR_THR_OFF, 32'd30);
+
+    foreach (steps[frame]) begin
+      scene.hold(0, 16'sd8000);
+      scene.hold(1, (steps[frame] > 0) ? 16'sd8000 : (steps[frame] < 0) ? -16'sd8000 : 16'sd0);
+      send_frame(scene);
+    end
+    wait_drained();
+    if (alarm_held < 3 || alarm_kept_off < 2) begin
+      fail($sformatf("bench: %0d frames held the alarm and %0d kept it off between the thresholds",
+                     alarm_held, alarm_kept_off));
+    end
+  endtask
+
   // Short run for four-state simulation: every output is checked for X and
   // Z from the first reset on.
   task automatic run_xcheck();
@@ -1237,6 +1601,9 @@ module szd_top_tb;
     held_data            = 48'd0;
     alarm_rose           = 1'b0;
     alarm_fell           = 1'b0;
+    alarm_between        = 0;
+    alarm_held           = 0;
+    alarm_kept_off       = 0;
     current_valid        = 1'b0;
     gap_left             = 0;
     reset_left           = 0;
@@ -1272,6 +1639,7 @@ module szd_top_tb;
       "wrap":          run_wrap();
       "random":        run_random();
       "saturate":      run_saturate();
+      "hysteresis":    run_hysteresis();
       "xcheck":        run_xcheck();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1296,6 +1664,9 @@ module szd_top_tb;
   task automatic finish_run();
     $display("run %s: %0d cycles, %0d beats accepted, %0d score records, %0d read responses, %0d resets, longest stall %0d",
              test_name, cycle, accepted, score_count, response_count, reset_count, longest_stall);
+    $display("frames between the thresholds %0d: alarm held %0d, kept off %0d",
+             alarm_between, alarm_held, alarm_kept_off);
+    gates_summary();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
