@@ -17,10 +17,11 @@ include mk/flow.mk
 include mk/flow_top.mk
 include mk/verif.mk
 include mk/floorplan_top.mk
+include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
         check-flow check-flow-fails signoff signoff-band signoff-top signoff-excerpts \
-        signoff-excerpts-fails lock handoff
+        signoff-excerpts-fails lock
 
 help:
 	@echo "make ci               checks run on every landing"
@@ -103,7 +104,7 @@ ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floo
 
 ci-verif: equiv-band equiv-top equiv-band-fails equiv-x-fails sim-band-4state sim-top-4state \
           clock-figures-fails scan-band-protocol-fails scan-enable-arrival scan-enable-arrival-fails \
-          worst-paths-fails signoff-excerpts-fails
+          worst-paths-fails signoff-excerpts-fails handoff-check-fails mutants-rtl-fails
 
 FORCE:
 
@@ -113,7 +114,8 @@ FORCE:
 
 # Rebuilds every level from committed files, then runs the sign-off command
 # and the project's own scripts. A level's whole run takes most of an hour.
-signoff: signoff-band signoff-top verif sim-top-lanes sim-band-lanes sim-top-4state sim-band-4state
+signoff: signoff-band signoff-top verif sim-top-lanes sim-band-lanes sim-top-4state sim-band-4state \
+         sim-band-gates sim-top-gates mutants-rtl
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
@@ -144,18 +146,3 @@ signoff-excerpts-fails:
 	fi
 	@grep -q "goal figures missing from the report: bench_max_detect_latency" $(CI)/excerpt_fault.txt
 	@echo "signoff_excerpt rejected the goal without its figure, as it must"
-
-# ----------------------------------------------------------------------------
-# Hand-off
-# ----------------------------------------------------------------------------
-
-HANDOFF := $(BUILD)/handoff
-
-handoff: szd_band-all szd_top-all
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/szd_band/views/szd_band.lef $(BUILD)/szd_band/views/szd_band_*.lib $(HANDOFF)/
-	cp $(BUILD)/szd_band/views/szd_band.v $(BUILD)/szd_band/views/szd_band.spef $(HANDOFF)/
-	cp $(BUILD)/szd_band/final.gds $(HANDOFF)/szd_band.gds
-	cp $(BUILD)/szd_top/final.gds $(HANDOFF)/szd_top.gds
-	cp constraints/szd_band_ports.sdc constraints/szd_*_func.sdc constraints/szd_*_shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)

@@ -192,13 +192,17 @@ if {[llength $instances] > 0} {
   lappend hops [list [lindex $instances end] $top [list -through [pins_of [lindex $instances end] $east_pins]]]
 }
 
+source scripts/hop_timing.tcl
+
 set hop_slack {}
 set hop_registers {}
+set hop_paths {}
 foreach hop $hops {
   lassign $hop from to through
   foreach corner $corners {
     foreach {check delay} {setup max hold min} {
       set worst [worst_slack $delay $corner {*}$through]
+      lappend hop_paths [hop_path_line $from $to $corner $check $through $top]
       dict set hop_slack "$from $to" $corner $check $worst
       if {$worst eq ""} {
         fail "hop $from to $to: no $check path at $corner"
@@ -229,6 +233,10 @@ foreach hop $hops {
   }
   dict set hop_registers "$from $to" [list [dict keys $launch] [dict keys $capture]]
 }
+
+set file [open $out/hop_paths.txt w]
+puts $file [join $hop_paths \n]
+close $file
 
 # ------------------------------------------------------------------------------
 # Clock arrivals
@@ -281,6 +289,41 @@ if {$mode eq "func"} {
   puts $file [join $lines \n]
   close $file
 }
+
+# ------------------------------------------------------------------------------
+# Partition pin arrivals
+# ------------------------------------------------------------------------------
+
+# One line for each partition pin of a hop and each reset pin, with the
+# latest and the earliest data arrival in ns. An input is timed at its loads
+# inside the partition and an output at its driver there, so that the wire
+# between two instances lies outside both. Pins that case analysis or a tie
+# holds constant have no arrival.
+set lines {}
+foreach instance $instances {
+  foreach {side direction patterns} [list west input $west_pins east output $east_pins side input rst_n] {
+    foreach pin [pins_of $instance $patterns] {
+      set port [string range [get_full_name $pin] [string length $instance/] end]
+      set leaves {}
+      foreach leaf [get_pins -quiet -of_objects [get_nets $instance/$port]] {
+        if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq $direction
+            && [string match $instance/* [get_full_name $leaf]]} {
+          lappend leaves $leaf
+        }
+      }
+      if {[llength $leaves] == 0} {
+        fail "$instance/$port: no [expr {$direction eq "input" ? "load" : "driver"}] inside the partition"
+        continue
+      }
+      set late  [data_arrival $leaves arrival_max]
+      set early [data_arrival $leaves arrival_min]
+      lappend lines "port $instance $side $port [format_ns $late] [format_ns $early]"
+    }
+  }
+}
+set file [open $out/ports.txt w]
+puts $file [join $lines \n]
+close $file
 
 # ------------------------------------------------------------------------------
 # Summary

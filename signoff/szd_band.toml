@@ -95,3 +95,30 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed views are the package's copies, whose comment lines that
+# name the writing tool are dropped. make signoff writes the package's copies
+# before this run.
+[[rebuilt]]
+committed = "handoff/szd_band.lef"
+built     = "build/handoff/szd_band/szd_band.lef"
+
+[[rebuilt]]
+committed = "handoff/szd_band_slow.lib"
+built     = "build/handoff/szd_band/szd_band_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/szd_band_typ.lib"
+built     = "build/handoff/szd_band/szd_band_typ.lib"
+
+[[rebuilt]]
+committed = "handoff/szd_band_fast.lib"
+built     = "build/handoff/szd_band/szd_band_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/szd_band_ports.sdc"
+built     = "build/handoff/szd_band/szd_band_ports.sdc"

@@ -1,0 +1,486 @@
+..
+   ===========================================================================
+   handoff.rst
+   Integration data of the detector's two levels
+   ===========================================================================
+
+====================
+SZD hand-off notes
+====================
+
+1. Design
+=========
+
+The SZD seizure-onset detector is a hardened block in IHP SG13G2 with one
+clock, ``clk``, at 125 MHz. Its top ``szd_top`` holds the acquisition
+receiver, configuration, spectral unit, band-power scorer, chain
+transmitter, combiner and three SRAMs. It contains four copies of the
+partition ``szd_band`` in a row, ``u_band0`` to ``u_band3`` from west to
+east, one for each frequency band. The partition is hardened once, so one
+set of views serves all four instances, and all four use one port budget
+file.
+
+The hand-off package is written by ``make handoff`` from one build of both
+levels, after their sign-off. Every figure below is read from a report of
+the package (section 2), so a new build is described by copying the
+figures from its reports. The figures given here are those of the build of
+commit ``9175141``, with the partition reshaped to 62% utilization at a
+1.6 aspect.
+
+2. Package
+==========
+
+The package lies in ``build/handoff``. Its files are listed below.
+
+================================  ============================================
+File                              Content
+================================  ============================================
+``szd_band/szd_band.lef``         abstract, with the pins on their edges and
+                                  layers, every layer blocked, TopMetal1
+                                  supply pins
+``szd_band/szd_band_slow.lib``    timing model, slow corner (1.08 V, 125 C)
+``szd_band/szd_band_typ.lib``     timing model, typical corner (1.20 V, 25 C)
+``szd_band/szd_band_fast.lib``    timing model, fast corner (1.32 V, -40 C)
+``szd_band/szd_band.v``           netlist of the final layout
+``szd_band/szd_band.spef``        parasitics of the final layout
+``szd_band/szd_band.gds``         layout, top cell ``szd_band``
+``szd_band/szd_band_ports.sdc``   port budgets of the four instances
+``szd_top/szd_top.gds``           assembled layout with the four partitions
+``szd_top/szd_top.v``             netlist of both levels, the partition's
+                                  module first
+``szd_top/szd_top.spef``          parasitics of the top's own nets
+``szd_top/szd_top_func.sdc``      constraints of the functional mode
+``szd_top/szd_top_shift.sdc``     constraints of the scan shift mode
+``reports/outline.txt``           outlines, pins, supply pins, partition
+                                  places and SRAMs
+``reports/flat_func.txt``         flat timing of both levels on extracted
+                                  parasitics, functional mode
+``reports/flat_shift.txt``        the same in scan shift mode
+``reports/clock_figures.txt``     insertion delay and skew from flat timing
+``reports/budget.txt``            port budgets against flat timing, worst pin
+                                  of each hop and direction
+``reports/budget_pins.txt``       the same for every partition pin
+``reports/model_vs_flat.txt``     hop slacks through the partition's Liberty
+                                  against flat timing
+``reports/power_ir.txt``          power and static IR drop of both levels
+``reports/scan_chains.txt``       order and length of the scan chains
+``handoff.rst``                   these notes
+``manifest.txt``                  checksum and generator of every file, and
+                                  the commit
+================================  ============================================
+
+The abstract, the three timing models and the budget file are also
+committed under ``handoff/``, and the partition's sign-off holds them equal
+to the build. The comment lines in which the placer names itself are
+dropped from the abstract and the models, in the package and in the
+committed copies alike. The layouts, netlists and parasitics are built and
+only listed in the manifest.
+
+One extraction serves every corner at both levels, because the flow's
+extraction rules have one process corner. The three timing models
+therefore differ in their cells only.
+
+3. Outline and pins
+===================
+
+3.1 Partition
+-------------
+
+The partition is 916.80 x 1,459.08 um (1.3377 mm2), 1.591 times taller than
+wide, and its core runs from (4.80, 3.78) to (912.00, 1,455.30) um. The pins
+are listed below, with their span along the edge in um from the
+partition's origin.
+
+=================  ====  ======  ==============  =================
+Pins               Dir   Edge    Layers          Span
+=================  ====  ======  ==============  =================
+``chain_in_*``     in    west    Metal3, Metal5  215.88 to 522.06
+``clk``            in    west    Metal3          427.56
+``rst_n``          in    west    Metal5          431.34
+``score_in*``      in    west    Metal3, Metal5  525.84 to 646.80
+``chain_out_*``    out   east    Metal3, Metal5  215.88 to 522.06
+``score_out*``     out   east    Metal3, Metal5  525.84 to 646.80
+``band_id``        in    south   Metal2, Metal4  14.88 to 24.96
+``scan_en``        in    south   Metal2          35.04
+``scan_in``        in    south   Metal2, Metal4  45.12 to 74.88
+``scan_out``       out   south   Metal2, Metal4  84.96 to 115.20
+=================  ====  ======  ==============  =================
+
+Every east pin faces the west pin of the same bit at the same height and on
+the same layer, so the buses of two neighbours join across the channel with
+straight wires. The chain and score pins alternate Metal3 and Metal5 at a
+pitch of 3.78 um.
+
+3.2 Top
+-------
+
+The top is 4,513.44 x 1,504.44 um (6.7902 mm2), three times as wide as high.
+Its pins are listed below, with their span along the edge in um.
+
+=================  ====  ======  ======  ==================
+Pins               Dir   Edge    Layer   Span
+=================  ====  ======  ======  ==================
+``acq_ready``      out   west    Metal3  318.78
+``acq_valid``      in    west    Metal3  322.98
+``acq_data``       in    west    Metal3  327.18 to 457.38
+``det_data``       out   east    Metal3  318.78 to 679.98
+``det_ready``      in    east    Metal3  352.38
+``det_valid``      out   east    Metal3  364.98
+``scan_out``       out   south   Metal2  539.04 to 552.00
+``scan_in``        in    south   Metal2  629.76 to 660.00
+``rst_n``          in    south   Metal2  2,197.92
+``scan_en``        in    south   Metal2  2,202.24
+``clk``            in    south   Metal2  2,256.96
+=================  ====  ======  ======  ==================
+
+The partitions are placed as below, all in orientation N. Their pitch is
+916.80 + 29.76 = 946.56 um.
+
+===========  ==========  ======  ===============
+Instance     x (um)      y (um)  East of it
+===========  ==========  ======  ===============
+``u_band0``  583.68      26.88   29.76 um channel
+``u_band1``  1,530.24    26.88   29.76 um channel
+``u_band2``  2,476.80    26.88   29.76 um channel
+``u_band3``  3,423.36    26.88   east strip
+===========  ==========  ======  ===============
+
+4. Layers and power grid
+========================
+
+The partition routes signals on Metal1 to Metal5 and the top on Metal1 to
+TopMetal1. The table gives each level's supply connection points and its
+inner grid.
+
+==========  =============================================  ===================
+Level       Supply pins                                    Inner grid
+==========  =============================================  ===================
+partition   TopMetal1 straps 2.2 um wide at a pitch of     Metal1 rails, and
+            50 um, 18 of each net from y = 3.56 to         Metal5 straps
+            1,455.52 um, VDD at x = 39.8 to 889.8 um and   (2.0 um, 30 um
+            VSS 25 um west of each                         pitch) over
+                                                           ``u_pairw``
+top         TopMetal2 straps over the whole die, 2.2 um    Metal1 rails, and
+            wide with 4.0 um between VDD and VSS, at a     TopMetal1 straps in
+            pitch of 75.6 um, 21 of each net               its own strips, 14
+                                                           sets to a partition
+                                                           pitch
+==========  =============================================  ===================
+
+The partition's abstract blocks Metal1 to TopMetal1 over the whole die, its
+supply pins aside. The top therefore keeps its own TopMetal1 off the
+partitions and joins their TopMetal1 straps from TopMetal2, with TopVia2
+where the straps cross. The partition's Metal5 straps lie under the
+blockage and are no connection point.
+
+Static IR drop is budgeted at 2.5% of the supply, 1.0% inside a partition
+from its TopMetal1 pins and 1.5% at the top. The figures of
+``reports/power_ir.txt`` are given below, at the typical corner on the
+sign-off workload at 8.0 ns.
+
+==========  ==========  ================  =======
+Level       Power       IR drop, worst    Limit
+==========  ==========  ================  =======
+partition   60.98 mW    0.0741% (VDD)     1.0%
+top         12.47 mW    0.0884% (VSS)     1.5%
+==========  ==========  ================  =======
+
+The top's figures cover its own cells and SRAMs only, because its sign-off
+counts a partition's power from the partition's whole run, which this
+build lacks (section 11). The whole run of top run 11, with the partitions'
+61.72 mW each, gave 259.8 mW and 0.149%.
+
+5. Clocking
+===========
+
+Every level has one clock, ``clk``, and nothing is asynchronous. Insertion
+delay is budgeted at 5.1 ns from the top's root to any flip-flop, of which
+2.7 ns lie inside a partition, so the top's branch to each partition's
+``clk`` pin has 5.1 - 2.7 = 2.4 ns. The budget file gives that branch as a
+source latency. Skew is held to 0.6 ns over every flip-flop and to 0.3 ns
+between the port registers of a hop, the skew that the partition's output
+hold budget of 0.3 ns covers. The figures of ``reports/clock_figures.txt``
+and ``reports/budget.txt`` are given below in ns, late at the slow corner
+and early at the fast one.
+
+==============================  ======  ===============  ===============
+Figure                          Budget  Slow             Fast
+==============================  ======  ===============  ===============
+branch to each partition pin    2.4     0.524 to 0.562   0.210 to 0.240
+partition pin to latest flop    2.7     1.580 to 1.598
+root to any flop                5.1     2.160
+skew over every flop            0.6     0.472            0.200
+skew between hop registers      0.3     0.181 at most    0.067 at most
+==============================  ======  ===============  ===============
+
+The top's tree reaches each partition pin early by the longest tree path of
+the partition's timing model, so that the partition's flip-flops arrive
+with the top's. An integrator who builds another tree must do the same. The
+2.4 ns enters only the partition's own timing, and it cancels there,
+because every port budget counts from the mean clock arrival at the
+partition's registers.
+
+6. Port budgets and timing
+==========================
+
+6.1 Modes
+---------
+
+Both levels are timed in the two modes below, at the slow corner for setup
+and at the fast corner for hold, with 5% derates on cells and nets and
+0.25 ns of setup and 0.05 ns of hold uncertainty.
+
+=========  ========  ============================================
+Mode       Period    Conditions
+=========  ========  ============================================
+``func``   8.0 ns    ``scan_en`` held at 0 by case analysis
+``shift``  40.0 ns   ``scan_en`` held at 1, scan shift at 25 MHz
+=========  ========  ============================================
+
+6.2 Partition budgets
+---------------------
+
+``szd_band_ports.sdc`` is sourced after the mode's clock and derates, and
+all four instances use it unchanged. Its delays are listed below in ns,
+each as the minimum and the maximum. All inputs are driven by
+``sg13g2_buf_4`` and all outputs load 10 fF.
+
+=======================================  ===========  ============
+Ports                                    ``func``     ``shift``
+=======================================  ===========  ============
+chain and score inputs                   0.0, 5.0     0.0, 12.0
+chain and score outputs                  -0.3, 5.0    -0.3, 12.0
+``rst_n``, ``band_id``, ``scan_en``,     0.0, 4.0     0.0, 12.0
+``scan_in``
+``scan_out``                             -0.3, 4.0    -0.3, 12.0
+=======================================  ===========  ============
+
+The delays count from the mean clock arrival at the partition's registers.
+An output path inside a partition therefore has 8.0 - 5.0 - 0.25 = 2.75 ns,
+and an output must hold for 0.3 + 0.05 = 0.35 ns after the clock. The
+top's ports have 3.2 ns (acquisition) and 4.0 ns (detection, reset and
+scan) in ``func`` and 12.0 ns in ``shift``, with minimum delays of 0.0 ns.
+The SDC files of both levels take the mean arrival from ``at_mean_arrival``
+of the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which
+an integrator's timer must provide.
+
+6.3 Budgets against flat timing
+-------------------------------
+
+Flat timing of both levels, each with its extracted parasitics, gives the
+arrivals below at the partition pins in ``func``, in ns after the mean
+clock arrival at the flip-flops of the pin's own instance. The latest is
+the slow corner's and the earliest the fast corner's. Inputs are timed at
+their first cell inside the partition and outputs at their driver.
+
+=================  ============================  ======  ======  ========  ======
+Pins               Hop                           Latest  Budget  Earliest  Budget
+=================  ============================  ======  ======  ========  ======
+``u_band0`` west   top > ``u_band0``             0.705   5.000   0.147     0.000
+``u_band0`` east   ``u_band0`` > ``u_band1``     2.223   2.750   0.499     0.350
+``u_band1`` west   ``u_band0`` > ``u_band1``     2.233   5.000   0.521     0.000
+``u_band1`` east   ``u_band1`` > ``u_band2``     2.223   2.750   0.498     0.350
+``u_band2`` west   ``u_band1`` > ``u_band2``     2.184   5.000   0.479     0.000
+``u_band2`` east   ``u_band2`` > ``u_band3``     2.223   2.750   0.499     0.350
+``u_band3`` west   ``u_band2`` > ``u_band3``     2.238   5.000   0.491     0.000
+``u_band3`` east   ``u_band3`` > combiner        2.242   2.750   0.488     0.350
+=================  ============================  ======  ======  ========  ======
+
+Every side of every hop keeps its ``func`` budget, the outputs with at least
+0.508 ns of setup and 0.138 ns of hold margin. In ``shift`` the scan inputs
+of ``u_band0`` arrive 12.219 ns after the clock, past their 12.0 ns budget
+(section 11).
+
+6.4 Partition model against flat timing
+---------------------------------------
+
+The top's flow and sign-off time the partitions through their Liberty. The
+table compares the hop slacks that the top's final netlist gives through
+the slow and fast models with the flat slacks, in ns, setup at the slow
+corner and hold at the fast one.
+
+============================  ===========  ============  ==========  ===========
+Hop                           Setup, flat  Setup, model  Hold, flat  Hold, model
+============================  ===========  ============  ==========  ===========
+top > ``u_band0``             5.332        5.320         0.344       0.343
+``u_band0`` > ``u_band1``     3.987        3.983         0.675       0.674
+``u_band1`` > ``u_band2``     4.018        4.013         0.622       0.622
+``u_band2`` > ``u_band3``     3.982        3.977         0.642       0.642
+``u_band3`` > combiner        4.650        4.647         0.515       0.515
+============================  ===========  ============  ==========  ===========
+
+The largest difference in ``func`` is 0.012 ns less setup slack through the
+model, on the hop into ``u_band0``. It comes from where the worst path
+ends. The model's setup arcs hold the worst path behind each pin, so its
+worst hop path ends at ``u_band0/chain_in_addr[11]``, while flat timing's
+runs from ``chain_kind[1]`` to the chain hop's ``config_write`` register.
+The arrival at the partition edge differs by 0.031 ns between the two paths
+and the time required there by 0.019 ns. At every partition pin the two
+timings agree within 0.004 ns. In ``shift`` the model reads 0.017 ns more
+setup slack than flat timing on the scan inputs of ``u_band0`` (26.268
+against 26.251 ns), because the partition's own wire from ``scan_in`` to its
+first flip-flop lies inside the model's setup arc.
+
+7. Reset
+========
+
+``rst_n`` is synchronous and active low at both levels. Each partition's
+``rst_n`` is a registered copy of the top's, released at most 4 cycles
+later, and every level then clears its SRAMs in 512 cycles. The top holds
+``acq_ready`` low from the first edge at which ``rst_n`` is sampled low until
+its clearing and 8 more cycles have passed, and no port accepts a transfer
+while the logic behind it is in reset or clearing. The rules are given in
+the SZD interface specification, section 1.9. At the partition pins
+``rst_n`` arrives at most 2.136 ns after the clock, against its budget of
+4.0 ns.
+
+8. Scan
+=======
+
+Both levels use full scan with four chains. At the top, chain ``k`` runs
+from ``scan_in[k]`` through ``u_band0`` to ``u_band3`` in order and then
+through the top's own segment to ``scan_out[k]``. The scan inputs enter on
+the top's south edge under ``u_band0`` and the scan outputs leave under the
+west strip. The lengths of ``reports/scan_chains.txt`` are given below in
+flip-flops.
+
+=====  ==============  =============  =====
+Chain  Each partition  Top's segment  Total
+=====  ==============  =============  =====
+0      992             550            4,518
+1      993             550            4,522
+2      993             550            4,522
+3      993             550            4,522
+=====  ==============  =============  =====
+
+No chain inverts its data. The shift and capture protocol, with the cycles
+that ``clk`` must stay low around each change of ``scan_en``, is given in
+the SZD interface specification, section 4.
+
+9. SRAMs
+========
+
+The design holds 23 SRAMs of the kit's single-port family, 3 at the top and
+5 in each partition, as listed below. Each sits behind a wrapper that ties
+``A_DLY`` high and the BIST inputs off.
+
+===================================  =====  ========================  ===============
+Master                               Count  Instances                 Size (um)
+===================================  =====  ========================  ===============
+``RM_IHPSG13_1P_256x64_c2_bm_bist``  16     ``u_hist0`` to            784.48 x 118.78
+                                            ``u_hist3`` of each
+                                            partition
+``RM_IHPSG13_1P_512x64_c2_bm_bist``  6      ``u_pairw`` of each       784.48 x 191.34
+                                            partition, ``u_state0``
+                                            and ``u_state1``
+``RM_IHPSG13_1P_256x16_c2_bm_bist``  1      ``u_bpw``                 236.8 x 118.78
+===================================  =====  ========================  ===============
+
+The package's layouts contain the SRAMs. An integrator who reads the
+netlists, times the design or simulates it needs the kit's views below,
+from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram`` unless another source is
+named. The SRAMs' places at both levels are given in
+``reports/outline.txt``.
+
+==========  ==================================================================
+View        Source
+==========  ==================================================================
+abstract    the open flow's platform LEF of the 256x64 and the 512x64, and
+            ``lef/`` of the 256x16
+Liberty     ``lib/``, at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+            ``fast_1p32V_m55C``, and never the platform's copy, which gives
+            ``A_DOUT`` a capacitance limit of 6.4e-14 in a library whose unit
+            is the pF
+layout      ``gds/``
+simulation  ``verilog/``, with ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``
+==========  ==================================================================
+
+10. Rebuilding and signing off
+==============================
+
+Each level is rebuilt and signed off by the commands below, from the
+project's root. ``BUILD`` can name another build folder, but sign-off always
+judges the layouts under ``build/``.
+
+========================  ====================================================
+Command                   Result
+========================  ====================================================
+``make szd_band-all``     partition from RTL to GDS and views, about two
+                          minutes
+``make szd_top-all``      top around the current views, about one minute
+``make signoff``          both levels rebuilt and signed off, and the
+                          project's own checks
+``make handoff``          the package, from the sign-off runs of the same
+                          layouts
+``make handoff-check``    the package against its manifest
+``make handoff-views``    the small views copied into ``handoff/`` for a
+                          commit
+========================  ====================================================
+
+``make handoff`` refuses a sign-off report of another layout, so a change
+to either level needs ``make signoff`` first. After a change to the
+partition, ``make handoff-views`` brings the committed views up to date,
+and the partition's next sign-off holds them to the build.
+
+11. Known weaknesses and open items
+===================================
+
+The items below are open. Each figure is that of this package unless a
+run is named.
+
+=================================  ===========================================
+Item                               Figure and cause
+=================================  ===========================================
+scan inputs past their budget      In ``shift``, ``u_band0/scan_in`` arrives
+                                   12.219 ns after the clock against 12.0 ns,
+                                   because the top's ``scan_in`` ports take
+                                   the whole 12.0 ns and the top's wire and
+                                   buffers to ``u_band0`` come on top. The
+                                   hop keeps 26.251 ns of setup slack.
+views older than the layout        A target that rebuilds a level's final
+                                   stage alone, such as ``make flat-timing``,
+                                   leaves the views of the earlier layout. In
+                                   such a build the top was timed on the
+                                   earlier partition model, which read up to
+                                   0.271 ns less hop setup slack than flat
+                                   timing and -0.489 to +0.440 ns of arrival
+                                   at single output pins. ``make handoff``
+                                   and ``make signoff`` make the views first.
+one extraction for all corners     The flow extracts with the platform's
+                                   single-corner rules, so every corner reads
+                                   the same parasitics. The kit's minimum,
+                                   nominal and maximum rules are unused.
+GDS checksums                      Every merge writes its date into the GDS,
+                                   so the layouts' checksums change with
+                                   each build of the same layout, and a
+                                   manifest holds only for its own build.
+TopMetal1 over the partitions      The abstract blocks TopMetal1 over the
+                                   whole die besides the supply pins, so no
+                                   top signal crosses a partition.
+mean clock arrival in the SDC      The SDC files of both levels need
+                                   ``at_mean_arrival`` from
+                                   ``/opt/signoff/sdc.tcl``.
+partial sign-off of this build     The power and IR figures come from
+                                   sign-off runs of the power and ir checks
+                                   alone on these layouts. Without a whole
+                                   run of the partition, the top's run counts
+                                   no partition power, so its 12.47 mW and
+                                   0.0884% leave out the four partitions.
+thin hold margins                  Flat hold at the fast corner is +0.054 ns.
+                                   The whole sign-off of top run 11 gave
+                                   +0.044 ns.
+``scan_en`` exception              The flow times ``scan_en``'s own paths
+                                   over five periods. Sign-off holds it by
+                                   case analysis in both modes.
+scorer lane select                 For index values past the last lane, which
+                                   never occur, the RTL reads past the end of
+                                   the lane results.
+partial proofs                     Sign-off's RTL check of partition run 9
+                                   and top run 11 rests 594 of 13,426 compare
+                                   points of the partition and 129 of 7,796
+                                   of the top on 20,000 random cycles.
+surviving mutants                  Three mutants that only hold a clock gate
+                                   open survive, and ``u_combiner.alarm``
+                                   inverted survives because the alarm is
+                                   read on one cycle parity.
+=================================  ===========================================
