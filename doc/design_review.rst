@@ -104,8 +104,9 @@ the plan and the test or run that covers it.
      - ``u_pairw`` ran 0.48 um past the core, and the register columns
        touched the SRAM pin edges.
      - minor
-     - ``u_pairw`` at x = 130.0 and a keep-out on every SRAM pin edge
-       (2.5 um as built, because of the well rule of the plan's section 7.1).
+     - ``u_pairw`` flush with the core's east edge (x = 127.12 at the 62%
+       outline) and a keep-out on every SRAM pin edge (2.5 um as built,
+       because of the well rule of the plan's section 7.1).
      - the flow gate (``make check-flow``), the floorplan check
    * - R10
      - The top's grid reached neither the turned state SRAMs nor the top's
@@ -133,3 +134,89 @@ the plan and the test or run that covers it.
        spectral unit. Thresholds and enable travel with the frame in a
        thresholds beat ahead of its frame-end beat.
      - top bench run ``ordering``
+
+3. Layout review
+================
+
+The signed-off layouts, their benches and the project's own checks were
+reviewed once more at the 62% outline. Each finding is listed with its
+failing case, the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - No run held the total between the thresholds, so the alarm's hysteresis
+       was untested. Sign-off's mutant ``u_combiner.alarm`` inverted also
+       survived the new run, because it inverts the register for both of its
+       readers, the threshold select and the hold. The register then toggles
+       on every cycle without a score, and the spectral unit issues every
+       frame end in phase 0, so each score reaches the combiner an odd
+       number of cycles after reset (27 of 27 scores in five runs, read by a
+       probe in a scratch copy of the bench). The mutant reads the true value
+       at every score and is equivalent in use. No proof of this was run.
+     - The top bench's run ``hysteresis`` takes the total above
+       ``THR_ON``, holds it between the thresholds for three frames, takes
+       it below ``THR_OFF`` and between them again, checked against the
+       model frame by frame.
+     - top bench run ``hysteresis``, ``make mutants-rtl`` (the select
+       alone inverted is caught by that run)
+   * - G2
+     - Three clock-gate mutants survived: the scan enable of a history read
+       gate inverted, a lane gate's scan enable stuck at 1, and a lane
+       gate's enable stuck at 1. They change no output.
+     - Both benches count every gated clock's edges and assert that it
+       stops in its idle window (sweep units between sweeps, the spectral
+       unit with no samples, the combiner with no beats) and runs while its
+       unit works. The checks read RTL names, so they are built with the
+       define ``SZD_GATE_CHECKS`` only. Sign-off's bench may not reach
+       inside the design, and its mutant count still lists the three.
+     - ``make sim-band-gates sim-top-gates``, ``make mutants-rtl``
+       (each of the three caught), ``make mutants-rtl-fails``
+   * - G3
+     - The scorer's lane select read past the last lane for index values that
+       never occur, and the equivalence run treated the RTL's unknowns as
+       don't-care, so it hid the X source.
+     - The lane index rests one past the last lane, the select is padded
+       to a power of two, every branch of the seven chains assigns its
+       value, and the equivalence run stops on any X.
+     - ``make equiv-band equiv-top``, ``make equiv-x-fails``, the benches at
+       ``LANES`` = 3 and 10
+   * - G4
+     - The outputs' -0.3 ns hold budget covers 0.3 ns of skew between the
+       port registers of a hop, but the clock figures accepted up to 0.6 ns,
+       so a hop with 0.45 ns passed.
+     - The skew between the port registers of a hop is held to 0.3 ns. The
+       skew over every flip-flop keeps its 0.6 ns limit.
+     - ``make clock-figures``, ``make clock-figures-fails`` (a case with
+       0.45 ns on one hop)
+   * - G5
+     - The records of the whole runs were written by hand. The top's left
+       out ``bench_max_detect_latency``, which the report held and the goal
+       check passed, and the partition had no goal to show.
+     - The records are written from each report by ``make
+       signoff-excerpts`` with every goal item and the figure it names, and
+       a goal without its figure fails the record. The partition's limits
+       now hold the outline goal.
+     - ``make signoff-excerpts-fails``, the records of the last whole runs
+       in runs/
+   * - G6
+     - Sign-off holds ``scan_en`` by case analysis, so its tree was timed
+       only by the flow's five-period exception, with no protocol stated.
+     - The interface specification (section 4.2) gives one cycle from an
+       edge to a ``scan_en`` change and five from the change to the next
+       edge. The gate-level scan testbench drives and asserts it.
+     - ``make scan-band scan-top``, ``make scan-band-protocol-fails``,
+       ``make scan-enable-arrival`` and its fault case
+   * - G7
+     - The worst paths, and the slack of the operand crossbar and of each
+       lane's accumulator, were not on record.
+     - A record of each level is generated from the sign-off reports, with
+       a table by class from the flow's timing of the final database.
+     - ``make worst-paths``, ``make worst-paths-fails``, the worst path
+       records in runs/
