@@ -18,44 +18,45 @@ under Status.
 
 The table gives every target of the specification with its measured figure.
 All figures come from one `make signoff SIGNOFF_FLAGS=--record` run from a
-clean checkout whose design, constraint and flow files equal those of commit
-`042289e`: the whole sign-off runs of both levels
-(`runs/szd_band_signoff_full_3.json`, `runs/szd_top_signoff_full_4.json`,
-both SIGNOFF PASS) and the project's own scripts on the same layouts
-(partition run 9 and top run 11 of `runs/README.rst`). Timing is at the slow
-corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5%
-derates, 0.25 ns setup and 0.05 ns hold uncertainty, and extracted
-parasitics.
+clean checkout of commit `a4573e6`: the whole sign-off runs of both levels
+(`runs/szd_band_signoff_full_4.json`, `runs/szd_top_signoff_full_5.json`,
+both SIGNOFF PASS with their goals passing) on partition run 11 and top run
+13 of `runs/README.rst`. In that run the project's own scripts timed
+placement estimates, a make ordering fault fixed in commit `79268d9`, and
+they were run again in the same checkout on the same layouts, where all
+passed. Timing is at the slow corner (1.08 V, 125 C) for setup and the fast
+corner for hold, with 5% derates, 0.25 ns setup and 0.05 ns hold
+uncertainty, and extracted parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 8.0 ns (`func`), 40.0 ns (`shift`) | met in both modes | sign-off |
-| Partition setup WNS, func / shift | >= 0 | +0.461 / +24.557 ns | sign-off |
-| Partition hold WNS, func / shift | >= 0 | +0.052 / +0.052 ns | sign-off |
-| Top setup WNS, func / shift | >= 0 | +0.190 / +24.499 ns | sign-off |
-| Top hold WNS, func / shift | >= 0 | +0.044 / +0.044 ns | sign-off |
+| Partition setup WNS, func / shift | >= 0 | +0.430 / +25.221 ns | sign-off |
+| Partition hold WNS, func / shift | >= 0 | +0.060 / +0.060 ns | sign-off |
+| Top setup WNS, func / shift | >= 0 | +0.368 / +24.518 ns | sign-off |
+| Top hold WNS, func / shift | >= 0 | +0.043 / +0.043 ns | sign-off |
 | TNS, every mode and corner | 0 | 0 at both levels and flat | sign-off, `make flat-timing` |
-| Flat setup WNS, slow / fast | >= 0 | +0.366 / +2.452 ns | `make flat-timing` |
-| Flat hold WNS, slow / fast | >= 0 | +0.146 / +0.057 ns | `make flat-timing` |
-| Partition hops, setup / hold (worst) | >= 0 | +4.062 / +0.297 ns | `make flat-timing` |
-| Insertion delay inside a partition | <= 2.7 ns | 1.495 to 1.500 ns | `make clock-figures` |
-| Insertion delay, root to any flop | <= 5.1 ns | 2.241 ns | `make clock-figures` |
-| Skew over every flop | <= 0.6 ns | 0.571 ns (slow), 0.237 ns (fast) | `make clock-figures` |
-| Skew between port registers of a hop | <= 0.6 ns | 0.225 ns at most | `make clock-figures` |
+| Flat setup WNS, slow / fast | >= 0 | +0.450 / +2.463 ns | `make flat-timing` |
+| Flat hold WNS, slow / fast | >= 0 | +0.153 / +0.070 ns | `make flat-timing` |
+| Partition hops, setup slow / hold fast (worst) | >= 0 | +4.178 / +0.253 ns | `make flat-timing` |
+| Insertion delay inside a partition | <= 2.7 ns | 1.500 to 1.515 ns | `make clock-figures` |
+| Insertion delay, root to any flop | <= 5.1 ns | 2.030 ns | `make clock-figures` |
+| Skew over every flop | <= 0.6 ns | 0.438 ns (slow), 0.172 ns (fast) | `make clock-figures` |
+| Skew between port registers of a hop | <= 0.3 ns | 0.109 ns at most | `make clock-figures` |
 | Chain and score hop, west to east pins | <= 3 cycles | 2 cycles, every beat | partition bench |
 | Score add | 1 cycle | 1 cycle | partition bench |
 | Detection latency, `LANES` = 3 / 10 (built) | <= 95,000 cycles | 88,120 / 27,928 | `make sim-top-lanes`, sign-off bench |
 | Sweep length, `LANES` = 3 / 10 | 32 G(L) + pipeline | 88,078 / 27,886 cycles | `make sim-band-lanes` |
-| Partition placed cell area | <= 0.50 mm2 | 0.4918 mm2 | sign-off |
-| Partition utilization (plan's definition) | 62% | 60.6% | flow report, floorplan check |
-| Partition outline, aspect | about 1.6 | 920.0 x 1,474.2 um, 1.60; 62% would give about 917 x 1,459 um | sign-off, plan section 7.2 |
-| Top outline | 3:1, under 7 mm2 | 4,524.5 x 1,508.2 um, 3.00, 6.824 mm2 | sign-off goal |
-| Channels between partitions | <= 30 um | 29.92 um | `make check-floorplan-szd_top` |
-| Static IR drop, partition / top | 1.0% / 1.5% | 0.101% / 0.149% | sign-off |
+| Partition placed cell area | <= 0.50 mm2 | 0.4919 mm2 | sign-off |
+| Partition utilization (plan's definition) | 62% | 62.0% | flow report, floorplan check |
+| Partition outline, aspect | about 1.6, goal <= 1,340,000 um2 | 916.8 x 1,459.08 um, 1.59, 1,337,685 um2 | sign-off goal |
+| Top outline | 3:1, under 7 mm2 | 4,513.4 x 1,504.4 um, 3.00, 6.790 mm2 | sign-off goal |
+| Channels between partitions | <= 30 um | 29.76 um | `make check-floorplan-szd_top` |
+| Static IR drop, partition / top | 1.0% / 1.5% | 0.080% / 0.152% | sign-off |
 | DRC, LVS, antennas, router markers | clean | clean at both levels | sign-off |
-| Cells, partition | about 29,000 | 24,209 synthesized, 28,515 placed | sign-off |
-| Cells, top's own | about 22,000 | 22,117 synthesized, 26,254 placed | sign-off, flow report |
-| Coverage, lines / branches | >= 90% | partition 100 / 100%, top 100 / 99.2% | sign-off |
+| Cells, partition | about 29,000 | 24,234 synthesized, 28,545 placed | sign-off |
+| Cells, top's own | about 22,000 | 22,162 synthesized, 26,117 placed | sign-off |
+| Coverage, lines / branches | >= 90% | partition 100 / 100%, top 100 / 98.9% | sign-off |
 | Mutants, all / control | 26 of 30, 14 of 20 | partition 29 / 20, top 28 / 19 | sign-off |
 | Equivalence of the last netlist | proved | proved at both levels | `make equiv-band equiv-top` |
 | Scan shift through every chain | 4 chains | 992 to 993 flops (partition), 4,518 to 4,522 (top) | `make scan-band scan-top` |
@@ -72,7 +73,8 @@ parasitics.
 | `make szd_band-all`, `make szd_top-all` | each level from RTL to GDS and views |
 | `make verif` | equivalence, scan shift, flat timing, clock figures |
 | `make signoff` | every level rebuilt, then sign-off and the own scripts |
-| `make handoff` | the hand-off views in `build/handoff` |
+| `make handoff` | the hand-off package and its manifest check in `build/handoff` |
+| `make sim-band-gates`, `make sim-top-gates`, `make mutants-rtl` | the benches with their clock-gate checks, and directed mutants |
 
 The test command is `make ci`. It needs the installed `signoff` command, the
 IHP SG13G2 PDK in `$PDK_ROOT` and the tools named in `tools/README.rst`.
@@ -96,13 +98,13 @@ reason from a report, a review or a failing test.
 
 The port budget of the partition was reworked once from flat timing (outputs
 hold 0.3 ns instead of 0.6 ns), with the figures before and after in
-`runs/rebudget_01.rst`. The items below remain as known weaknesses.
+`runs/rebudget_01.rst`. The items below remain open or are known weaknesses.
 
 | Item | Reason |
 |---|---|
-| Mutants that only hold a clock gate open | three survivors change nothing but power and cannot be seen at the ports. |
-| `u_combiner.alarm` inverted | survives: the alarm state is read only on one cycle parity, so the inverted register is equivalent in use. |
-| Flow-only exception | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles. Sign-off holds `scan_en` by case analysis in both modes. |
-| Thin margins | top hold +0.044 ns at the fast corner, skew over every flop 0.571 ns of 0.6. |
-| Scorer lane select | for index values past the last lane, which never occur, the RTL reads past the end of the lane results; the RTL-to-netlist proof of the project's own equivalence run treats the unknowns as don't-care. |
-| Partial proofs | sign-off's RTL check rests 594 of 13,426 compare points of the partition (lane products) and 129 of 7,796 of the top (band power) on 20,000 random cycles, as its notes say. |
+| Sign-off's mutant survivors | `u_combiner.alarm` inverted toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches them with the clock-gate checks. |
+| Flow-only exception | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes. |
+| Thin hold margins | top hold +0.043 ns and partition hold +0.060 ns at the fast corner, both at SRAM inputs whose library hold is 0.366 ns. |
+| Top glitch rule | the equivalence run of the top leaves the glitch rule off (`tools/README.rst`). |
+| Partial proofs | sign-off's RTL check rests the partition's lane products and the top's band power on random cycles, as its notes say. |
+| Release 1.0 | not made: the `--release` runs and the hand-off package from the signed-off build are still to be run. |
