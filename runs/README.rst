@@ -47,6 +47,8 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
       repairs the route's miss
 9     output hold budget 0.3 ns   final     0.591   0.000   0.079  0         0    0.4918
       (``rebudget_01.rst``)
+10    outline at 62%, 1.6 aspect  final     0.369   0.000   0.054  0         0    0.4907
+11    scorer select in range      final     0.484   0.000   0.073  0         0    0.4919
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1, 3 and 4 were global routes with congestion allowed, made only to
@@ -72,6 +74,9 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``szd_band``        8       all, with ``--record``      0.023   0.122   FAIL
 ``szd_band`` (2)    8       all                         0.023   0.122   PASS
 ``szd_band`` (3)    9       all, with ``--record``      0.461   0.052   PASS
+``band_r10``        10      logic, layout, timing,      0.374   0.049   PARTIAL
+                            decks, goals
+``szd_band`` (4)    11      all, with ``--record``      0.430   0.060   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -98,6 +103,8 @@ Record                                 Runs
                                        runs
 ``szd_top_03_scan_order.rst``          top run 10, the scan segment behind
                                        the partitions
+``szd_band_06_outline.rst``            partition runs 10 and 11, top runs
+                                       12 and 13, the 62% outline
 =====================================  ====================================
 
 4. Top runs
@@ -133,11 +140,14 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
       the partitions
 11    partition run 9 views       final     0.366   0.000   0.057  0         0    0.3645
       (``rebudget_01.rst``)
+12    partition run 10 views,     final     0.411   0.000   0.075  0         0    0.3620
+      three rows north
+13    partition run 11 views      final     0.450   0.000   0.070  0         0    0.3660
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1 and 2 used the partition's views from its placement, runs 3 to 8 its
-views of run 7, and run 9 those of its run 8. The die is 6.824 mm2 in every
-run.
+views of run 7, and run 9 those of its run 8. The die is 6.824 mm2 in runs 1 to 11 and
+6.790 mm2 in runs 12 and 13, around the partition's 62% outline.
 
 5. Top sign-off runs
 ====================
@@ -155,6 +165,7 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``so_full2``        9       all                         0.306   0.088   FAIL
 ``szd_top``         10      all, with ``--record``      0.318   0.071   PASS
 ``szd_top`` (2)     11      all, with ``--record``      0.190   0.044   PASS
+``szd_top`` (3)     13      all, with ``--record``      0.368   0.043   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 Partition run 9 and top run 11 were built and signed off by one
@@ -162,6 +173,15 @@ Partition run 9 and top run 11 were built and signed off by one
 constraint and flow files equal those of commit ``042289e``. The same run
 passed the project's own scripts
 (``szd_band_signoff_full_3.json``, ``szd_top_signoff_full_4.json``).
+
+Partition run 11 and top run 13 were built and signed off by one
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+``a4573e6``, both SIGNOFF PASS with their goals passing
+(``szd_band_signoff_full_4.json``, ``szd_top_signoff_full_5.json``). In that
+run the own scripts found no final stage when make started and timed
+placement estimates, so flat timing failed on 3,393 drivers without
+parasitics. After the fix of commit ``79268d9`` they were run again in the
+same checkout on the same layouts and all passed.
 
 The run on layout 10, after the scan segment moved behind the partitions
 and the partition's own run passed, passed all 30 checks
