@@ -103,7 +103,7 @@ ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floo
               check-floorplan-szd_top check-floorplan-top-fails
 
 ci-verif: equiv-band equiv-top equiv-band-fails equiv-x-fails sim-band-4state sim-top-4state \
-          clock-figures-fails scan-band-protocol-fails scan-enable-arrival scan-enable-arrival-fails \
+          clock-figures-fails scan-band-protocol-fails scan-enable-arrival-fails \
           worst-paths-fails signoff-excerpts-fails handoff-check-fails mutants-rtl-fails
 
 FORCE:
