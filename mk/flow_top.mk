@@ -19,12 +19,15 @@ export BAND_LEF BAND_LIB_SLOW BAND_LIB_FAST
 
 # The top's stages follow the views by their hash alone. Named as inputs,
 # the views would make this level rebuild the partition's layout, which its
-# own flow does.
-$(BUILD)/szd_top/band_views.sum: FORCE
+# own flow does. Order-only, they are still built where they are missing
+# (every timing view stage writes the abstract too),
+# so that a parallel make of both levels waits for them.
+$(BUILD)/szd_top/band_views.sum: FORCE | $(BAND_LIB_SLOW) $(BAND_LIB_FAST)
 	@mkdir -p $(@D)
 	@for view in $(BAND_LEF) $(BAND_LIB_SLOW) $(BAND_LIB_FAST); do \
-	  if [ -f $$view ]; then $(HASH) $$view; else echo "missing $$view"; fi; \
-	done | $(HASH) > $@.new
+	  [ -f $$view ] || { echo "missing $$view" >&2; exit 1; }; \
+	done
+	@for view in $(BAND_LEF) $(BAND_LIB_SLOW) $(BAND_LIB_FAST); do $(HASH) $$view; done | $(HASH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
@@ -78,7 +81,7 @@ FILES_szd_top_cts    := flow/szd_top/summary.tcl
 FILES_szd_top_groute := flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl
 FILES_szd_top_route  := flow/szd_top/summary.tcl
 FILES_szd_top_eco    := flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl
-FILES_szd_top_final  := flow/szd_top/summary.tcl
+FILES_szd_top_final  := flow/szd_top/summary.tcl scripts/spef_corner.py
 
 PNR_szd_top_route := $(PNR_ROUTE)
 PNR_szd_top_eco   := $(PNR_ROUTE)

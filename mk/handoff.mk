@@ -49,8 +49,11 @@ $(HANDOFF)/szd_band/szd_band_ports.sdc: constraints/szd_band_ports.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The final stage writes the netlist and the parasitics beside its database.
-$(HANDOFF)/szd_band/szd_band.v $(HANDOFF)/szd_band/szd_band.spef: $(BUILD)/szd_band/final.odb
+# The final stage writes the netlist and each corner's parasitics beside
+# its database.
+CORNER_SPEFS = $(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(corner).spef)
+
+$(HANDOFF)/szd_band/szd_band.v $(call CORNER_SPEFS,szd_band): $(BUILD)/szd_band/final.odb
 	@mkdir -p $(@D)
 	cp $(HANDOFF_VIEW)/$(@F) $@
 
@@ -77,9 +80,9 @@ $(HANDOFF)/szd_top/szd_top.gds: $(BUILD)/szd_top/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/szd_top/szd_top.spef: $(BUILD)/szd_top/final.odb
+$(call CORNER_SPEFS,szd_top): $(BUILD)/szd_top/final.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/szd_top/final.spef $@
+	cp $(BUILD)/szd_top/views/$(@F) $@
 
 # The partition's module comes first, so that the four instances are bound.
 $(HANDOFF)/szd_top/szd_top.v: $(BUILD)/szd_band/final.odb $(BUILD)/szd_top/final.odb
@@ -185,10 +188,9 @@ $(HANDOFF)/reports/power_ir.txt: $(BUILD)/szd_band/final.odb $(BUILD)/szd_top/fi
 # Manifest
 # ------------------------------------------------------------------------------
 
-HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF)/szd_band/szd_band.v $(HANDOFF)/szd_band/szd_band.spef \
-                 $(HANDOFF)/szd_band/szd_band.gds \
-                 $(addprefix $(HANDOFF)/szd_top/,szd_top.gds szd_top.v szd_top.spef \
-                   szd_top_func.sdc szd_top_shift.sdc) \
+HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF)/szd_band/szd_band.v $(call CORNER_SPEFS,szd_band) \
+                 $(HANDOFF)/szd_band/szd_band.gds $(call CORNER_SPEFS,szd_top) \
+                 $(addprefix $(HANDOFF)/szd_top/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc) \
                  $(addprefix $(HANDOFF)/reports/,outline.txt flat_func.txt flat_shift.txt clock_figures.txt \
                    budget.txt budget_pins.txt model_vs_flat.txt power_ir.txt scan_chains.txt) \
                  $(HANDOFF)/handoff.rst

@@ -51,4 +51,10 @@ write_verilog $results/views/szd_band.v
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/views/szd_band.spef
 read_spef $results/views/szd_band.spef
+
+# The corners' parasitics, for the timing views and the hand-off
+foreach corner {slow typ fast} {
+  exec python3 scripts/spef_corner.py $results/views/szd_band.spef $corner \
+    $results/views/szd_band_$corner.spef
+}
 report_stage final

@@ -41,6 +41,9 @@ puts $handle [join [sdc_lines $::env(FLOW_SDC)] \n]
 close $handle
 
 source $kit_platform/setRC.tcl
+# Every corner's view is timed on the nominal extraction. The corners'
+# parasitics (szd_band_CORNER.spef) serve flat timing and the hand-off; the
+# top's synthesis and layout follow these views, and were closed on them.
 read_spef $results/views/szd_band.spef
 
 set ::clock_tree_built 1

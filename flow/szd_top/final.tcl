@@ -52,4 +52,11 @@ write_verilog $results/final.v
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/final.spef
 read_spef $results/final.spef
+
+# The corners' parasitics, for flat timing and the hand-off
+file mkdir $results/views
+foreach corner {slow typ fast} {
+  exec python3 scripts/spef_corner.py $results/final.spef $corner \
+    $results/views/szd_top_$corner.spef
+}
 report_stage final
