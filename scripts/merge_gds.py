@@ -85,7 +85,10 @@ def main():
             copied += missing.count()
     print(f"merge_gds: {copied} pin shapes copied to the drawing datatype")
 
-    layout.write(args.out)
+    # Without the date in its header, the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with {layout.cells()} cells, "
           f"{len(extra)} unused library cells left out")
 

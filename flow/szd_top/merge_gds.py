@@ -142,9 +142,11 @@ def main():
     print(f"merge_gds: {copied} top pin shapes copied to the drawing datatype")
 
     # Long polygons of the DEF's special wiring are split, because GDS
-    # records hold at most 8,191 points.
+    # records hold at most 8,191 points. Without the date in its header, the
+    # same layout gives the same file.
     options = db.SaveLayoutOptions()
     options.gds2_max_vertex_count = 4000
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with {layout.cells()} cells, "
           f"{len(extra)} unused library cells left out")
