@@ -23,51 +23,55 @@ file.
 The hand-off package is written by ``make handoff`` from one build of both
 levels, after their sign-off. Every figure below is read from a report of
 the package (section 2), so a new build is described by copying the
-figures from its reports. The figures given here are those of the build of
-commit ``9175141``, with the partition reshaped to 62% utilization at a
-1.6 aspect.
+figures from its reports. The figures given here are those of the package
+that ``make signoff`` and then ``make handoff`` built from a clean checkout
+of commit ``3ca6417``, in which both levels passed sign-off. That build
+gave the layouts of partition run 11 and top run 13 of the document "SZD
+layout and sign-off runs" again, with the same sign-off figures.
 
 2. Package
 ==========
 
 The package lies in ``build/handoff``. Its files are listed below.
 
-================================  ============================================
-File                              Content
-================================  ============================================
-``szd_band/szd_band.lef``         abstract, with the pins on their edges and
-                                  layers, every layer blocked, TopMetal1
-                                  supply pins
-``szd_band/szd_band_slow.lib``    timing model, slow corner (1.08 V, 125 C)
-``szd_band/szd_band_typ.lib``     timing model, typical corner (1.20 V, 25 C)
-``szd_band/szd_band_fast.lib``    timing model, fast corner (1.32 V, -40 C)
-``szd_band/szd_band.v``           netlist of the final layout
-``szd_band/szd_band.spef``        parasitics of the final layout
-``szd_band/szd_band.gds``         layout, top cell ``szd_band``
-``szd_band/szd_band_ports.sdc``   port budgets of the four instances
-``szd_top/szd_top.gds``           assembled layout with the four partitions
-``szd_top/szd_top.v``             netlist of both levels, the partition's
-                                  module first
-``szd_top/szd_top.spef``          parasitics of the top's own nets
-``szd_top/szd_top_func.sdc``      constraints of the functional mode
-``szd_top/szd_top_shift.sdc``     constraints of the scan shift mode
-``reports/outline.txt``           outlines, pins, supply pins, partition
-                                  places and SRAMs
-``reports/flat_func.txt``         flat timing of both levels on extracted
-                                  parasitics, functional mode
-``reports/flat_shift.txt``        the same in scan shift mode
-``reports/clock_figures.txt``     insertion delay and skew from flat timing
-``reports/budget.txt``            port budgets against flat timing, worst pin
-                                  of each hop and direction
-``reports/budget_pins.txt``       the same for every partition pin
-``reports/model_vs_flat.txt``     hop slacks through the partition's Liberty
-                                  against flat timing
-``reports/power_ir.txt``          power and static IR drop of both levels
-``reports/scan_chains.txt``       order and length of the scan chains
-``handoff.rst``                   these notes
-``manifest.txt``                  checksum and generator of every file, and
-                                  the commit
-================================  ============================================
+====================================  ============================================
+File                                  Content
+====================================  ============================================
+``szd_band/szd_band.lef``             abstract, with the pins on their edges and
+                                      layers, every layer blocked, TopMetal1
+                                      supply pins
+``szd_band/szd_band_slow.lib``        timing model, slow corner (1.08 V, 125 C)
+``szd_band/szd_band_typ.lib``         timing model, typical corner (1.20 V, 25 C)
+``szd_band/szd_band_fast.lib``        timing model, fast corner (1.32 V, -40 C)
+``szd_band/szd_band.v``               netlist of the final layout
+``szd_band/szd_band_CORNER.spef``     parasitics of the final layout at the
+                                      slow, typical and fast corner
+``szd_band/szd_band.gds``             layout, top cell ``szd_band``
+``szd_band/szd_band_ports.sdc``       port budgets of the four instances
+``szd_top/szd_top.gds``               assembled layout with the four partitions
+``szd_top/szd_top.v``                 netlist of both levels, the partition's
+                                      module first
+``szd_top/szd_top_CORNER.spef``       parasitics of the top's own nets at the
+                                      slow, typical and fast corner
+``szd_top/szd_top_func.sdc``          constraints of the functional mode
+``szd_top/szd_top_shift.sdc``         constraints of the scan shift mode
+``reports/outline.txt``               outlines, pins, supply pins, partition
+                                      places and SRAMs
+``reports/flat_func.txt``             flat timing of both levels on extracted
+                                      parasitics, functional mode
+``reports/flat_shift.txt``            the same in scan shift mode
+``reports/clock_figures.txt``         insertion delay and skew from flat timing
+``reports/budget.txt``                port budgets against flat timing, worst pin
+                                      of each hop and direction
+``reports/budget_pins.txt``           the same for every partition pin
+``reports/model_vs_flat.txt``         hop slacks through the partition's Liberty
+                                      against flat timing
+``reports/power_ir.txt``              power and static IR drop of both levels
+``reports/scan_chains.txt``           order and length of the scan chains
+``handoff.rst``                       these notes
+``manifest.txt``                      checksum and generator of every file, and
+                                      the commit
+====================================  ============================================
 
 The abstract, the three timing models and the budget file are also
 committed under ``handoff/``, and the partition's sign-off holds them equal
@@ -76,9 +80,14 @@ dropped from the abstract and the models, in the package and in the
 committed copies alike. The layouts, netlists and parasitics are built and
 only listed in the manifest.
 
-One extraction serves every corner at both levels, because the flow's
-extraction rules have one process corner. The three timing models
-therefore differ in their cells only.
+The kit's open flow ships one set of extraction rules, at nominal. Each
+level is extracted once, and its corners' parasitics scale the capacitance
+by 1.12 at the slow corner (maximum RC), 1.00 at the typical one and 0.88 at
+the fast one (minimum RC), the spread that sign-off times with; resistance
+stays nominal. Flat timing (section 6) reads these files. The partition's
+three timing models are all written on the nominal extraction, because the
+top's synthesis and layout follow them and were closed on them; section
+6.4 gives what this costs against flat timing.
 
 3. Outline and pins
 ===================
@@ -121,11 +130,11 @@ Its pins are listed below, with their span along the edge in um.
 Pins               Dir   Edge    Layer   Span
 =================  ====  ======  ======  ==================
 ``acq_ready``      out   west    Metal3  318.78
-``acq_valid``      in    west    Metal3  322.98
-``acq_data``       in    west    Metal3  327.18 to 457.38
+``acq_data``       in    west    Metal3  322.98 to 453.18
+``acq_valid``      in    west    Metal3  457.38
 ``det_data``       out   east    Metal3  318.78 to 679.98
-``det_ready``      in    east    Metal3  352.38
-``det_valid``      out   east    Metal3  364.98
+``det_ready``      in    east    Metal3  364.98
+``det_valid``      out   east    Metal3  369.18
 ``scan_out``       out   south   Metal2  539.04 to 552.00
 ``scan_in``        in    south   Metal2  629.76 to 660.00
 ``rst_n``          in    south   Metal2  2,197.92
@@ -181,14 +190,15 @@ sign-off workload at 8.0 ns.
 ==========  ==========  ================  =======
 Level       Power       IR drop, worst    Limit
 ==========  ==========  ================  =======
-partition   60.98 mW    0.0741% (VDD)     1.0%
-top         12.47 mW    0.0884% (VSS)     1.5%
+partition   61.46 mW    0.0802% (VDD)     1.0%
+top         258.60 mW   0.1516% (VDD)     1.5%
 ==========  ==========  ================  =======
 
-The top's figures cover its own cells and SRAMs only, because its sign-off
-counts a partition's power from the partition's whole run, which this
-build lacks (section 11). The whole run of top run 11, with the partitions'
-61.72 mW each, gave 259.8 mW and 0.149%.
+The top's power counts each partition with the 61.46 mW of the
+partition's own run, so the top's own cells and SRAMs take 12.7 mW. Both
+drops are static, with the supply pins held ideal: the partition fed over
+its 18 TopMetal1 straps of each net, the top over its 21 TopMetal2 straps.
+An integrator's bumps or pads add their own drop.
 
 5. Clocking
 ===========
@@ -206,11 +216,11 @@ and early at the fast one.
 ==============================  ======  ===============  ===============
 Figure                          Budget  Slow             Fast
 ==============================  ======  ===============  ===============
-branch to each partition pin    2.4     0.524 to 0.562   0.210 to 0.240
-partition pin to latest flop    2.7     1.580 to 1.598
-root to any flop                5.1     2.160
-skew over every flop            0.6     0.472            0.200
-skew between hop registers      0.3     0.181 at most    0.067 at most
+branch to each partition pin    2.4     0.468 to 0.526   0.169 to 0.198
+partition pin to latest flop    2.7     1.555 to 1.570
+root to any flop                5.1     2.103
+skew over every flop            0.6     0.446            0.163
+skew between hop registers      0.3     0.141 at most    0.048 at most
 ==============================  ======  ===============  ===============
 
 The top's tree reaches each partition pin early by the longest tree path of
@@ -276,20 +286,22 @@ their first cell inside the partition and outputs at their driver.
 =================  ============================  ======  ======  ========  ======
 Pins               Hop                           Latest  Budget  Earliest  Budget
 =================  ============================  ======  ======  ========  ======
-``u_band0`` west   top > ``u_band0``             0.705   5.000   0.147     0.000
-``u_band0`` east   ``u_band0`` > ``u_band1``     2.223   2.750   0.499     0.350
-``u_band1`` west   ``u_band0`` > ``u_band1``     2.233   5.000   0.521     0.000
-``u_band1`` east   ``u_band1`` > ``u_band2``     2.223   2.750   0.498     0.350
-``u_band2`` west   ``u_band1`` > ``u_band2``     2.184   5.000   0.479     0.000
-``u_band2`` east   ``u_band2`` > ``u_band3``     2.223   2.750   0.499     0.350
-``u_band3`` west   ``u_band2`` > ``u_band3``     2.238   5.000   0.491     0.000
-``u_band3`` east   ``u_band3`` > combiner        2.242   2.750   0.488     0.350
+``u_band0`` west   top > ``u_band0``             0.645   5.000   0.140     0.000
+``u_band0`` east   ``u_band0`` > ``u_band1``     2.294   2.750   0.548     0.350
+``u_band1`` west   ``u_band0`` > ``u_band1``     2.309   5.000   0.551     0.000
+``u_band1`` east   ``u_band1`` > ``u_band2``     2.294   2.750   0.548     0.350
+``u_band2`` west   ``u_band1`` > ``u_band2``     2.325   5.000   0.571     0.000
+``u_band2`` east   ``u_band2`` > ``u_band3``     2.294   2.750   0.548     0.350
+``u_band3`` west   ``u_band2`` > ``u_band3``     2.281   5.000   0.533     0.000
+``u_band3`` east   ``u_band3`` > combiner        2.372   2.750   0.589     0.350
 =================  ============================  ======  ======  ========  ======
 
 Every side of every hop keeps its ``func`` budget, the outputs with at least
-0.508 ns of setup and 0.138 ns of hold margin. In ``shift`` the scan inputs
-of ``u_band0`` arrive 12.219 ns after the clock, past their 12.0 ns budget
-(section 11).
+0.378 ns of setup and 0.198 ns of hold margin. In ``shift`` the scan inputs
+of ``u_band0`` arrive 12.096 ns after the clock, past their 12.0 ns budget
+(section 11). The flat timing of the whole design, both levels at each
+corner's parasitics, passes with setup +0.283 ns at the slow corner and
+hold +0.048 ns at the fast one in ``func``.
 
 6.4 Partition model against flat timing
 ---------------------------------------
@@ -297,29 +309,36 @@ of ``u_band0`` arrive 12.219 ns after the clock, past their 12.0 ns budget
 The top's flow and sign-off time the partitions through their Liberty. The
 table compares the hop slacks that the top's final netlist gives through
 the slow and fast models with the flat slacks, in ns, setup at the slow
-corner and hold at the fast one.
+corner and hold at the fast one. Flat timing reads each corner's
+parasitics at both levels; the models were written on the partition's
+nominal extraction (section 2).
 
 ============================  ===========  ============  ==========  ===========
 Hop                           Setup, flat  Setup, model  Hold, flat  Hold, model
 ============================  ===========  ============  ==========  ===========
-top > ``u_band0``             5.332        5.320         0.344       0.343
-``u_band0`` > ``u_band1``     3.987        3.983         0.675       0.674
-``u_band1`` > ``u_band2``     4.018        4.013         0.622       0.622
-``u_band2`` > ``u_band3``     3.982        3.977         0.642       0.642
-``u_band3`` > combiner        4.650        4.647         0.515       0.515
+top > ``u_band0``             5.353        5.431         0.249       0.253
+``u_band0`` > ``u_band1``     4.086        4.203         0.664       0.694
+``u_band1`` > ``u_band2``     4.061        4.177         0.680       0.711
+``u_band2`` > ``u_band3``     4.113        4.223         0.645       0.671
+``u_band3`` > combiner        4.678        4.757         0.649       0.671
 ============================  ===========  ============  ==========  ===========
 
-The largest difference in ``func`` is 0.012 ns less setup slack through the
-model, on the hop into ``u_band0``. It comes from where the worst path
-ends. The model's setup arcs hold the worst path behind each pin, so its
-worst hop path ends at ``u_band0/chain_in_addr[11]``, while flat timing's
-runs from ``chain_kind[1]`` to the chain hop's ``config_write`` register.
-The arrival at the partition edge differs by 0.031 ns between the two paths
-and the time required there by 0.019 ns. At every partition pin the two
-timings agree within 0.004 ns. In ``shift`` the model reads 0.017 ns more
-setup slack than flat timing on the scan inputs of ``u_band0`` (26.268
-against 26.251 ns), because the partition's own wire from ``scan_in`` to its
-first flip-flop lies inside the model's setup arc.
+The model reads more slack than flat timing on every hop, by up to
+0.117 ns of setup (``u_band0`` > ``u_band1``) and 0.031 ns of hold. Most
+of it comes from the launching side: at the slow corner the model's
+clock-to-output at the partition pins is 0.076 to 0.192 ns earlier than
+flat timing's, because the slow model was written on nominal parasitics
+and flat timing reads 12% more capacitance; at the fast corner the model's
+earliest arrivals are 0.028 to 0.071 ns later, for the same reason the
+other way round. The worst setup hop path is
+``u_band0/u_scorer.score_out_valid`` to ``u_band1/u_scorer.have_in`` in
+both timings, crossing the partition edge at 3.716 ns in flat timing and
+3.630 ns through the model. In ``shift`` the largest difference is
+0.374 ns of setup on the hop out of ``u_band3``, where the model's worst
+path leaves at ``scan_out[1]`` and flat timing's at a read data register.
+An integrator who times the top through the models should keep 0.12 ns of
+setup and 0.04 ns of hold in hand on the partition's ports; every hop has
+far more (section 6.3).
 
 7. Reset
 ========
@@ -331,7 +350,7 @@ later, and every level then clears its SRAMs in 512 cycles. The top holds
 its clearing and 8 more cycles have passed, and no port accepts a transfer
 while the logic behind it is in reset or clearing. The rules are given in
 the SZD interface specification, section 1.9. At the partition pins
-``rst_n`` arrives at most 2.136 ns after the clock, against its budget of
+``rst_n`` arrives at most 2.035 ns after the clock, against its budget of
 4.0 ns.
 
 8. Scan
@@ -409,7 +428,8 @@ Command                   Result
                           minutes
 ``make szd_top-all``      top around the current views, about one minute
 ``make signoff``          both levels rebuilt and signed off, and the
-                          project's own checks
+                          project's own checks, 31 minutes from a clean
+                          checkout on 15 cores
 ``make handoff``          the package, from the sign-off runs of the same
                           layouts
 ``make handoff-check``    the package against its manifest
@@ -426,61 +446,72 @@ and the partition's next sign-off holds them to the build.
 ===================================
 
 The items below are open. Each figure is that of this package unless a
-run is named.
+run is named. The project's list of open items carries each of them.
 
 =================================  ===========================================
 Item                               Figure and cause
 =================================  ===========================================
 scan inputs past their budget      In ``shift``, ``u_band0/scan_in`` arrives
-                                   12.219 ns after the clock against 12.0 ns,
+                                   12.096 ns after the clock against 12.0 ns,
                                    because the top's ``scan_in`` ports take
                                    the whole 12.0 ns and the top's wire and
                                    buffers to ``u_band0`` come on top. The
-                                   hop keeps 26.251 ns of setup slack.
+                                   hop keeps 26.317 ns of setup slack.
+models on nominal parasitics       The three timing models are written on the
+                                   partition's nominal extraction, so the top
+                                   and its sign-off read up to 0.117 ns more
+                                   setup and 0.031 ns more hold slack on a
+                                   hop than flat timing at the corners'
+                                   parasitics (section 6.4). Written on the
+                                   corners' parasitics, the models changed
+                                   the top's synthesis, and its global route
+                                   then overflowed in the west strip (808
+                                   nets over 776 tracks); the top was not
+                                   reworked for that.
+flat timing against sign-off       On the top's worst setup path
+                                   (``u_spectral.u_datapath.coef_re[4]`` to
+                                   ``real_high[30]``), flat timing reads
+                                   +0.283 ns and the top's sign-off +0.368
+                                   ns, with the data arriving 0.053 ns later
+                                   in flat timing. Both read the slow
+                                   corner's scaled capacitance; the cause
+                                   was not traced. Flat timing is the more
+                                   pessimistic of the two.
 views older than the layout        A target that rebuilds a level's final
                                    stage alone, such as ``make flat-timing``,
-                                   leaves the views of the earlier layout. In
-                                   such a build the top was timed on the
-                                   earlier partition model, which read up to
-                                   0.271 ns less hop setup slack than flat
-                                   timing and -0.489 to +0.440 ns of arrival
-                                   at single output pins. ``make handoff``
-                                   and ``make signoff`` make the views first.
-one extraction for all corners     The flow extracts with the platform's
-                                   single-corner rules, so every corner reads
-                                   the same parasitics. The kit's minimum,
-                                   nominal and maximum rules are unused.
-GDS checksums                      Every merge writes its date into the GDS,
-                                   so the layouts' checksums change with
-                                   each build of the same layout, and a
-                                   manifest holds only for its own build.
+                                   leaves the views of the earlier layout.
+                                   ``make handoff`` and ``make signoff`` make
+                                   the views first.
 TopMetal1 over the partitions      The abstract blocks TopMetal1 over the
                                    whole die besides the supply pins, so no
                                    top signal crosses a partition.
 mean clock arrival in the SDC      The SDC files of both levels need
                                    ``at_mean_arrival`` from
                                    ``/opt/signoff/sdc.tcl``.
-partial sign-off of this build     The power and IR figures come from
-                                   sign-off runs of the power and ir checks
-                                   alone on these layouts. Without a whole
-                                   run of the partition, the top's run counts
-                                   no partition power, so its 12.47 mW and
-                                   0.0884% leave out the four partitions.
-thin hold margins                  Flat hold at the fast corner is +0.054 ns.
-                                   The whole sign-off of top run 11 gave
-                                   +0.044 ns.
+thin hold margins                  Sign-off hold at the fast corner is
+                                   +0.060 ns in the partition and +0.043 ns
+                                   at the top, both at SRAM inputs, whose
+                                   library hold is up to 0.366 ns. Flat hold
+                                   is +0.048 ns.
 ``scan_en`` exception              The flow times ``scan_en``'s own paths
-                                   over five periods. Sign-off holds it by
-                                   case analysis in both modes.
-scorer lane select                 For index values past the last lane, which
-                                   never occur, the RTL reads past the end of
-                                   the lane results.
-partial proofs                     Sign-off's RTL check of partition run 9
-                                   and top run 11 rests 594 of 13,426 compare
-                                   points of the partition and 129 of 7,796
-                                   of the top on 20,000 random cycles.
-surviving mutants                  Three mutants that only hold a clock gate
-                                   open survive, and ``u_combiner.alarm``
-                                   inverted survives because the alarm is
-                                   read on one cycle parity.
+                                   over five periods, because it changes
+                                   only between shift cycles. Sign-off holds
+                                   it by case analysis in both modes.
+partial proofs in sign-off         Sign-off's RTL check rests 596 of 13,426
+                                   compare points of the partition (lane
+                                   products) and 130 of 7,796 of the top
+                                   (band power) on 64 random runs of 20,000
+                                   cycles. The project's own equivalence
+                                   run proves both final netlists equal to
+                                   the RTL, with the top's glitch rule off.
+surviving mutants                  Sign-off catches 29 of 30 mutants in the
+                                   partition and 28 of 30 in the top. Three
+                                   survivors only hold a clock gate open;
+                                   the benches' clock-gate checks catch them
+                                   (``make mutants-rtl``), which sign-off's
+                                   bench does not run. ``u_combiner.alarm``
+                                   inverted survives because every score
+                                   reaches the combiner on one cycle parity
+                                   after reset, which 27 of 27 scores in
+                                   five runs showed and no proof does.
 =================================  ===========================================
