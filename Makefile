@@ -113,13 +113,13 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # Rebuilds every level from committed files, then runs the sign-off command
-# and the project's own scripts. A level's whole run takes most of an hour.
+# and the project's own scripts, about half an hour from a clean checkout.
 # The own scripts find their netlists and parasitics among the files that
 # exist when make starts, so they run in a second make once both levels are
 # built. Otherwise a clean build times placement estimates.
 signoff: signoff-band signoff-top
-	$(MAKE) verif sim-top-lanes sim-band-lanes sim-top-4state sim-band-4state \
-	  sim-band-gates sim-top-gates mutants-rtl
+	$(MAKE) verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
+	  sim-band-4state sim-band-gates sim-top-gates mutants-rtl
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

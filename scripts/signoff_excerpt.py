@@ -53,7 +53,10 @@ def main():
     for name in FIGURES + tuple(sorted(named)):
         if name in report["figures"] and name not in figures:
             figures[name] = report["figures"][name]
-    missing = sorted(name for name in named
+    # Every goal names a figure. The record check also has items of its own
+    # (listed, measured) that name none, so only the goals are held to it.
+    goals = {item["name"] for item in checks.get("goals", {}).get("items", [])}
+    missing = sorted(name for name in goals
                      if name not in report["figures"] and name not in checks)
     if missing:
         print("signoff_excerpt: goal figures missing from the report: %s" % " ".join(missing))
