@@ -77,6 +77,7 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``band_r10``        10      logic, layout, timing,      0.374   0.049   PARTIAL
                             decks, goals
 ``szd_band`` (4)    11      all, with ``--record``      0.430   0.060   PASS
+``szd_band`` (5)    11      all                         0.430   0.060   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -166,6 +167,7 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``szd_top``         10      all, with ``--record``      0.318   0.071   PASS
 ``szd_top`` (2)     11      all, with ``--record``      0.190   0.044   PASS
 ``szd_top`` (3)     13      all, with ``--record``      0.368   0.043   PASS
+``szd_top`` (4)     13      all                         0.368   0.043   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 Partition run 9 and top run 11 were built and signed off by one
@@ -182,6 +184,13 @@ run the own scripts found no final stage when make started and timed
 placement estimates, so flat timing failed on 3,393 drivers without
 parasitics. After the fix of commit ``79268d9`` they were run again in the
 same checkout on the same layouts and all passed.
+
+Runs ``szd_band`` (5) and ``szd_top`` (4) were made by one ``make
+signoff`` from a clean checkout of commit ``3ca6417`` (31 minutes), which
+rebuilt partition run 11 and top run 13 unchanged; the records are
+``szd_band_signoff_full_5.json`` and ``szd_top_signoff_full_6.json``. The
+project's own scripts passed in the same run, and ``make handoff`` then
+built the hand-off package and passed its manifest check.
 
 The run on layout 10, after the scan segment moved behind the partitions
 and the partition's own run passed, passed all 30 checks
