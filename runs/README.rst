@@ -78,6 +78,8 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
                             decks, goals
 ``szd_band`` (4)    11      all, with ``--record``      0.430   0.060   PASS
 ``szd_band`` (5)    11      all                         0.430   0.060   PASS
+``szd_band`` (6)    11      all (release 1.0)           0.430   0.060   PASS
+``rel_szd_band``    11      all, ``--release``          0.430   0.060   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -106,6 +108,7 @@ Record                                 Runs
                                        the partitions
 ``szd_band_06_outline.rst``            partition runs 10 and 11, top runs
                                        12 and 13, the 62% outline
+``release_1_0.rst``                   the runs that made release 1.0
 =====================================  ====================================
 
 4. Top runs
@@ -168,6 +171,8 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``szd_top`` (2)     11      all, with ``--record``      0.190   0.044   PASS
 ``szd_top`` (3)     13      all, with ``--record``      0.368   0.043   PASS
 ``szd_top`` (4)     13      all                         0.368   0.043   PASS
+``szd_top`` (5)     13      all (release 1.0)           0.368   0.043   PASS
+``rel_szd_top``     13      all, ``--release``          0.368   0.043   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 Partition run 9 and top run 11 were built and signed off by one
@@ -191,6 +196,10 @@ rebuilt partition run 11 and top run 13 unchanged; the records are
 ``szd_band_signoff_full_5.json`` and ``szd_top_signoff_full_6.json``. The
 project's own scripts passed in the same run, and ``make handoff`` then
 built the hand-off package and passed its manifest check.
+
+Runs ``szd_band`` (6), ``szd_top`` (5), ``rel_szd_band`` and
+``rel_szd_top`` made release 1.0 from a clean checkout of commit
+``61c1101``; their record is ``release_1_0.rst``.
 
 The run on layout 10, after the scan segment moved behind the partitions
 and the partition's own run passed, passed all 30 checks

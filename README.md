@@ -17,11 +17,36 @@ its notes (`doc/handoff.rst`) are built by `make handoff`.
 
 ## Release 1.0
 
-Release 1.0 is made from the commit that adds the hand-off figures, the open
-items and this section. From a clean checkout of it, `make signoff`, `make
-handoff` and the sign-off command's `--release` runs of both levels are run,
-and their record follows in the next commit. Until then this section names
-no release commit.
+Release 1.0 is commit `61c1101`, tagged `v1.0`. From one clean checkout of
+it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both, with
+every own script passing (1,742 s); `make handoff` built the hand-off
+package and its manifest check passed (27 files); and the sign-off
+command's release runs, `signoff run signoff/szd_band.toml --release` and
+`signoff run signoff/szd_top.toml --release`, each with its own `--out`,
+gave SIGNOFF PASS against `runs/signoff.csv` in 579 s and 635 s. The record,
+with the last lines of both release runs and what was not run, is
+`runs/release_1_0.rst`, and the excerpts are
+`runs/szd_band_signoff_release_1_0.json`,
+`runs/szd_top_signoff_release_1_0.json`,
+`runs/szd_band_signoff_full_6.json` and `runs/szd_top_signoff_full_7.json`.
+The release's sign-off figures equal those in the table below in every
+digit given, and its hand-off reports equal, byte for byte, those of the
+`3ca6417` run that the table and the hand-off notes quote.
+
+Closed: both levels signed off with their goals; the hand-off package
+(partition abstract, Liberty at three corners, netlists, parasitics at
+three corners, GDS of both levels, budget file and reports, model against
+flat timing, scan description, manifest with its check) and its notes.
+Open: no sign-off item; the project's own open items are listed in
+`signoff/pending` and under Status, with their figures. No row is a
+'tool:' row.
+
+To reproduce the release, from a clean checkout of `v1.0` with `build/`
+linked to an empty folder:
+
+    make signoff && make handoff && make handoff-check
+    signoff run signoff/szd_band.toml -j 8 --release --out build/so/rel_szd_band
+    signoff run signoff/szd_top.toml -j 8 --release --out build/so/rel_szd_top
 
 ## Targets and results
 
