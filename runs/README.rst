@@ -108,7 +108,7 @@ Record                                 Runs
                                        the partitions
 ``szd_band_06_outline.rst``            partition runs 10 and 11, top runs
                                        12 and 13, the 62% outline
-``release_1_0.rst``                   the runs that made release 1.0
+``release_1_0.rst``                    the runs that made release 1.0
 =====================================  ====================================
 
 4. Top runs
