@@ -42,18 +42,18 @@ segments end. The plan's clocking section states the new order.
 The flow's own reports and the project's scripts before and after the
 change are listed below (slow corner for setup, fast for hold, in ns).
 
-======================================  ===========  ===========
-Figure                                  Run 9        Run 10
-======================================  ===========  ===========
-top setup WNS, flow                     0.288        0.443
-top hold WNS, flow                      0.101        0.081
+======================================  =============  =============
+Figure                                  Run 9          Run 10
+======================================  =============  =============
+top setup WNS, flow                     0.288          0.443
+top hold WNS, flow                      0.101          0.081
 flat setup WNS, slow / fast             0.190 / 2.269  0.443 / 2.497
 flat hold WNS, slow / fast              0.290 / 0.108  0.179 / 0.080
-skew over every flop, slow              0.428        0.588
-skew at the top's port registers, slow  0.076        0.227
-scan chains, flops                      4,518 to     4,518 to
-                                        4,522        4,522
-======================================  ===========  ===========
+skew over every flop, slow              0.428          0.588
+skew at the top's port registers, slow  0.076          0.227
+scan chains, flops                      4,518 to       4,518 to
+                                        4,522          4,522
+======================================  =============  =============
 
 The skew over every flop rose to 0.588 ns of the 0.6 ns allowed, because the
 tree of the rebuilt top reaches some of its own port registers later. It
