@@ -102,9 +102,16 @@ corner's delays.
 4. Not run
 ==========
 
-- The stricter copy of the kit's antenna deck, which counts a driver that
-  only a higher metal joins, was not run on the top's GDS. Sign-off's
-  antenna and DRC checks passed.
+- A stricter copy of the kit's antenna deck, which counts no diode that
+  only a higher metal joins, was made at run time and run on both release
+  GDS files after the release (292 s for the partition, 620 s for the top):
+  it reported no marker at either level. The same copy, and the kit's deck
+  itself, also reported no marker on a control layout of one
+  ``sg13g2_inv_1`` whose input carries a 2 x 201 um Metal1 strap (a Metal1
+  to gate ratio of over 1,000 against the limit of 200). The deck was
+  therefore not seen to find an antenna fault here, and its clean result
+  on the release shows nothing; the item stays open. Sign-off's antenna and
+  DRC checks passed.
 - No gate-level simulation with timing annotation was run; sign-off's
   gatesim check runs the netlists without delays.
 - The hand-off package was not read by any integrator's tools other than

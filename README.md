@@ -148,4 +148,5 @@ hold 0.3 ns instead of 0.6 ns), with the figures before and after in
 | Flow-only exception | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
 | Thin hold margins | top hold +0.043 ns and partition hold +0.060 ns at the fast corner, both at SRAM inputs whose library hold is up to 0.366 ns; flat hold +0.048 ns. |
 | Top glitch rule | the equivalence run of the top leaves the glitch rule off (`tools/README.rst`). |
+| Antennas beyond sign-off | a stricter copy of the kit's antenna deck found no marker on the release GDS files, but it also found none on a control layout built to fail, so that run shows nothing (`runs/release_1_0.rst`); sign-off's antenna check passed. |
 | Partial proofs | sign-off's RTL check rests 596 of 13,426 compare points of the partition and 130 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists. |
