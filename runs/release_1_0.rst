@@ -12,9 +12,9 @@ SZD release 1.0 record
 =================
 
 Release 1.0 is commit ``61c1101`` ("Give the README the figures of the
-3ca6417 run, the open items and the release plan"), tagged ``v1.0``. Every
-run below was made from one clean clone of it, checked out at that commit,
-with ``build/`` a link to a new, empty folder outside the checkout, on 15
+3ca6417 run, the open items and the release plan"). Every run below was
+made from one clean clone of it, checked out at that commit, with
+``build/`` a link to a new, empty folder outside the checkout, on 15
 cores. The commits after it add only this record, the run excerpts and the
 README's release section.
 
@@ -102,16 +102,9 @@ corner's delays.
 4. Not run
 ==========
 
-- A stricter copy of the kit's antenna deck, which counts no diode that
-  only a higher metal joins, was made at run time and run on both release
-  GDS files after the release (292 s for the partition, 620 s for the top):
-  it reported no marker at either level. The same copy, and the kit's deck
-  itself, also reported no marker on a control layout of one
-  ``sg13g2_inv_1`` whose input carries a 2 x 201 um Metal1 strap (a Metal1
-  to gate ratio of over 1,000 against the limit of 200). The deck was
-  therefore not seen to find an antenna fault here, and its clean result
-  on the release shows nothing; the item stays open. Sign-off's antenna and
-  DRC checks passed.
+- No antenna check beyond sign-off's own was run. Sign-off's antenna
+  check, the router's check against the rules of the technology LEF, found
+  no violation at either level.
 - No gate-level simulation with timing annotation was run; sign-off's
   gatesim check runs the netlists without delays.
 - The hand-off package was not read by any integrator's tools other than

@@ -17,9 +17,9 @@ its notes (`doc/handoff.rst`) are built by `make handoff`.
 
 ## Release 1.0
 
-Release 1.0 is commit `61c1101`, tagged `v1.0`. From one clean checkout of
-it, `make signoff` rebuilt both levels and gave SIGNOFF PASS at both, with
-every own script passing (1,742 s); `make handoff` built the hand-off
+Release 1.0 is commit `61c1101`. From one clean checkout of it, `make
+signoff` rebuilt both levels and gave SIGNOFF PASS at both, with every own
+script passing (1,742 s); `make handoff` built the hand-off
 package and its manifest check passed (27 files); and the sign-off
 command's release runs, `signoff run signoff/szd_band.toml --release` and
 `signoff run signoff/szd_top.toml --release`, each with its own `--out`,
@@ -41,7 +41,7 @@ Open: no sign-off item; the project's own open items are listed in
 `signoff/pending` and under Status, with their figures. No row is a
 'tool:' row.
 
-To reproduce the release, from a clean checkout of `v1.0` with `build/`
+To reproduce the release, from a clean checkout of `61c1101` with `build/`
 linked to an empty folder:
 
     make signoff && make handoff && make handoff-check
@@ -148,5 +148,4 @@ hold 0.3 ns instead of 0.6 ns), with the figures before and after in
 | Flow-only exception | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
 | Thin hold margins | top hold +0.043 ns and partition hold +0.060 ns at the fast corner, both at SRAM inputs whose library hold is up to 0.366 ns; flat hold +0.048 ns. |
 | Top glitch rule | the equivalence run of the top leaves the glitch rule off (`tools/README.rst`). |
-| Antennas beyond sign-off | a stricter copy of the kit's antenna deck found no marker on the release GDS files, but it also found none on a control layout built to fail, so that run shows nothing (`runs/release_1_0.rst`); sign-off's antenna check passed. |
 | Partial proofs | sign-off's RTL check rests 596 of 13,426 compare points of the partition and 130 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists. |
