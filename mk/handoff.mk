@@ -138,13 +138,15 @@ $(HANDOFF)/reports/budget.txt $(HANDOFF)/reports/budget_pins.txt &: $(HANDOFF_WO
 # ------------------------------------------------------------------------------
 
 # The top's final netlist timed with the partition's slow and fast Liberty,
-# as the top's own flow and sign-off time it
+# as the top's own flow and sign-off time it, each corner on that corner's
+# parasitics of the top, as flat timing reads them
 $(HANDOFF_WORK)/model/%/hop_paths.txt: $(BUILD)/szd_top/final.odb $(BAND_LIBS) \
                                        scripts/model_timing.tcl scripts/hop_timing.tcl constraints/szd_top_%.sdc
 	@mkdir -p $(@D)
 	@echo "model timing, $* mode"
 	@MODEL_MODE=$* MODEL_OUT=$(@D) MODEL_TOP=szd_top MODEL_PARTITION=szd_band \
-	MODEL_NETLIST=$(BUILD)/szd_top/final.v MODEL_SPEF=$(BUILD)/szd_top/final.spef \
+	MODEL_NETLIST=$(BUILD)/szd_top/final.v \
+	MODEL_SPEF="slow $(BUILD)/szd_top/views/szd_top_slow.spef fast $(BUILD)/szd_top/views/szd_top_fast.spef" \
 	MODEL_SDC=constraints/szd_top_$*.sdc MODEL_LEF=$(HANDOFF_VIEW)/szd_band.lef \
 	MODEL_LIBERTY="slow $(HANDOFF_VIEW)/szd_band_slow.lib fast $(HANDOFF_VIEW)/szd_band_fast.lib" \
 	  $(PNR) scripts/model_timing.tcl > $(@D)/model.log 2>&1 \

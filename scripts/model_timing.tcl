@@ -52,8 +52,13 @@ if {[llength $instances] == 0} {
   fail "no instance of $partition in $top"
 }
 
+# Top parasitics by corner
 foreach corner $corners {
-  read_spef -corner $corner $::env(MODEL_SPEF)
+  if {![dict exists $::env(MODEL_SPEF) $corner]} {
+    fail "no parasitics of the top at $corner"
+    continue
+  }
+  read_spef -corner $corner [dict get $::env(MODEL_SPEF) $corner]
 }
 
 set ::clock_tree_built 1

@@ -41,10 +41,10 @@ puts $handle [join [sdc_lines $::env(FLOW_SDC)] \n]
 close $handle
 
 source $kit_platform/setRC.tcl
-# Every corner's view is timed on the nominal extraction. The corners'
-# parasitics (szd_band_CORNER.spef) serve flat timing and the hand-off; the
-# top's synthesis and layout follow these views, and were closed on them.
-read_spef $results/views/szd_band.spef
+# Each corner's view is timed on that corner's parasitics, which the final
+# stage writes, so that no view reads more slack than flat timing at its
+# own corner.
+read_spef $results/views/szd_band_$view_corner.spef
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
