@@ -79,8 +79,8 @@ $(BUILD)/szd_top/placed.def: $(BUILD)/szd_top/placed.odb
 
 FILES_szd_top_cts    := flow/szd_top/summary.tcl
 FILES_szd_top_groute := flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl
-FILES_szd_top_route  := flow/szd_top/summary.tcl
-FILES_szd_top_eco    := flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl
+FILES_szd_top_route  := flow/szd_top/summary.tcl scripts/spef_corner.py
+FILES_szd_top_eco    := flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl scripts/spef_corner.py
 FILES_szd_top_final  := flow/szd_top/summary.tcl scripts/spef_corner.py
 
 PNR_szd_top_route := $(PNR_ROUTE)

@@ -41,7 +41,7 @@ if {[info exists ::env(EXPORT_ESTIMATE)] && $::env(EXPORT_ESTIMATE)} {
 # ------------------------------------------------------------------------------
 
 # The scan outputs carry chains that the RTL lacks, so the ports go from
-# this copy. At the top, the stitched top segment lies between scan_in and
+# this copy. At the top, a stitched top flop lies between scan_in and
 # each chain's first partition. It is used only in shift, so the partitions'
 # scan inputs are joined back to the ports, as in the RTL, and the checker
 # can compare them at the partitions' pins.

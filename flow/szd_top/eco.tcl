@@ -8,7 +8,7 @@ source flow/szd_top/summary.tcl
 source flow/szd_top/partition_diodes.tcl
 load_clocked_stage routed
 set_routing_layers -signal $signal_layers
-read_spef $results/routed.spef
+read_corner_parasitics $results/routed.spef
 
 # ----------------------------------------------------------------------------
 # Misses after the route
@@ -16,7 +16,7 @@ read_spef $results/routed.spef
 
 set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/route_drc.rpt]]
 set misses [dict create \
-  setup       [expr {[worst_slack -max -corner slow] < 0}] \
+  setup       [expr {[worst_slack -max -corner slow] < $eco_setup_margin}] \
   hold        [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}] \
   slew        [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count] \
@@ -109,5 +109,5 @@ save_stage eco
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/eco.spef
-read_spef $results/eco.spef
+read_corner_parasitics $results/eco.spef
 report_stage eco

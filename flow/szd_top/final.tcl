@@ -51,7 +51,7 @@ write_verilog $results/final.v
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+read_corner_parasitics $results/final.spef
 
 # The corners' parasitics, for flat timing and the hand-off
 file mkdir $results/views

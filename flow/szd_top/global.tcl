@@ -170,6 +170,22 @@ foreach west [lrange $band_x 0 end-1] east [lrange $band_x 1 end] {
 }
 
 # ----------------------------------------------------------------------------
+# North margin
+# ----------------------------------------------------------------------------
+
+# The rows above the partition row hold no partition pin and serve no unit,
+# but they lie next to the west strip. Left open, the timing-driven pass drew
+# about 170 spectral unit and band-power cells up to 400 um over u_band0,
+# and their wires back to the strip overflowed the north margin's few
+# tracks. The rows from u_band0 to the east strip are closed.
+set north_y0 [expr {$band_y0 + [microns [$band getHeight]]}]
+set north_y1 [microns [$core yMax]]
+if {$north_y1 > $north_y0} {
+  create_blockage -region [list [lindex $band_x 0] $north_y0 \
+    [expr {[lindex $band_x end] + $band_width}] $north_y1]
+}
+
+# ----------------------------------------------------------------------------
 # Combiner
 # ----------------------------------------------------------------------------
 
@@ -211,6 +227,11 @@ odb::dbRegion_destroy $west_region
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 
+# In shift the scan paths have five periods, but with scan_en free they are
+# timed at one, and the links from u_band3 back to the west strip drew their
+# flops into the south margin. The pass therefore weighs the functional
+# paths alone.
+set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -incremental -density $place_density
 
 # ----------------------------------------------------------------------------

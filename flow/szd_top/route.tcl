@@ -44,6 +44,6 @@ save_stage routed
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/routed.spef
-read_spef $results/routed.spef
+read_corner_parasitics $results/routed.spef
 report_stage route
 check_antennas -report_file $reports/route_antennas.txt

@@ -3,12 +3,13 @@
 # Top scan segments stitched by location
 # ============================================================================
 
-# Chain k runs from scan_in[k] through the partitions in their RTL order,
-# then through a quarter of the top's scan flops, to scan_out[k]. The top's
-# segment comes last so that every partition pin stays joined as in the RTL,
-# and only the scan_out ports are rewired. The flops are taken in a
-# serpentine over columns from west to east, so that a segment covers a
-# compact area and consecutive flops stay close.
+# Chain k runs from scan_in[k] through one top flop beside u_band0's scan
+# pins, then through the partitions in their RTL order and a quarter of the
+# other top flops, to scan_out[k]. The head flop gives u_band0's scan inputs
+# a register of the top, so that they keep the partition's budget whatever
+# the scan_in ports take. Between the partitions every pin stays joined as
+# in the RTL. The other flops are taken in a serpentine over columns from
+# west to east, so that a segment covers a compact area.
 set column_width 40.0
 
 proc partition_pin_on {net} {
@@ -18,6 +19,20 @@ proc partition_pin_on {net} {
     }
   }
   error "scan_stitch: [$net getName] is driven by no partition"
+}
+
+proc partition_input_on {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "scan_stitch: [$net getName] reaches no partition input"
+}
+
+proc distance_to {inst box} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
 }
 
 proc output_net {iterm name} {
@@ -44,6 +59,30 @@ set chain_count 0
 while {[[block] findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
+if {[llength $ordered] < 2 * $chain_count} {
+  error "scan_stitch: [llength $ordered] scan flops for $chain_count chains"
+}
+
+# Head flops: for each chain the free top flop nearest the partition's scan
+# input takes the scan_in port and drives that input.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [[block] findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set partition_pin [partition_input_on $port_net]
+  set pin_box [$partition_pin getBBox]
+  set nearest [lindex [lsort -integer -index 1 [lmap inst $ordered {
+    list $inst [distance_to $inst $pin_box]
+  }]] 0 0]
+  set ordered [lsearch -all -inline -not -exact $ordered $nearest]
+  $partition_pin disconnect
+  [$nearest findITerm SCD] connect $port_net
+  $partition_pin connect [output_net [$nearest findITerm Q] "scan_chain${chain}_head"]
+  lassign [$nearest getLocation] x y
+  puts [format "scan_stitch: chain %d head flop %s at (%.1f, %.1f) um drives %s" \
+    $chain [$nearest getName] [microns $x] [microns $y] \
+    "[[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"]
+}
+
 set total [llength $ordered]
 if {$total < $chain_count} {
   error "scan_stitch: $total scan flops for $chain_count chains"
@@ -83,5 +122,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
     odb::dbNet_destroy $port_net
   }
-  puts "scan_stitch: chain $chain holds $link top flops behind [[$partition_pin getInst] getName]"
+  puts "scan_stitch: chain $chain holds [expr {$link + 1}] top flops, one ahead of the partitions and $link behind [[$partition_pin getInst] getName]"
 }

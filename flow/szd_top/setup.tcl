@@ -109,7 +109,7 @@ set combiner_span      {100.0 900.0}
 # clock pins, with room for routing.
 set cts_cluster_size 8
 set cts_max_skew     0.15
-set cts_setup_margin 0.0
+set cts_setup_margin 0.3
 set cts_hold_margin  0.10
 
 # Stages after the tree read the constraints with the tree built, so that
@@ -134,7 +134,7 @@ set route_adjustments {
   Metal5    0.15
   TopMetal1 0.15
 }
-set route_setup_margin 0.0
+set route_setup_margin 0.3
 set route_hold_margin  0.10
 
 set antenna_diode  sg13g2_antennanp
@@ -143,6 +143,18 @@ set antenna_margin 20
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+
+# The kit's rules extract at nominal only. Routed stages time each corner
+# on its scaled copy of the extraction, as flat timing and the hand-off do,
+# because the slow corner's capacitance took up to 0.27 ns more on the
+# spectral unit's paths than the nominal extraction showed.
+proc read_corner_parasitics {spef} {
+  foreach corner {slow fast} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 scripts/spef_corner.py $spef $corner $scaled
+    read_spef -corner $corner $scaled
+  }
+}
 
 # Setup slack at global route reads worse than on extracted wires, so a
 # small miss there still routes and is left to the ECO.
@@ -156,5 +168,8 @@ set rcx_rules  $kit_platform/rcx_patterns.rules
 # ECO
 # ----------------------------------------------------------------------------
 
-set eco_setup_margin 0.0
+# Detailed routing took up to 0.3 ns from the slack that global routing
+# showed. The ECO repairs every path below 0.4 ns, to keep 0.3 ns at
+# sign-off.
+set eco_setup_margin 0.4
 set eco_hold_margin  0.05
