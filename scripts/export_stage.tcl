@@ -18,6 +18,7 @@ if {$stage eq "synth"} {
   read_db $results/$stage.odb
   read_views
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  restore_cut_resistance
 }
 
 # ------------------------------------------------------------------------------
@@ -41,10 +42,10 @@ if {[info exists ::env(EXPORT_ESTIMATE)] && $::env(EXPORT_ESTIMATE)} {
 # ------------------------------------------------------------------------------
 
 # The scan outputs carry chains that the RTL lacks, so the ports go from
-# this copy. At the top, a stitched top flop lies between scan_in and
-# each chain's first partition. It is used only in shift, so the partitions'
-# scan inputs are joined back to the ports, as in the RTL, and the checker
-# can compare them at the partitions' pins.
+# this copy. At the top, a stitched top flop and its select lie between
+# scan_in and each chain's first partition. They serve only in shift, so the
+# partitions' scan inputs are joined back to the ports, as in the RTL, and the
+# checker can compare them at the partitions' pins.
 foreach bterm [[block] getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} {
     odb::dbBTerm_destroy $bterm

@@ -38,7 +38,43 @@ proc read_constraints {{scan_enable free}} {
     set_multicycle_path -hold 4 -from [get_ports scan_en]
   }
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  restore_cut_resistance
   set_dont_use $::dont_use_layout
+}
+
+# The platform's wire settings give the cut layers a tenth of the technology
+# LEF's resistance, which estimates then use and the router's extractor
+# reads back from the database. Both take the LEF's values instead.
+proc restore_cut_resistance {} {
+  set tech [[ord::get_db] getTech]
+  set handle [open $::tech_lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      [$tech findLayer $layer] setResistance $value
+      set_layer_rc -via $layer -resistance [expr {$value / 1000.0}]
+    }
+  }
+  close $handle
+}
+
+# The kit's rules extract at nominal only. Routed stages time each corner on
+# its scaled copy of the extraction, as flat timing and sign-off do, because
+# the slow corner's capacitance took up to 0.27 ns more on the top's spectral
+# paths than the nominal extraction showed.
+proc read_corner_parasitics {spef} {
+  foreach corner {slow fast} {
+    set scaled [file rootname $spef]_$corner.spef
+    exec python3 scripts/spef_corner.py $spef $corner $scaled
+    read_spef -corner $corner $scaled
+  }
 }
 
 # ------------------------------------------------------------------------------

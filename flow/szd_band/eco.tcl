@@ -7,7 +7,7 @@ source flow/szd_band/setup.tcl
 source flow/szd_band/summary.tcl
 load_clocked_stage routed
 set_routing_layers -signal $signal_layers
-read_spef $results/routed.spef
+read_corner_parasitics $results/routed.spef
 
 # ------------------------------------------------------------------------------
 # Misses on extracted wires
@@ -15,7 +15,7 @@ read_spef $results/routed.spef
 
 set misses [dict create \
   setup       [expr {[worst_slack -max -corner slow] < 0}] \
-  hold        [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}] \
+  hold        [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $eco_hold_entry}] \
   slew        [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count] \
   fanout      [sta::max_fanout_violation_count]]
@@ -100,5 +100,5 @@ save_stage eco
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/eco.spef
-read_spef $results/eco.spef
+read_corner_parasitics $results/eco.spef
 report_stage eco

@@ -50,7 +50,7 @@ write_verilog $results/views/szd_band.v
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/views/szd_band.spef
-read_spef $results/views/szd_band.spef
+read_corner_parasitics $results/views/szd_band.spef
 
 # The corners' parasitics, for the timing views and the hand-off
 foreach corner {slow typ fast} {

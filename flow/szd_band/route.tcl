@@ -32,5 +32,5 @@ save_stage routed
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/routed.spef
-read_spef $results/routed.spef
+read_corner_parasitics $results/routed.spef
 report_stage route

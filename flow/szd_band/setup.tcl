@@ -120,6 +120,10 @@ set antenna_margin 10
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# Hold at the SRAM inputs came out below 0.05 ns on the fast corner's
+# parasitics, so the ECO also runs for hold under 0.08 ns.
+set eco_hold_entry 0.08
+
 # Decap cells break rule M1.b of the kit's deck, so the rows take plain fill.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules  $kit_platform/rcx_patterns.rules
