@@ -18,7 +18,7 @@ TOP_FAULTS_FOUND  := "channel 1 is 48.16 um" "u_band2 is placed MY, not R0" \
                      "u_state0 is PLACED, not FIXED" "u_state1 pins face east, not west" \
                      "u_bpw: 1 cells in its keep-out" "acq_valid on the east edge" \
                      "det_ready on TopMetal2, above TopMetal1" "1 flops without scan" \
-                     "chain 1 enters u_band3" "chain 2 enters u_band0/scan_in\[2\] after 1 top flops" \
+                     "chain 1 enters u_band3" "chain 2 enters u_band0/scan_in\[2\] after 1 top flops, without a scan_en select" \
                      "die area is 7.239 mm2"
 
 check-floorplan-top-fails:

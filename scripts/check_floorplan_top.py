@@ -51,6 +51,9 @@ CHAINS = 4
 CHAIN_BALANCE = 0.02
 TOP_SIGNAL_LAYER = "TopMetal1"
 
+# The select in front of a chain's first partition
+SELECT = re.compile(r"^sg13g2_mux2_\w+$")
+
 WEST_UNITS = re.compile(r"^u_(receiver|config|spectral|band_power|chain_tx)\.")
 EAST_UNITS = re.compile(r"^u_combiner\.")
 
@@ -426,61 +429,89 @@ def check_scan(check, layout, band_master):
                    key=lambda name: components[name]["x"])
 
     def successors(net, wanted):
-        # Follows repeaters from a net to the pins that it reaches, with parity
+        # Follows repeaters, and scan_en selects from their A1 input, from a
+        # net to the pins that it reaches, with parity and the selects passed
         found = []
         seen = set()
-        stack = [(net, 0)]
+        stack = [(net, 0, ())]
         while stack:
-            current, parity = stack.pop()
+            current, parity, selects = stack.pop()
             if current is None or current in seen:
                 continue
             seen.add(current)
             for inst, pin in loads.get(current, []):
                 master = components.get(inst, {}).get("master", "")
                 if inst == "PIN" or wanted(inst, pin, master):
-                    found.append(((inst, pin), parity))
+                    found.append(((inst, pin), parity, selects))
                 elif partition.REPEATER.match(master) and pin == "A":
                     for out in ("X", "Y"):
                         if (inst, out) in net_of:
-                            stack.append((net_of[(inst, out)], parity ^ int(out == "Y")))
+                            stack.append((net_of[(inst, out)], parity ^ int(out == "Y"), selects))
+                elif SELECT.match(master) and pin == "A1" and (inst, "X") in net_of:
+                    stack.append((net_of[(inst, "X")], parity, selects + (inst,)))
         return found
 
     def chain_pin(inst, pin, master):
         return (pin == "SCD" and inst in flops) or (master == band_master and pin.startswith("scan_in["))
 
+    def reaches(net, inst, pin):
+        return any(target == (inst, pin) for target, _, _ in
+                   successors(net, lambda i, p, m: (i, p) == (inst, pin)))
+
+    # Each chain starts at one top flop, which reaches the first partition
+    # through a select that scan_en switches to it and that passes scan_in
+    # otherwise, as the RTL joins them. No top flop stands between partitions.
     visited = set()
     lengths = []
+    head_selects = []
     for chain in range(CHAINS):
-        net = net_of.get(("PIN", "scan_in[%d]" % chain))
+        port_net = net_of.get(("PIN", "scan_in[%d]" % chain))
+        net = port_net
         check.expect(net is not None, "scan_in[%d] drives no net" % chain)
         passed = []
         length = 0
+        since = 0
         ended = False
         while net is not None and not ended:
-            reached = [target for target, _ in successors(net, chain_pin)
+            reached = [(target, selects) for target, _, selects in successors(net, chain_pin)
                        if target[0] != "PIN" or target[1].startswith("scan_out")]
             where = "after %s" % (passed[-1] if passed else "scan_in[%d]" % chain)
             if length:
                 where = "after %d top flops" % length
             if not check.expect(len(reached) == 1, "chain %d: %d successors %s" % (chain, len(reached), where)):
                 break
-            inst, pin = reached[0]
+            (inst, pin), selects = reached[0]
             if inst == "PIN":
                 check.expect(pin == "scan_out[%d]" % chain, "chain %d ends on %s" % (chain, pin))
                 ended = True
             elif inst in bands:
                 expected = bands[len(passed)] if len(passed) < len(bands) else None
-                if not check.expect(inst == expected and pin == "scan_in[%d]" % chain and not length,
+                if not check.expect(inst == expected and pin == "scan_in[%d]" % chain,
                                     "chain %d enters %s/%s %s" % (chain, inst, pin, where)):
                     break
+                if not passed:
+                    joined = len(selects) == 1 and reaches(port_net, selects[0], "A0")
+                    if not check.expect(since == 1 and joined,
+                                        "chain %d enters %s/%s after %d top flops, %s" %
+                                        (chain, inst, pin, since,
+                                         "through a scan_en select" if joined else
+                                         "without a scan_en select from scan_in[%d]" % chain)):
+                        break
+                    head_selects.extend(selects)
+                elif not check.expect(since == 0 and not selects,
+                                      "chain %d enters %s/%s after %d top flops" % (chain, inst, pin, since)):
+                    break
                 passed.append(inst)
+                since = 0
                 net = net_of.get((inst, "scan_out[%d]" % chain))
                 check.expect(net is not None, "%s/scan_out[%d] drives no net" % (inst, chain))
             else:
-                if not check.expect(inst not in visited, "chain %d passes %s twice" % (chain, inst)):
+                if not check.expect(inst not in visited and not selects,
+                                    "chain %d passes %s twice or through a select" % (chain, inst)):
                     break
                 visited.add(inst)
                 length += 1
+                since += 1
                 net = net_of.get((inst, "Q"))
         check.expect(passed == bands, "chain %d passes %s, not %s" % (chain, " ".join(passed) or "no partition",
                                                                       " ".join(bands)))
@@ -495,12 +526,13 @@ def check_scan(check, layout, band_master):
         check.expect(max(lengths) - min(lengths) <= CHAIN_BALANCE * max(lengths), "chains differ in length")
 
     def enable_pin(inst, pin, master):
-        return pin == "SCE" or (master == band_master and pin == "scan_en")
+        return pin == "SCE" or (master == band_master and pin == "scan_en") or (inst in head_selects and pin == "S")
 
     enables = {(inst, "SCE") for inst, c in components.items()
                if inst in flops or c["master"].startswith("sg13g2_slgcp")}
     enables |= {(inst, "scan_en") for inst in bands}
-    reached = {target: parity for target, parity in successors(net_of.get(("PIN", "scan_en")), enable_pin)}
+    enables |= {(inst, "S") for inst in head_selects}
+    reached = {target: parity for target, parity, _ in successors(net_of.get(("PIN", "scan_en")), enable_pin)}
     missing = [target for target in enables if reached.get(target) != 0]
     check.figure("scan enable loads", "%d of %d" % (len(enables) - len(missing), len(enables)), "all")
     check.expect(enables and not missing, "%d scan enable pins not driven true from scan_en" % len(missing))

@@ -16,6 +16,10 @@ CHAINS = 4
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"^sg13g2_inv_\w+$")
 
+# A multiplexer whose select is scan_en passes its A1 input in shift, as the
+# one in front of a partition's scan input does.
+SELECT = re.compile(r"^sg13g2_mux2_\w+$")
+
 TOKEN = re.compile(r"\\\S+|\d+'[bhd][0-9a-fA-FxXzZ]+|[A-Za-z_][\w$]*(?:\[\d+\])?|[(){},;.=]")
 
 
@@ -94,6 +98,8 @@ def drivers(module, modules):
         if "SCD" in pins and "Q" in pins:
             for net in pins["Q"]:
                 found[net] = ("flop", name, pins["SCD"][0])
+        elif SELECT.match(master) and all(pin in pins for pin in ("A0", "A1", "S", "X")):
+            found[pins["X"][0]] = ("select", name, (pins["A1"][0], pins["S"][0]))
         elif BUFFER.match(master) or INVERTER.match(master):
             inputs = [pin for pin in pins if pin == "A"]
             outputs = [pin for pin in pins if pin in ("X", "Y")]
@@ -138,10 +144,29 @@ def trace(module, modules, chain, lengths):
             length += flops
             inverted ^= flipped
             segments.append([name, flops])
+        elif kind == "select":
+            net, select = source
+            if not shift_select(found, select):
+                raise ChainBroken(f"{module.name} chain {chain}: {name} is not selected by scan_en "
+                                  f"in shift, {length} flops from scan_out")
         else:
             inverted ^= kind == "inverter"
             net = source
     return own, inverted, length, segments[::-1]
+
+
+def shift_select(found, net):
+    """Whether a select net is scan_en itself, behind buffers or an even
+    number of inverters."""
+    inverted = False
+    for _ in range(64):
+        if net == "scan_en":
+            return not inverted
+        if net not in found or found[net][0] not in ("buffer", "inverter"):
+            return False
+        kind, _, net = found[net]
+        inverted ^= kind == "inverter"
+    return False
 
 
 class ChainBroken(Exception):

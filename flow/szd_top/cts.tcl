@@ -20,6 +20,33 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_
 report_cts -out_file $reports/cts_tree.txt
 
 # ----------------------------------------------------------------------------
+# Partition clock entry
+# ----------------------------------------------------------------------------
+
+# The tree clocked the partitions' port registers about 0.25 ns before the
+# top's, which took the skew of the hop into u_band0 past 0.3 ns. A buffer
+# in front of each clk pin delays the four partitions alike, so the hops
+# between them keep their skew.
+set entry_master [[ord::get_db] findMaster $partition_clock_buffer]
+foreach inst [insts_of_master $band_master] {
+  set name [plain_name $inst]
+  set pin [$inst findITerm clk]
+  set tree_net [$pin getNet]
+  set box [$pin getBBox]
+  set buffer [odb::dbInst_create [block] $entry_master ${name}_clk_buffer]
+  $buffer setLocation [expr {[$box xMin] - [$entry_master getWidth] - [database_units 2.0]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set entry_net [odb::dbNet_create [block] ${name}_clk_entry]
+  $entry_net setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $tree_net
+  [$buffer findITerm X] connect $entry_net
+  $pin connect $entry_net
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Budgets on the built tree
 # ----------------------------------------------------------------------------
 

@@ -17,7 +17,7 @@ read_corner_parasitics $results/routed.spef
 set markers [regexp -all -line {^\s*violation type:} [exec cat $reports/route_drc.rpt]]
 set misses [dict create \
   setup       [expr {[worst_slack -max -corner slow] < $eco_setup_margin}] \
-  hold        [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < 0}] \
+  hold        [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $eco_hold_entry}] \
   slew        [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count] \
   fanout      [sta::max_fanout_violation_count] \

@@ -6,10 +6,12 @@
 # Chain k runs from scan_in[k] through one top flop beside u_band0's scan
 # pins, then through the partitions in their RTL order and a quarter of the
 # other top flops, to scan_out[k]. The head flop gives u_band0's scan inputs
-# a register of the top, so that they keep the partition's budget whatever
-# the scan_in ports take. Between the partitions every pin stays joined as
-# in the RTL. The other flops are taken in a serpentine over columns from
-# west to east, so that a segment covers a compact area.
+# a register of the top in shift, so that they keep the partition's budget
+# whatever the scan_in ports take. A multiplexer on scan_en gives those
+# inputs the ports again in functional mode, where the RTL joins them, and
+# between the partitions every pin stays joined as in the RTL. The other
+# flops are taken in a serpentine over columns from west to east, so that a
+# segment covers a compact area.
 set column_width 40.0
 
 proc partition_pin_on {net} {
@@ -64,7 +66,10 @@ if {[llength $ordered] < 2 * $chain_count} {
 }
 
 # Head flops: for each chain the free top flop nearest the partition's scan
-# input takes the scan_in port and drives that input.
+# input takes the scan_in port, and the multiplexer in front of that input
+# selects the flop in shift and the port otherwise.
+set select_master [[ord::get_db] findMaster $scan_head_select]
+set scan_enable_net [[[block] findBTerm scan_en] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [[block] findBTerm "scan_in\[$chain\]"]
   set port_net [$port getNet]
@@ -74,9 +79,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     list $inst [distance_to $inst $pin_box]
   }]] 0 0]
   set ordered [lsearch -all -inline -not -exact $ordered $nearest]
-  $partition_pin disconnect
   [$nearest findITerm SCD] connect $port_net
-  $partition_pin connect [output_net [$nearest findITerm Q] "scan_chain${chain}_head"]
+
+  set select [odb::dbInst_create [block] $select_master "scan_chain${chain}_head_select"]
+  $select setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [database_units $row_height]}]
+  $select setPlacementStatus PLACED
+  $partition_pin disconnect
+  [$select findITerm A0] connect $port_net
+  [$select findITerm A1] connect [output_net [$nearest findITerm Q] "scan_chain${chain}_head"]
+  [$select findITerm S] connect $scan_enable_net
+  set entry_net [odb::dbNet_create [block] "scan_chain${chain}_head_entry"]
+  [$select findITerm X] connect $entry_net
+  $partition_pin connect $entry_net
   lassign [$nearest getLocation] x y
   puts [format "scan_stitch: chain %d head flop %s at (%.1f, %.1f) um drives %s" \
     $chain [$nearest getName] [microns $x] [microns $y] \

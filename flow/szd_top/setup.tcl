@@ -95,6 +95,7 @@ set tm2_offset    6.0
 # ----------------------------------------------------------------------------
 
 set place_density      0.62
+set scan_head_select   sg13g2_mux2_1
 set margin_guide_width 60.0
 set margin_density     10
 set channel_pin_reach  20.0
@@ -111,6 +112,8 @@ set cts_cluster_size 8
 set cts_max_skew     0.15
 set cts_setup_margin 0.3
 set cts_hold_margin  0.10
+
+set partition_clock_buffer sg13g2_buf_4
 
 # Stages after the tree read the constraints with the tree built, so that
 # the port budgets count from the registers' mean arrival.
@@ -144,18 +147,6 @@ set antenna_margin 20
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The kit's rules extract at nominal only. Routed stages time each corner
-# on its scaled copy of the extraction, as flat timing and the hand-off do,
-# because the slow corner's capacitance took up to 0.27 ns more on the
-# spectral unit's paths than the nominal extraction showed.
-proc read_corner_parasitics {spef} {
-  foreach corner {slow fast} {
-    set scaled [file rootname $spef]_$corner.spef
-    exec python3 scripts/spef_corner.py $spef $corner $scaled
-    read_spef -corner $corner $scaled
-  }
-}
-
 # Setup slack at global route reads worse than on extracted wires, so a
 # small miss there still routes and is left to the ECO.
 set route_entry_miss 0.10
@@ -172,4 +163,5 @@ set rcx_rules  $kit_platform/rcx_patterns.rules
 # showed. The ECO repairs every path below 0.4 ns, to keep 0.3 ns at
 # sign-off.
 set eco_setup_margin 0.4
-set eco_hold_margin  0.05
+set eco_hold_entry   0.08
+set eco_hold_margin  0.10

@@ -13,7 +13,7 @@ ROW ROW_0 CoreSite 243360 3780 N DO 9485 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 3840 128520 FS DO 1202 BY 1 STEP 480 0 ;
 ROW ROW_2 CoreSite 195360 801360 N DO 340 BY 1 STEP 480 0 ;
 ROW ROW_3 CoreSite 3840 1500660 FS DO 9984 BY 1 STEP 480 0 ;
-COMPONENTS 16 ;
+COMPONENTS 22 ;
     - u_band0 szd_band + FIXED ( 583680 26880 ) N ;
     - u_band1 szd_band + FIXED ( 1533600 26880 ) N ;
     - u_band2 szd_band + FIXED ( 2498560 26880 ) FN ;
@@ -30,6 +30,12 @@ COMPONENTS 16 ;
     - u_receiver.flop3 sg13g2_sdfrbpq_1 + PLACED ( 381120 128520 ) FS ;
     - u_receiver.orphan sg13g2_sdfrbpq_1 + PLACED ( 401280 128520 ) FS ;
     - u_receiver.spare sg13g2_buf_1 + PLACED ( 421440 128520 ) FS ;
+    - u_chain_tx.head0 sg13g2_sdfrbpq_1 + PLACED ( 441600 128520 ) FS ;
+    - u_chain_tx.head1 sg13g2_sdfrbpq_1 + PLACED ( 461760 128520 ) FS ;
+    - u_chain_tx.head3 sg13g2_sdfrbpq_1 + PLACED ( 481920 128520 ) FS ;
+    - scan_chain0_head_select sg13g2_mux2_1 + PLACED ( 502080 128520 ) FS ;
+    - scan_chain1_head_select sg13g2_mux2_1 + PLACED ( 512160 128520 ) FS ;
+    - scan_chain3_head_select sg13g2_mux2_1 + PLACED ( 522240 128520 ) FS ;
 END COMPONENTS
 PINS 16 ;
     - acq_valid + NET acq_valid + DIRECTION INPUT + USE SIGNAL
@@ -69,15 +75,19 @@ BLOCKAGES 2 ;
     - PLACEMENT + COMPONENT u_band_power.u_bpw.u_macro RECT ( 3840 122560 ) ( 240640 125060 ) ;
     - PLACEMENT + COMPONENT u_spectral.u_state1.u_macro RECT ( 359420 719960 ) ( 361920 1504440 ) ;
 END BLOCKAGES
-NETS 25 ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_band0 scan_in[0] ) + USE SIGNAL ;
+NETS 31 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_chain_tx.head0 SCD ) ( scan_chain0_head_select A0 ) + USE SIGNAL ;
+    - chain0_head ( u_chain_tx.head0 Q ) ( scan_chain0_head_select A1 ) + USE SIGNAL ;
+    - chain0_entry ( scan_chain0_head_select X ) ( u_band0 scan_in[0] ) + USE SIGNAL ;
     - chain0_1 ( u_band0 scan_out[0] ) ( u_band1 scan_in[0] ) + USE SIGNAL ;
     - chain0_2 ( u_band1 scan_out[0] ) ( u_band2 scan_in[0] ) + USE SIGNAL ;
     - chain0_3 ( u_band2 scan_out[0] ) ( u_band3 scan_in[0] ) + USE SIGNAL ;
     - chain0_4 ( u_band3 scan_out[0] ) ( u_receiver.spare A ) + USE SIGNAL ;
     - chain0_5 ( u_receiver.spare X ) ( u_receiver.flop0 SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_receiver.flop0 Q ) + USE SIGNAL ;
-    - scan_in[1] ( PIN scan_in[1] ) ( u_band0 scan_in[1] ) + USE SIGNAL ;
+    - scan_in[1] ( PIN scan_in[1] ) ( u_chain_tx.head1 SCD ) ( scan_chain1_head_select A0 ) + USE SIGNAL ;
+    - chain1_head ( u_chain_tx.head1 Q ) ( scan_chain1_head_select A1 ) + USE SIGNAL ;
+    - chain1_entry ( scan_chain1_head_select X ) ( u_band0 scan_in[1] ) + USE SIGNAL ;
     - chain1_1 ( u_band0 scan_out[1] ) ( u_band1 scan_in[1] ) + USE SIGNAL ;
     - chain1_2 ( u_band1 scan_out[1] ) ( u_band3 scan_in[1] ) + USE SIGNAL ;
     - chain1_3 ( u_band3 scan_out[1] ) ( u_receiver.flop1 SCD ) + USE SIGNAL ;
@@ -88,13 +98,17 @@ NETS 25 ;
     - chain2_3 ( u_band1 scan_out[2] ) ( u_band2 scan_in[2] ) + USE SIGNAL ;
     - chain2_4 ( u_band2 scan_out[2] ) ( u_band3 scan_in[2] ) + USE SIGNAL ;
     - scan_out[2] ( PIN scan_out[2] ) ( u_band3 scan_out[2] ) + USE SIGNAL ;
-    - scan_in[3] ( PIN scan_in[3] ) ( u_band0 scan_in[3] ) + USE SIGNAL ;
+    - scan_in[3] ( PIN scan_in[3] ) ( u_chain_tx.head3 SCD ) ( scan_chain3_head_select A0 ) + USE SIGNAL ;
+    - chain3_head ( u_chain_tx.head3 Q ) ( scan_chain3_head_select A1 ) + USE SIGNAL ;
+    - chain3_entry ( scan_chain3_head_select X ) ( u_band0 scan_in[3] ) + USE SIGNAL ;
     - chain3_1 ( u_band0 scan_out[3] ) ( u_band1 scan_in[3] ) + USE SIGNAL ;
     - chain3_2 ( u_band1 scan_out[3] ) ( u_band2 scan_in[3] ) + USE SIGNAL ;
     - chain3_3 ( u_band2 scan_out[3] ) ( u_band3 scan_in[3] ) + USE SIGNAL ;
     - chain3_4 ( u_band3 scan_out[3] ) ( u_receiver.flop3 SCD ) + USE SIGNAL ;
     - chain3_5 ( u_receiver.flop3 Q ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_receiver.flop0 SCE ) ( u_receiver.flop1 SCE ) ( u_receiver.flop2 SCE )
-      ( u_receiver.flop3 SCE ) ( u_band0 scan_en ) ( u_band1 scan_en ) ( u_band2 scan_en ) ( u_band3 scan_en ) + USE SIGNAL ;
+      ( u_receiver.flop3 SCE ) ( u_chain_tx.head0 SCE ) ( u_chain_tx.head1 SCE ) ( u_chain_tx.head3 SCE )
+      ( scan_chain0_head_select S ) ( scan_chain1_head_select S ) ( scan_chain3_head_select S )
+      ( u_band0 scan_en ) ( u_band1 scan_en ) ( u_band2 scan_en ) ( u_band3 scan_en ) + USE SIGNAL ;
 END NETS
 END DESIGN
