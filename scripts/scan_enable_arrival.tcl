@@ -39,8 +39,10 @@ set period [get_property [get_clocks clk] period]
 # ------------------------------------------------------------------------------
 
 # Repair buffers the tree with buffers, hold delay cells and inverter
-# pairs. Every other input on the tree is a load, except antenna diodes.
+# pairs. A scan head select passes scan_en on to the partition input that it
+# drives. Every other input on the tree is a load, except antenna diodes.
 set repeater {^sg13g2_(buf|dlygate|inv)}
+set select   {^sg13g2_mux2_}
 set diode    {^sg13g2_antenna}
 set loads {}
 set pending [list [[[block] findBTerm scan_en] getNet]]
@@ -61,7 +63,8 @@ while {[llength $pending] > 0} {
     if {[regexp $diode [$master getName]]} {
       continue
     }
-    if {[regexp $repeater [$master getName]]} {
+    if {[regexp $repeater [$master getName]]
+        || ([regexp $select [$master getName]] && [[$iterm getMTerm] getName] eq "S")} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend pending [$output getNet]
