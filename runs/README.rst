@@ -49,6 +49,11 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
       (``rebudget_01.rst``)
 10    outline at 62%, 1.6 aspect  final     0.369   0.000   0.054  0         0    0.4907
 11    scorer select in range      final     0.484   0.000   0.073  0         0    0.4919
+12    LEF cut resistance in       final     0.491   0.000   0.068  0         0    0.4933
+      estimates and extraction
+13    corner extraction in        final     0.376   0.000   0.144  0         0    0.4952
+      routed stages, ECO for
+      hold below 0.08 ns
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1, 3 and 4 were global routes with congestion allowed, made only to
@@ -56,6 +61,9 @@ measure the overflow, and their slacks come from the clock tree stage. The
 overflow of run 3 was not measured because the stage stopped at GRT-0116.
 Run 8 missed setup by 0.385 ns after the detailed route (TNS -2.802 ns), and
 its ECO stage repaired that. The table gives its figures after the ECO.
+Runs 1 to 12 are timed on the nominal extraction and run 13 on each
+corner's scaled extraction, which reads setup lower. Sign-off reads run 13
+at +0.466 ns setup and +0.144 ns hold.
 
 2. Sign-off runs
 ================
@@ -80,6 +88,10 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``szd_band`` (5)    11      all                         0.430   0.060   PASS
 ``szd_band`` (6)    11      all (release 1.0)           0.430   0.060   PASS
 ``rel_szd_band``    11      all, ``--release``          0.430   0.060   PASS
+``so_ve_band``      12      timing                      0.466   0.046   PARTIAL
+``so_vf_band``      13      timing                      0.466   0.144   PARTIAL
+``szd_band`` (7)    11      all, with ``--record``      0.430   0.060   PASS
+``szd_band`` (8)    13      all, with ``--record``      0.466   0.144   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -109,6 +121,11 @@ Record                                 Runs
 ``szd_band_06_outline.rst``            partition runs 10 and 11, top runs
                                        12 and 13, the 62% outline
 ``release_1_0.rst``                    the runs that made release 1.0
+``szd_top_04_west_strip.rst``          top runs 14 to 27, partition runs
+                                       12 and 13, the corner models, the
+                                       scan head and the cut resistance
+``flat_vs_signoff.rst``                flat timing against sign-off on the
+                                       layouts of top runs 13 and 27
 =====================================  ====================================
 
 4. Top runs
@@ -147,11 +164,39 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
 12    partition run 10 views,     final     0.411   0.000   0.075  0         0    0.3620
       three rows north
 13    partition run 11 views      final     0.450   0.000   0.070  0         0    0.3660
+14    partition views on corner   groute    n/a     n/a     n/a    765       n/a  n/a
+      parasitics
+15    north rows closed           final     0.220   0.000   0.080  0         0    0.3689
+16    repair margin of 0.3 ns     final     0.506   0.000   0.095  0         0    n/a
+17    die one row taller (not     final     0.561   0.000   0.026  0         0    n/a
+      taken)
+18    head flop ahead of          final     0.058   0.000   0.107  0         0    n/a
+      ``u_band0``
+19    guide through timing        groute    n/a     n/a     n/a    28,607    n/a  n/a
+      placement (not taken)
+20    corner extraction, ECO to   final     0.327   0.000   0.102  0         0    n/a
+      0.4 ns
+21    ``scan_en`` held in timing  final     0.413   0.000   0.094  0         0    0.3688
+      placement
+22    LEF cut resistance in       final     0.377   0.000   0.103  0         0    n/a
+      extraction (not taken)
+23    LEF cut resistance in       final     0.382   0.000   0.099  0         0    0.3720
+      estimates, partition run
+      12 views
+24    partition run 13 views      final     0.394   0.000   0.088  0         0    0.3792
+25    buffer at each partition    final     0.427   0.000   0.070  0         0    n/a
+      clk pin
+26    scan head select            final     0.438   0.000   0.036  0         0    n/a
+27    ECO for hold below 0.08 ns  final     0.433   0.000   0.142  0         0    0.3736
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1 and 2 used the partition's views from its placement, runs 3 to 8 its
-views of run 7, and run 9 those of its run 8. The die is 6.824 mm2 in runs 1 to 11 and
-6.790 mm2 in runs 12 and 13, around the partition's 62% outline.
+views of run 7, and run 9 those of its run 8. The die is 6.824 mm2 in runs 1
+to 11 and 6.790 mm2 from run 12 on, around the partition's 62% outline,
+except in run 17. Runs 14 to 19 are timed on the nominal extraction and
+runs 20 to 27 on each corner's scaled extraction. Runs 14 to 22 use
+partition run 11's layout with its views on the corners' parasitics. The
+areas marked n/a were not kept. Record: ``szd_top_04_west_strip.rst``.
 
 5. Top sign-off runs
 ====================
@@ -173,6 +218,13 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``szd_top`` (4)     13      all                         0.368   0.043   PASS
 ``szd_top`` (5)     13      all (release 1.0)           0.368   0.043   PASS
 ``rel_szd_top``     13      all, ``--release``          0.368   0.043   PASS
+``so_va_top``       20      timing                      0.342   0.096   FAIL
+``so_vc_top``       21      timing                      0.461   0.093   PARTIAL
+``szd_top`` (6)     21      all, with ``--record``      0.461   0.093   FAIL
+``so_ve_top``       23      timing                      0.456   0.097   PARTIAL
+``so_vg2_top``      25      timing                      0.513   0.069   PARTIAL
+``so_vg3_top``      27      equiv, rtl, timing          0.486   0.138   PARTIAL
+``szd_top`` (7)     27      all, with ``--record``      0.486   0.138   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 Partition run 9 and top run 11 were built and signed off by one
@@ -207,3 +259,13 @@ and the partition's own run passed, passed all 30 checks
 
 The failures of ``so_full2`` and their causes are given in
 ``szd_top_02_first_signoff.rst`` and ``szd_top_03_scan_order.rst``.
+
+``so_va_top`` failed its slew check on one reset net of ``u_band_power``
+(2.644 ns against 2.507 ns), and ``szd_top`` (6) its equivalence and RTL
+checks on ``u_band0``'s scan inputs; both causes and fixes are given in
+``szd_top_04_west_strip.rst``. ``szd_band`` (7) and ``szd_top`` (6) were one
+``make signoff SIGNOFF_FLAGS=--record`` on the layouts of commit
+``deea8c2``, and ``szd_band`` (8) and ``szd_top`` (7) one on the layouts of
+commit ``97f61d3``, in which the project's own scripts passed once commit
+``131d6c2`` had fixed the scan enable check. The timing runs were made
+with ``--only`` in work trees of their own.
