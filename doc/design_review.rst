@@ -220,3 +220,71 @@ failing case, the fix and the test or run that covers it.
        a table by class from the flow's timing of the final database.
      - ``make worst-paths``, ``make worst-paths-fails``, the worst path
        records in runs/
+
+4. Hand-off review
+==================
+
+The hand-off of release 1.0 was read as an integrator would read it: the
+README, the pending list, the run records, the hand-off notes, the layout
+pictures, the worst path records and the constraints. Four of its open
+items were faults of the hand-off rather than weaknesses, and two were
+faults of the record. Each finding is listed with its case, the fix and the
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - The partition's slow and fast models were written on the nominal
+       extraction, so through them the top read up to 0.117 ns more hop
+       setup slack and 0.031 ns more hop hold slack than flat timing on the
+       same corner. Written on the corners' parasitics they made the top's
+       global route overflow out of its north-west strip (808 nets over 776
+       tracks), because the timing-driven placement had drawn about 170
+       cells into the open rows above ``u_band0``.
+     - Each model is written on its own corner's parasitics, and the model
+       report times the top on its corner parasitics as well. The rows
+       above the partitions are closed, the timing-driven placement holds
+       ``scan_en`` at 0, and the top's routed stages and ECO work on the
+       corners' scaled extraction.
+     - the hand-off's model report, ``runs/szd_top_04_west_strip.rst``
+   * - H2
+     - In ``shift`` the ``scan_in`` ports drove ``u_band0``'s scan inputs
+       directly, so those inputs arrived 12.096 ns after the clock against
+       the partition's 12.0 ns budget.
+     - Each chain starts at a top flip-flop beside ``u_band0``'s scan pins,
+       which a multiplexer on ``scan_en`` passes to the partition in shift.
+       In functional mode the multiplexer passes the port, as the RTL joins
+       them, so sign-off's equivalence holds.
+     - the hand-off's budget report, ``make scan-top``, ``make
+       check-floorplan-szd_top`` and its fault case
+   * - H3
+     - Flat timing read +0.283 ns on the top's worst setup path, where
+       sign-off read +0.368 ns, and the cause was not traced.
+     - The two part at the top's parasitics. The platform's wire settings
+       gave the cut layers a tenth of the technology LEF's resistance,
+       which the router's extractor used. Estimates and extraction now take
+       the LEF's values. The router's extractor also gives 3.5% more
+       capacitance than sign-off's on the same rules, which stays listed.
+     - ``runs/flat_vs_signoff.rst``, pending row ``flat_vs_signoff``
+   * - H4
+     - The pending list and the release record described a stricter copy
+       of the kit's antenna deck, made at run time and built by no target.
+     - The row and the paragraph are gone. The records give what sign-off's
+       antenna check ran and found.
+     - ``runs/release_1_0.rst``, section 4
+   * - H5
+     - The project's own open items stood under keys with colons, where the
+       specification asks for keys without one.
+     - The rows carry plain keys and the figures of the release 1.1 run.
+     - ``signoff/pending``
+   * - H6
+     - The README and the release record named a tag that the repository
+       does not hold.
+     - Each release is named by its commit alone.
+     - README, ``runs/release_1_0.rst``, ``runs/release_1_1.rst``

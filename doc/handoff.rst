@@ -24,10 +24,10 @@ The hand-off package is written by ``make handoff`` from one build of both
 levels, after their sign-off. Every figure below is read from a report of
 the package (section 2), so a new build is described by copying the
 figures from its reports. The figures given here are those of the package
-that ``make signoff`` and then ``make handoff`` built from a clean checkout
-of commit ``3ca6417``, in which both levels passed sign-off. That build
-gave the layouts of partition run 11 and top run 13 of the document "SZD
-layout and sign-off runs" again, with the same sign-off figures.
+that ``make signoff`` and then ``make handoff`` built on the layouts of
+commit ``97f61d3``, in which both levels passed sign-off. Those are the
+layouts of partition run 13 and top run 27 of the document "SZD layout and
+sign-off runs".
 
 2. Package
 ==========
@@ -84,10 +84,10 @@ The kit's open flow ships one set of extraction rules, at nominal. Each
 level is extracted once, and its corners' parasitics scale the capacitance
 by 1.12 at the slow corner (maximum RC), 1.00 at the typical one and 0.88 at
 the fast one (minimum RC), the spread that sign-off times with; resistance
-stays nominal. Flat timing (section 6) reads these files. The partition's
-three timing models are all written on the nominal extraction, because the
-top's synthesis and layout follow them and were closed on them; section
-6.4 gives what this costs against flat timing.
+stays nominal. The cut layers take the technology LEF's resistance. Flat
+timing (section 6) reads these files, and each of the partition's three
+timing models is written on its own corner's file, so that no model reads
+more slack than flat timing at its corner (section 6.4).
 
 3. Outline and pins
 ===================
@@ -132,13 +132,13 @@ Pins               Dir   Edge    Layer   Span
 ``acq_ready``      out   west    Metal3  318.78
 ``acq_data``       in    west    Metal3  322.98 to 453.18
 ``acq_valid``      in    west    Metal3  457.38
-``det_data``       out   east    Metal3  318.78 to 679.98
-``det_ready``      in    east    Metal3  364.98
-``det_valid``      out   east    Metal3  369.18
+``det_data``       out   east    Metal3  318.78 to 654.78
+``det_ready``      in    east    Metal3  419.58
+``det_valid``      out   east    Metal3  427.98
 ``scan_out``       out   south   Metal2  539.04 to 552.00
 ``scan_in``        in    south   Metal2  629.76 to 660.00
-``rst_n``          in    south   Metal2  2,197.92
-``scan_en``        in    south   Metal2  2,202.24
+``scan_en``        in    south   Metal2  2,197.92
+``rst_n``          in    south   Metal2  2,202.24
 ``clk``            in    south   Metal2  2,256.96
 =================  ====  ======  ======  ==================
 
@@ -190,12 +190,12 @@ sign-off workload at 8.0 ns.
 ==========  ==========  ================  =======
 Level       Power       IR drop, worst    Limit
 ==========  ==========  ================  =======
-partition   61.46 mW    0.0802% (VDD)     1.0%
-top         258.60 mW   0.1516% (VDD)     1.5%
+partition   61.66 mW    0.0741% (VDD)     1.0%
+top         260.03 mW   0.1521% (VDD)     1.5%
 ==========  ==========  ================  =======
 
-The top's power counts each partition with the 61.46 mW of the
-partition's own run, so the top's own cells and SRAMs take 12.7 mW. Both
+The top's power counts each partition with the 61.66 mW of the
+partition's own run, so the top's own cells and SRAMs take 13.4 mW. Both
 drops are static, with the supply pins held ideal: the partition fed over
 its 18 TopMetal1 straps of each net, the top over its 21 TopMetal2 straps.
 An integrator's bumps or pads add their own drop.
@@ -216,16 +216,17 @@ and early at the fast one.
 ==============================  ======  ===============  ===============
 Figure                          Budget  Slow             Fast
 ==============================  ======  ===============  ===============
-branch to each partition pin    2.4     0.468 to 0.526   0.169 to 0.198
-partition pin to latest flop    2.7     1.555 to 1.570
-root to any flop                5.1     2.103
-skew over every flop            0.6     0.446            0.163
-skew between hop registers      0.3     0.141 at most    0.048 at most
+branch to each partition pin    2.4     0.790 to 0.839   0.312 to 0.353
+partition pin to latest flop    2.7     1.464 to 1.465
+root to any flop                5.1     2.314
+skew over every flop            0.6     0.472            0.184
+skew between hop registers      0.3     0.180 at most    0.060 at most
 ==============================  ======  ===============  ===============
 
 The top's tree reaches each partition pin early by the longest tree path of
 the partition's timing model, so that the partition's flip-flops arrive
-with the top's. An integrator who builds another tree must do the same. The
+with the top's, and one buffer after the tree drives each partition's
+``clk`` pin, which delays the four partitions alike by about 0.1 ns. An integrator who builds another tree must do the same. The
 2.4 ns enters only the partition's own timing, and it cancels there,
 because every port budget counts from the mean clock arrival at the
 partition's registers.
@@ -286,22 +287,23 @@ their first cell inside the partition and outputs at their driver.
 =================  ============================  ======  ======  ========  ======
 Pins               Hop                           Latest  Budget  Earliest  Budget
 =================  ============================  ======  ======  ========  ======
-``u_band0`` west   top > ``u_band0``             0.645   5.000   0.140     0.000
-``u_band0`` east   ``u_band0`` > ``u_band1``     2.294   2.750   0.548     0.350
-``u_band1`` west   ``u_band0`` > ``u_band1``     2.309   5.000   0.551     0.000
-``u_band1`` east   ``u_band1`` > ``u_band2``     2.294   2.750   0.548     0.350
-``u_band2`` west   ``u_band1`` > ``u_band2``     2.325   5.000   0.571     0.000
-``u_band2`` east   ``u_band2`` > ``u_band3``     2.294   2.750   0.548     0.350
-``u_band3`` west   ``u_band2`` > ``u_band3``     2.281   5.000   0.533     0.000
-``u_band3`` east   ``u_band3`` > combiner        2.372   2.750   0.589     0.350
+``u_band0`` west   top > ``u_band0``             2.042   5.000   0.113     0.000
+``u_band0`` east   ``u_band0`` > ``u_band1``     2.266   2.750   0.596     0.350
+``u_band1`` west   ``u_band0`` > ``u_band1``     2.300   5.000   0.638     0.000
+``u_band1`` east   ``u_band1`` > ``u_band2``     2.267   2.750   0.595     0.350
+``u_band2`` west   ``u_band1`` > ``u_band2``     2.219   5.000   0.589     0.000
+``u_band2`` east   ``u_band2`` > ``u_band3``     2.267   2.750   0.596     0.350
+``u_band3`` west   ``u_band2`` > ``u_band3``     2.282   5.000   0.592     0.000
+``u_band3`` east   ``u_band3`` > combiner        2.472   2.750   0.639     0.350
 =================  ============================  ======  ======  ========  ======
 
-Every side of every hop keeps its ``func`` budget, the outputs with at least
-0.378 ns of setup and 0.198 ns of hold margin. In ``shift`` the scan inputs
-of ``u_band0`` arrive 12.096 ns after the clock, past their 12.0 ns budget
-(section 11). The flat timing of the whole design, both levels at each
-corner's parasitics, passes with setup +0.283 ns at the slow corner and
-hold +0.048 ns at the fast one in ``func``.
+Every side of every hop keeps its budget in both modes, the outputs with at
+least 0.278 ns of setup and 0.245 ns of hold margin in ``func``. In
+``shift`` the scan inputs of ``u_band0``, which a top flip-flop drives
+(section 8), arrive at most 2.338 ns after the clock against their 12.0 ns
+budget. The flat timing of the whole design, both levels at each corner's
+parasitics, passes with setup +0.433 ns at the slow corner and hold
++0.119 ns at the fast one in ``func``.
 
 6.4 Partition model against flat timing
 ---------------------------------------
@@ -309,36 +311,23 @@ hold +0.048 ns at the fast one in ``func``.
 The top's flow and sign-off time the partitions through their Liberty. The
 table compares the hop slacks that the top's final netlist gives through
 the slow and fast models with the flat slacks, in ns, setup at the slow
-corner and hold at the fast one. Flat timing reads each corner's
-parasitics at both levels; the models were written on the partition's
-nominal extraction (section 2).
+corner and hold at the fast one. Both read each corner's parasitics.
 
 ============================  ===========  ============  ==========  ===========
 Hop                           Setup, flat  Setup, model  Hold, flat  Hold, model
 ============================  ===========  ============  ==========  ===========
-top > ``u_band0``             5.353        5.431         0.249       0.253
-``u_band0`` > ``u_band1``     4.086        4.203         0.664       0.694
-``u_band1`` > ``u_band2``     4.061        4.177         0.680       0.711
-``u_band2`` > ``u_band3``     4.113        4.223         0.645       0.671
-``u_band3`` > combiner        4.678        4.757         0.649       0.671
+top > ``u_band0``             4.331        4.334         0.280       0.278
+``u_band0`` > ``u_band1``     3.731        3.729         0.801       0.800
+``u_band1`` > ``u_band2``     3.787        3.785         0.741       0.741
+``u_band2`` > ``u_band3``     3.745        3.744         0.752       0.751
+``u_band3`` > combiner        4.668        4.662         0.650       0.652
 ============================  ===========  ============  ==========  ===========
 
-The model reads more slack than flat timing on every hop, by up to
-0.117 ns of setup (``u_band0`` > ``u_band1``) and 0.031 ns of hold. Most
-of it comes from the launching side: at the slow corner the model's
-clock-to-output at the partition pins is 0.076 to 0.192 ns earlier than
-flat timing's, because the slow model was written on nominal parasitics
-and flat timing reads 12% more capacitance; at the fast corner the model's
-earliest arrivals are 0.028 to 0.071 ns later, for the same reason the
-other way round. The worst setup hop path is
-``u_band0/u_scorer.score_out_valid`` to ``u_band1/u_scorer.have_in`` in
-both timings, crossing the partition edge at 3.716 ns in flat timing and
-3.630 ns through the model. In ``shift`` the largest difference is
-0.374 ns of setup on the hop out of ``u_band3``, where the model's worst
-path leaves at ``scan_out[1]`` and flat timing's at a read data register.
-An integrator who times the top through the models should keep 0.12 ns of
-setup and 0.04 ns of hold in hand on the partition's ports; every hop has
-far more (section 6.3).
+The models read at most 0.003 ns more slack than flat timing on any hop,
+check or corner in ``func`` (setup at both corners on the hop into
+``u_band0``), and at most 0.002 ns more of hold, so the top can be timed
+through them without a margin of its own. In ``shift`` the largest
+difference is 0.006 ns less slack through the model.
 
 7. Reset
 ========
@@ -350,21 +339,23 @@ later, and every level then clears its SRAMs in 512 cycles. The top holds
 its clearing and 8 more cycles have passed, and no port accepts a transfer
 while the logic behind it is in reset or clearing. The rules are given in
 the SZD interface specification, section 1.9. At the partition pins
-``rst_n`` arrives at most 2.035 ns after the clock, against its budget of
+``rst_n`` arrives at most 2.117 ns after the clock, against its budget of
 4.0 ns.
 
 8. Scan
 =======
 
 Both levels use full scan with four chains. At the top, chain ``k`` runs
-from ``scan_in[k]`` through ``u_band0`` to ``u_band3`` in order and then
-through the top's own segment to ``scan_out[k]``. The scan inputs enter on
+from ``scan_in[k]`` through one top flip-flop beside ``u_band0``'s scan pins,
+then through ``u_band0`` to ``u_band3`` in order and the rest of the top's
+segment to ``scan_out[k]``. The head flip-flop keeps ``u_band0``'s scan
+inputs within the partition's budget in ``shift``. The scan inputs enter on
 the top's south edge under ``u_band0`` and the scan outputs leave under the
 west strip. The lengths of ``reports/scan_chains.txt`` are given below in
-flip-flops.
+flip-flops, the top's including the head.
 
 =====  ==============  =============  =====
-Chain  Each partition  Top's segment  Total
+Chain  Each partition  Top's flops    Total
 =====  ==============  =============  =====
 0      992             550            4,518
 1      993             550            4,522
@@ -428,8 +419,8 @@ Command                   Result
                           minutes
 ``make szd_top-all``      top around the current views, about one minute
 ``make signoff``          both levels rebuilt and signed off, and the
-                          project's own checks, 31 minutes from a clean
-                          checkout on 15 cores
+                          project's own checks, about 30 minutes from a
+                          clean checkout on 15 cores
 ``make handoff``          the package, from the sign-off runs of the same
                           layouts
 ``make handoff-check``    the package against its manifest
@@ -451,32 +442,14 @@ run is named. The project's list of open items carries each of them.
 =================================  ===========================================
 Item                               Figure and cause
 =================================  ===========================================
-scan inputs past their budget      In ``shift``, ``u_band0/scan_in`` arrives
-                                   12.096 ns after the clock against 12.0 ns,
-                                   because the top's ``scan_in`` ports take
-                                   the whole 12.0 ns and the top's wire and
-                                   buffers to ``u_band0`` come on top. The
-                                   hop keeps 26.317 ns of setup slack.
-models on nominal parasitics       The three timing models are written on the
-                                   partition's nominal extraction, so the top
-                                   and its sign-off read up to 0.117 ns more
-                                   setup and 0.031 ns more hold slack on a
-                                   hop than flat timing at the corners'
-                                   parasitics (section 6.4). Written on the
-                                   corners' parasitics, the models changed
-                                   the top's synthesis, and its global route
-                                   then overflowed in the west strip (808
-                                   nets over 776 tracks); the top was not
-                                   reworked for that.
-flat timing against sign-off       On the top's worst setup path
-                                   (``u_spectral.u_datapath.coef_re[4]`` to
-                                   ``real_high[30]``), flat timing reads
-                                   +0.283 ns and the top's sign-off +0.368
-                                   ns, with the data arriving 0.053 ns later
-                                   in flat timing. Both read the slow
-                                   corner's scaled capacitance; the cause
-                                   was not traced. Flat timing is the more
-                                   pessimistic of the two.
+flat timing against sign-off       Flat timing reads the top's worst setup
+                                   (``u_spectral.u_datapath.imag_high[24]``)
+                                   at +0.433 ns where sign-off reads
+                                   +0.486 ns. The router's extractor, whose
+                                   parasitics the package holds, gives 1.9%
+                                   more capacitance than sign-off's on the
+                                   same rules. Resistance agrees within
+                                   0.6%. Sign-off is the reference.
 views older than the layout        A target that rebuilds a level's final
                                    stage alone, such as ``make flat-timing``,
                                    leaves the views of the earlier layout.
@@ -488,18 +461,13 @@ TopMetal1 over the partitions      The abstract blocks TopMetal1 over the
 mean clock arrival in the SDC      The SDC files of both levels need
                                    ``at_mean_arrival`` from
                                    ``/opt/signoff/sdc.tcl``.
-thin hold margins                  Sign-off hold at the fast corner is
-                                   +0.060 ns in the partition and +0.043 ns
-                                   at the top, both at SRAM inputs, whose
-                                   library hold is up to 0.366 ns. Flat hold
-                                   is +0.048 ns.
 ``scan_en`` exception              The flow times ``scan_en``'s own paths
                                    over five periods, because it changes
                                    only between shift cycles. Sign-off holds
                                    it by case analysis in both modes.
-partial proofs in sign-off         Sign-off's RTL check rests 596 of 13,426
+partial proofs in sign-off         Sign-off's RTL check rests 594 of 13,426
                                    compare points of the partition (lane
-                                   products) and 130 of 7,796 of the top
+                                   products) and 129 of 7,796 of the top
                                    (band power) on 64 random runs of 20,000
                                    cycles. The project's own equivalence
                                    run proves both final netlists equal to

@@ -230,13 +230,14 @@ has finished.
 --------
 
 Full scan uses scan flip-flops with four chains per partition. At the top each
-chain ``k`` runs from ``scan_in[k]`` through partitions 0 to 3 in order and
-then through the top's own segment, to ``scan_out[k]``. The top's segment
-comes last so that every partition pin stays joined as the RTL joins it, and
-only the ``scan_out`` ports are rewired by the layout, which keeps the
-partitions' scan inputs in the equivalence proof. The scan inputs enter under
-``u_band0`` and the scan outputs leave under the west strip. Chains are
-stitched by location after a first global placement.
+chain ``k`` runs from ``scan_in[k]`` through one top flip-flop beside
+``u_band0``'s scan pins, then through partitions 0 to 3 in order and the top's
+own segment, to ``scan_out[k]``. The head flip-flop gives ``u_band0``'s scan
+inputs a register of the top, so that they keep the partition's budget in
+``shift``. Between the partitions every pin stays joined as the RTL joins it,
+and the equivalence run joins the partitions' scan inputs back to the ports.
+The scan inputs enter under ``u_band0`` and the scan outputs leave under the
+west strip. Chains are stitched by location after a first global placement.
 
 6. Timing budgets
 =================

@@ -15,84 +15,74 @@ sign-off item is open; `signoff/pending` lists the project's own open items
 and weaknesses, which are also given under Status. The hand-off package and
 its notes (`doc/handoff.rst`) are built by `make handoff`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `61c1101`. From one clean checkout of it, `make
-signoff` rebuilt both levels and gave SIGNOFF PASS at both, with every own
-script passing (1,742 s); `make handoff` built the hand-off
-package and its manifest check passed (27 files); and the sign-off
-command's release runs, `signoff run signoff/szd_band.toml --release` and
-`signoff run signoff/szd_top.toml --release`, each with its own `--out`,
-gave SIGNOFF PASS against `runs/signoff.csv` in 579 s and 635 s. The record,
-with the last lines of both release runs and what was not run, is
-`runs/release_1_0.rst`, and the excerpts are
-`runs/szd_band_signoff_release_1_0.json`,
-`runs/szd_top_signoff_release_1_0.json`,
-`runs/szd_band_signoff_full_6.json` and `runs/szd_top_signoff_full_7.json`.
-The release's sign-off figures equal those in the table below in every
-digit given, and its hand-off reports equal, byte for byte, those of the
-`3ca6417` run that the table and the hand-off notes quote.
+Release 1.1 is the commit that gives this README the figures below, and the
+release record `runs/release_1_1.rst` names it. It writes each partition
+model on its own corner's parasitics, reworks the top's west strip so that
+the top routes on those models, starts each scan chain at a top flip-flop so
+that `u_band0`'s scan inputs keep their budget, and corrects the cut
+resistance that the flow's extraction used, which the trace of flat timing
+against sign-off found. The RTL is unchanged.
 
-Closed: both levels signed off with their goals; the hand-off package
-(partition abstract, Liberty at three corners, netlists, parasitics at
-three corners, GDS of both levels, budget file and reports, model against
-flat timing, scan description, manifest with its check) and its notes.
-Open: no sign-off item; the project's own open items are listed in
-`signoff/pending` and under Status, with their figures. No row is a
-'tool:' row.
-
-To reproduce the release, from a clean checkout of `61c1101` with `build/`
-linked to an empty folder:
+To reproduce the release, from a clean checkout of the release commit with
+`build/` linked to an empty folder:
 
     make signoff && make handoff && make handoff-check
     signoff run signoff/szd_band.toml -j 8 --release --out build/so/rel_szd_band
     signoff run signoff/szd_top.toml -j 8 --release --out build/so/rel_szd_top
 
+## Release 1.0
+
+Release 1.0 is commit `61c1101`, signed off at both levels from a clean
+checkout of it, with the record in `runs/release_1_0.rst`. Release 1.1
+closes four of its open items: the partition models on nominal parasitics,
+`u_band0`'s scan inputs past their budget, the untraced difference between
+flat timing and sign-off, and the thin hold margins.
+
 ## Targets and results
 
 The table gives every target of the specification with its measured figure.
-All figures come from one `make signoff` run from a clean checkout of
-commit `3ca6417` (31 minutes): the whole sign-off runs of both levels
-(`runs/szd_band_signoff_full_5.json`, `runs/szd_top_signoff_full_6.json`,
-both SIGNOFF PASS with their goals passing) on partition run 11 and top run
-13 of `runs/README.rst`, rebuilt unchanged, and the project's own scripts
-and `make handoff` in the same checkout. The scan enable figures come from
-`make scan-enable-arrival` in that checkout after the run. Timing is at the
-slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5%
-derates, 0.25 ns setup and 0.05 ns hold uncertainty, and extracted
-parasitics, scaled by 1.12 and 0.88 for the corners.
+All figures come from one `make signoff SIGNOFF_FLAGS=--record` run on the
+layouts of commit `97f61d3` (partition run 13 and top run 27 of
+`runs/README.rst`), with the project's own scripts rerun in the same build
+after commit `131d6c2` fixed the scan enable check, and `make handoff`
+in that build. Timing is at the slow corner (1.08 V, 125 C) for setup and
+the fast corner for hold, with 5% derates, 0.25 ns setup and 0.05 ns hold
+uncertainty, and extracted parasitics, scaled by 1.12 and 0.88 for the
+corners.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 8.0 ns (`func`), 40.0 ns (`shift`) | met in both modes | sign-off |
-| Partition setup WNS, func / shift | >= 0 | +0.430 / +25.221 ns | sign-off |
-| Partition hold WNS, func / shift | >= 0 | +0.060 / +0.060 ns | sign-off |
-| Top setup WNS, func / shift | >= 0 | +0.368 / +24.518 ns | sign-off |
-| Top hold WNS, func / shift | >= 0 | +0.043 / +0.043 ns | sign-off |
+| Partition setup WNS, func / shift | >= 0 | +0.466 / +24.892 ns | sign-off |
+| Partition hold WNS, func / shift | >= 0 | +0.144 / +0.144 ns | sign-off |
+| Top setup WNS, func / shift | >= 0 | +0.486 / +24.238 ns | sign-off |
+| Top hold WNS, func / shift | >= 0 | +0.138 / +0.138 ns | sign-off |
 | TNS, every mode and corner | 0 | 0 at both levels and flat | sign-off, `make flat-timing` |
-| Flat setup WNS, slow / fast | >= 0 | +0.283 / +2.488 ns | `make flat-timing` |
-| Flat hold WNS, slow / fast | >= 0 | +0.188 / +0.048 ns | `make flat-timing` |
-| Partition hops, setup slow / hold fast (worst) | >= 0 | +4.061 / +0.249 ns | `make flat-timing` |
-| Partition port budgets against flat timing | every side | all kept in `func`; `u_band0/scan_in` 0.096 ns past in `shift` | `make handoff` |
-| Insertion delay inside a partition | <= 2.7 ns | 1.555 to 1.570 ns | `make clock-figures` |
-| Insertion delay, root to any flop | <= 5.1 ns | 2.103 ns | `make clock-figures` |
-| Skew over every flop | <= 0.6 ns | 0.446 ns (slow), 0.163 ns (fast) | `make clock-figures` |
-| Skew between port registers of a hop | <= 0.3 ns | 0.141 ns at most | `make clock-figures` |
-| `scan_en` over five shift periods | >= 0 | +26.481 ns (top), +27.665 ns (partition) | `make scan-enable-arrival` |
+| Flat setup WNS, slow / fast | >= 0 | +0.433 / +2.527 ns | `make flat-timing` |
+| Flat hold WNS, slow / fast | >= 0 | +0.379 / +0.119 ns | `make flat-timing` |
+| Partition hops, setup slow / hold fast (worst) | >= 0 | +3.731 / +0.280 ns | `make flat-timing` |
+| Partition port budgets against flat timing | every side | all kept in `func` and `shift` | `make handoff` |
+| Insertion delay inside a partition | <= 2.7 ns | 1.464 to 1.465 ns | `make clock-figures` |
+| Insertion delay, root to any flop | <= 5.1 ns | 2.314 ns | `make clock-figures` |
+| Skew over every flop | <= 0.6 ns | 0.472 ns (slow), 0.184 ns (fast) | `make clock-figures` |
+| Skew between port registers of a hop | <= 0.3 ns | 0.180 ns at most | `make clock-figures` |
+| `scan_en` over five shift periods | >= 0 | +27.391 ns (top), +29.166 ns (partition) | `make scan-enable-arrival` |
 | Chain and score hop, west to east pins | <= 3 cycles | 2 cycles, every beat | partition bench |
 | Score add | 1 cycle | 1 cycle | partition bench |
 | Detection latency, `LANES` = 3 / 10 (built) | <= 95,000 cycles | 88,120 / 27,928 | `make sim-top-lanes`, sign-off bench |
 | Sweep length, `LANES` = 3 / 10 | 32 G(L) + pipeline | 88,078 / 27,886 cycles | `make sim-band-lanes` |
-| Partition placed cell area | <= 0.50 mm2 | 0.4919 mm2 | sign-off |
-| Partition utilization (plan's definition) | 62% | 62.0% | flow report, floorplan check |
+| Partition placed cell area | <= 0.50 mm2 | 0.4952 mm2 | sign-off |
+| Partition utilization (plan's definition) | 62% | 62.4% | flow report, floorplan check |
 | Partition outline, aspect | about 1.6, goal <= 1,340,000 um2 | 916.8 x 1,459.08 um, 1.59, 1,337,685 um2 | sign-off goal |
 | Top outline | 3:1, under 7 mm2 | 4,513.4 x 1,504.4 um, 3.00, 6.790 mm2 | sign-off goal |
 | Channels between partitions | <= 30 um | 29.76 um | `make check-floorplan-szd_top` |
-| Static IR drop, partition / top | 1.0% / 1.5% | 0.080% / 0.152% | sign-off |
-| Power at 125 MHz, typical, sign-off workload | none | 61.46 mW a partition, 258.60 mW in all | sign-off |
+| Static IR drop, partition / top | 1.0% / 1.5% | 0.074% / 0.152% | sign-off |
+| Power at 125 MHz, typical, sign-off workload | none | 61.66 mW a partition, 260.03 mW in all | sign-off |
 | DRC, LVS, antennas, router markers | clean | clean at both levels | sign-off |
-| Cells, partition | about 29,000 | 24,234 synthesized, 28,545 placed | sign-off |
-| Cells, top's own | about 22,000 | 22,162 synthesized, 26,117 placed | sign-off |
+| Cells, partition | about 29,000 | 24,234 synthesized, 29,041 placed | sign-off |
+| Cells, top's own | about 22,000 | 22,228 synthesized, 27,185 placed | sign-off |
 | Coverage, lines / branches | >= 90% | partition 100 / 100%, top 100 / 98.9% | sign-off |
 | Mutants, all / control | 26 of 30, 14 of 20 | partition 29 / 20, top 28 / 19 | sign-off |
 | Equivalence of the last netlist | proved | proved at both levels | `make equiv-band equiv-top` |
@@ -137,15 +127,12 @@ reason from a report, a review or a failing test.
 
 The port budget of the partition was reworked once from flat timing (outputs
 hold 0.3 ns instead of 0.6 ns), with the figures before and after in
-`runs/rebudget_01.rst`. The items below remain open or are known weaknesses.
+`runs/rebudget_01.rst`. The items below remain open or are known weaknesses,
+and `signoff/pending` lists them under the keys given.
 
 | Item | Reason |
 |---|---|
-| Scan inputs past their budget | in `shift`, `u_band0/scan_in` arrives 12.096 ns after the clock against its 12.0 ns budget, because the top's `scan_in` ports take the whole 12.0 ns; the hop keeps 26.317 ns of setup slack. |
-| Timing models on nominal parasitics | the partition's models read up to 0.117 ns more hop setup and 0.031 ns more hop hold slack than flat timing on each corner's parasitics. Models written on the corners' parasitics made the top's global route overflow in its west strip (808 nets over 776 tracks), and the top was not reworked for that. |
-| Flat timing against sign-off | on the top's worst setup path flat timing reads +0.283 ns and the top's sign-off +0.368 ns; the cause was not traced. |
-| Sign-off's mutant survivors | `u_combiner.alarm` inverted toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches them with the clock-gate checks. |
-| Flow-only exception | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
-| Thin hold margins | top hold +0.043 ns and partition hold +0.060 ns at the fast corner, both at SRAM inputs whose library hold is up to 0.366 ns; flat hold +0.048 ns. |
-| Top glitch rule | the equivalence run of the top leaves the glitch rule off (`tools/README.rst`). |
-| Partial proofs | sign-off's RTL check rests 596 of 13,426 compare points of the partition and 130 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists. |
+| Flat timing against sign-off (`flat_vs_signoff`) | flat timing reads the top's worst setup at +0.433 ns where sign-off reads +0.486 ns, on the same endpoint, because the router's extractor gives 1.9% more capacitance than sign-off's on the same rules (`runs/flat_vs_signoff.rst`). Sign-off is the reference. |
+| Sign-off's mutant survivors (`mutant_alarm_inverted`, `mutant_clock_gates`) | `u_combiner.alarm` inverted toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches them with the clock-gate checks. |
+| Flow-only exception (`scan_en_exception`) | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
+| Partial proofs (`rtl_partial_proofs`) | sign-off's RTL check rests 594 of 13,426 compare points of the partition and 129 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists, and leaves the top's glitch rule off (`tools/README.rst`). |
