@@ -92,6 +92,10 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``so_vf_band``      13      timing                      0.466   0.144   PARTIAL
 ``szd_band`` (7)    11      all, with ``--record``      0.430   0.060   PASS
 ``szd_band`` (8)    13      all, with ``--record``      0.466   0.144   PASS
+``szd_band`` (9)    13      all, with ``--record``      0.466   0.144   PASS
+                            (release 1.1)
+``rel_szd_band``    13      all, ``--release``          0.466   0.144   PASS
+                            (release 1.1)
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -126,6 +130,7 @@ Record                                 Runs
                                        scan head and the cut resistance
 ``flat_vs_signoff.rst``                flat timing against sign-off on the
                                        layouts of top runs 13 and 27
+``release_1_1.rst``                    the runs that made release 1.1
 =====================================  ====================================
 
 4. Top runs
@@ -225,6 +230,10 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``so_vg2_top``      25      timing                      0.513   0.069   PARTIAL
 ``so_vg3_top``      27      equiv, rtl, timing          0.486   0.138   PARTIAL
 ``szd_top`` (7)     27      all, with ``--record``      0.486   0.138   PASS
+``szd_top`` (8)     27      all, with ``--record``      0.486   0.138   PASS
+                            (release 1.1)
+``rel_szd_top``     27      all, ``--release``          0.486   0.138   PASS
+                            (release 1.1)
 ==================  ======  ==========================  ======  ======  ========
 
 Partition run 9 and top run 11 were built and signed off by one
@@ -249,9 +258,11 @@ rebuilt partition run 11 and top run 13 unchanged; the records are
 project's own scripts passed in the same run, and ``make handoff`` then
 built the hand-off package and passed its manifest check.
 
-Runs ``szd_band`` (6), ``szd_top`` (5), ``rel_szd_band`` and
-``rel_szd_top`` made release 1.0 from a clean checkout of commit
-``61c1101``; their record is ``release_1_0.rst``.
+Runs ``szd_band`` (6), ``szd_top`` (5), ``rel_szd_band`` and ``rel_szd_top``
+made release 1.0 from a clean checkout of commit ``61c1101``; their record
+is ``release_1_0.rst``. Runs ``szd_band`` (9), ``szd_top`` (8) and the
+second ``rel_szd_band`` and ``rel_szd_top`` made release 1.1 from a clean
+checkout of commit ``3291dc9``; their record is ``release_1_1.rst``.
 
 The run on layout 10, after the scan segment moved behind the partitions
 and the partition's own run passed, passed all 30 checks

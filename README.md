@@ -17,15 +17,34 @@ its notes (`doc/handoff.rst`) are built by `make handoff`.
 
 ## Release 1.1
 
-Release 1.1 is the commit that gives this README the figures below, and the
-release record `runs/release_1_1.rst` names it. It writes each partition
-model on its own corner's parasitics, reworks the top's west strip so that
-the top routes on those models, starts each scan chain at a top flip-flop so
-that `u_band0`'s scan inputs keep their budget, and corrects the cut
-resistance that the flow's extraction used, which the trace of flat timing
-against sign-off found. The RTL is unchanged.
+Release 1.1 is commit `3291dc9`. It writes each partition model on its own
+corner's parasitics, reworks the top's west strip so that the top routes on
+those models, starts each scan chain at a top flip-flop so that `u_band0`'s
+scan inputs keep their budget, and corrects the cut resistance that the
+flow's extraction used, which the trace of flat timing against sign-off
+found. The RTL is unchanged.
 
-To reproduce the release, from a clean checkout of the release commit with
+From one clean checkout of `3291dc9`, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt both levels and gave SIGNOFF PASS at both, with every own script
+passing (2,177 s), and left `runs/signoff.csv` as committed; `make handoff`
+built the package and its manifest check passed (27 files); and
+`signoff run signoff/szd_band.toml --release` and
+`signoff run signoff/szd_top.toml --release`, each with its own `--out`,
+gave SIGNOFF PASS against `runs/signoff.csv` in 675 s and 863 s. The record
+is `runs/release_1_1.rst`, with the excerpts
+`runs/szd_band_signoff_release_1_1.json`,
+`runs/szd_top_signoff_release_1_1.json`,
+`runs/szd_band_signoff_full_8.json` and `runs/szd_top_signoff_full_9.json`.
+Its figures equal those in the table below in every digit given.
+
+Closed: the partition models at their own corners, with no hop more than
+0.003 ns above flat timing; every partition port within its budget in both
+modes; the cause of flat timing against sign-off, with the cut resistance
+corrected; the release records naming commits only. Open: no sign-off
+item; the project's own items are in `signoff/pending` and under Status.
+No row is a 'tool:' row.
+
+To reproduce the release, from a clean checkout of `3291dc9` with
 `build/` linked to an empty folder:
 
     make signoff && make handoff && make handoff-check
