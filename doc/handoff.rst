@@ -346,13 +346,16 @@ the SZD interface specification, section 1.9. At the partition pins
 =======
 
 Both levels use full scan with four chains. At the top, chain ``k`` runs
-from ``scan_in[k]`` through one top flip-flop beside ``u_band0``'s scan pins,
-then through ``u_band0`` to ``u_band3`` in order and the rest of the top's
-segment to ``scan_out[k]``. The head flip-flop keeps ``u_band0``'s scan
-inputs within the partition's budget in ``shift``. The scan inputs enter on
-the top's south edge under ``u_band0`` and the scan outputs leave under the
-west strip. The lengths of ``reports/scan_chains.txt`` are given below in
-flip-flops, the top's including the head.
+from ``scan_in[k]`` through one top flip-flop beside ``u_band0``'s scan
+pins, then through ``u_band0`` to ``u_band3`` in order and the rest of the
+top's segment to ``scan_out[k]``. A multiplexer on ``scan_en`` in front of
+each of ``u_band0``'s scan inputs passes the head flip-flop when ``scan_en``
+is high, which keeps those inputs within the partition's budget in
+``shift``, and the ``scan_in`` port when it is low, as the RTL joins them.
+The scan inputs enter on the top's south edge under ``u_band0`` and the scan
+outputs leave under the west strip. The lengths of
+``reports/scan_chains.txt`` are given below in flip-flops, the top's
+including the head.
 
 =====  ==============  =============  =====
 Chain  Each partition  Top's flops    Total

@@ -234,8 +234,10 @@ chain ``k`` runs from ``scan_in[k]`` through one top flip-flop beside
 ``u_band0``'s scan pins, then through partitions 0 to 3 in order and the top's
 own segment, to ``scan_out[k]``. The head flip-flop gives ``u_band0``'s scan
 inputs a register of the top, so that they keep the partition's budget in
-``shift``. Between the partitions every pin stays joined as the RTL joins it,
-and the equivalence run joins the partitions' scan inputs back to the ports.
+``shift``. A multiplexer on ``scan_en`` passes the head flip-flop to those
+inputs in shift and the port otherwise, so that they equal the RTL in
+functional mode. Between the partitions every pin stays joined as the RTL
+joins it.
 The scan inputs enter under ``u_band0`` and the scan outputs leave under the
 west strip. Chains are stitched by location after a first global placement.
 
