@@ -49,6 +49,7 @@ module szd_band
   logic                   read_valid;
   logic [4:0]             read_group;
   logic [4:0]             read_slot;
+  logic [3:0]             read_banks;
   logic [63:0]            read_data [4];
 
   logic                   operand_valid;
@@ -122,6 +123,7 @@ module szd_band
     .read_valid          (read_valid),
     .read_group          (read_group),
     .read_slot           (read_slot),
+    .read_banks          (read_banks),
     .operand_valid       (operand_valid),
     .operand_rotation    (operand_rotation),
     .operand_first_group (operand_first_group),
@@ -147,6 +149,7 @@ module szd_band
     .read_valid    (read_valid),
     .read_group    (read_group),
     .read_slot     (read_slot),
+    .read_banks    (read_banks),
     .read_data     (read_data)
   );
 

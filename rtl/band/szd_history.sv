@@ -20,6 +20,7 @@ module szd_history (
   input  logic         read_valid,
   input  logic [ 4:0]  read_group,
   input  logic [ 4:0]  read_slot,
+  input  logic [ 3:0]  read_banks,
 
   output logic [63:0]  read_data [4]
 );
@@ -29,7 +30,7 @@ module szd_history (
   logic [ 7:0] port_addr [4];
   logic [15:0] port_data;
   logic [ 3:0] port_field;
-  logic        read_load;
+  logic [ 3:0] read_load;
   logic [63:0] write_mask;
   logic [ 3:0] read_clk;
   logic [ 2:0] read_row;
@@ -49,9 +50,9 @@ module szd_history (
     if (!rst_n) begin
       port_enable <= '0;
       port_write  <= 1'b0;
-      read_load   <= 1'b0;
+      read_load   <= '0;
     end else begin
-      read_load <= |port_enable & ~port_write;
+      read_load <= port_enable & {4{~port_write}};
       if (clearing) begin
         port_enable <= '1;
         port_write  <= 1'b1;
@@ -59,7 +60,7 @@ module szd_history (
         port_enable <= 4'b0001 << write_channel[3:2];
         port_write  <= 1'b1;
       end else begin
-        port_enable <= {4{read_valid}};
+        port_enable <= {4{read_valid}} & read_banks;
         port_write  <= 1'b0;
       end
     end
@@ -100,7 +101,7 @@ module szd_history (
   for (genvar bank = 0; bank < 4; bank++) begin : g_read_gate
     szd_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (read_load),
+      .enable      (read_load[bank]),
       .test_enable (scan_en),
       .gated_clk   (read_clk[bank])
     );

@@ -16,6 +16,7 @@ module szd_sweep_sequencer
   output logic                    read_valid,
   output logic [ 4:0]             read_group,
   output logic [ 4:0]             read_slot,
+  output logic [ 3:0]             read_banks,
 
   output logic                    operand_valid,
   output logic [ 3:0]             operand_rotation,
@@ -43,6 +44,9 @@ module szd_sweep_sequencer
 
   logic                   read_first_slot;
   logic                   read_last_slot;
+  logic [1:0]             span_first;
+  logic [3:0]             span_last;
+  logic [3:0]             span;
 
   logic                   operand_delay_valid [OPERAND_DELAY];
   logic [3:0]             operand_delay_rotation [OPERAND_DELAY];
@@ -71,6 +75,24 @@ module szd_sweep_sequencer
   assign lanes          = last_group ? COUNT_WIDTH'(group_remaining) : COUNT_WIDTH'(LANES);
   assign window_channel = ~group_remaining;
   assign read_group     = window_channel[6:2];
+
+  // ------------------------------------------------------------------------
+  // Banks of the read window
+  // ------------------------------------------------------------------------
+
+  // Only the banks that hold a used channel are read: the row channel in a
+  // row's first group and the lanes' columns after it. span counts the
+  // window's groups from read_group on, and is turned to bank numbers.
+  assign span_first = 2'((window_channel[1:0] + (first_group ? 3'd0 : 3'd1)) >> 2);
+  assign span_last  = 4'(({2'b00, window_channel[1:0]} + 6'(lanes)) >> 2);
+
+  for (genvar group = 0; group < 4; group++) begin : g_span
+    assign span[group] = (2'(group) >= span_first) & (4'(group) <= span_last);
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    assign read_banks[bank] = span[2'(bank) - read_group[1:0]];
+  end
 
   // A frame end that arrives during a sweep is passed on but starts nothing.
   assign sweep_start = start & ~read_valid;
