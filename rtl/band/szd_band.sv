@@ -170,7 +170,7 @@ module szd_band
   szd_row_register u_row_register (
     .clk          (clk),
     .scan_en      (scan_en),
-    .shift        (operand_valid),
+    .valid        (operand_valid),
     .first_group  (operand_first_group),
     .window_first (window_first),
     .row_operand  (row_operand)
