@@ -89,6 +89,7 @@ module szd_band
   szd_chain_hop u_chain_hop (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clearing         (clearing),
     .band_id          (band_id),
     .chain_in_valid   (chain_in_valid),

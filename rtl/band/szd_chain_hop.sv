@@ -8,6 +8,7 @@ module szd_chain_hop
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clearing,
   input  logic [ 1:0]  band_id,
 
@@ -40,6 +41,8 @@ module szd_chain_hop
   logic        own_write;
   logic        own_read;
   logic        pass;
+  logic        west_clk;
+  logic        east_clk;
 
   // ------------------------------------------------------------------------
   // West registers and kind decode
@@ -69,7 +72,16 @@ module szd_chain_hop
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The beat registers load only with a beat or in reset, and every flag
+  // that reads them comes from that same beat.
+  szd_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (~rst_n | chain_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
     west_kind <= chain_in_kind;
     beat_addr <= chain_in_addr;
     beat_data <= chain_in_data;
@@ -82,24 +94,36 @@ module szd_chain_hop
   // ------------------------------------------------------------------------
 
   // Outputs hold between beats, so they stay known whatever the west pins
-  // carry while their valid is low.
+  // carry while their valid is low. The gate opens only for reset, a
+  // passed beat or a waiting response.
+  szd_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (~rst_n | pass | response_valid),
+    .test_enable (scan_en),
+    .gated_clk   (east_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_out_valid <= 1'b0;
-      chain_out_kind  <= '0;
-      chain_out_addr  <= '0;
-      chain_out_data  <= '0;
     end else begin
       chain_out_valid <= pass | response_taken;
-      if (pass) begin
-        chain_out_kind <= west_kind;
-        chain_out_addr <= beat_addr;
-        chain_out_data <= beat_data;
-      end else if (response_valid) begin
-        chain_out_kind <= KIND_READ_DATA;
-        chain_out_addr <= '0;
-        chain_out_data <= {18'd0, response_address, response_data};
-      end
+    end
+  end
+
+  always_ff @(posedge east_clk) begin
+    if (!rst_n) begin
+      chain_out_kind <= '0;
+      chain_out_addr <= '0;
+      chain_out_data <= '0;
+    end else if (pass) begin
+      chain_out_kind <= west_kind;
+      chain_out_addr <= beat_addr;
+      chain_out_data <= beat_data;
+    end else begin
+      chain_out_kind <= KIND_READ_DATA;
+      chain_out_addr <= '0;
+      chain_out_data <= {18'd0, response_address, response_data};
     end
   end
 
