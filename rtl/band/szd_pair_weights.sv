@@ -44,6 +44,8 @@ module szd_pair_weights
   logic [31:0] port_data;
   logic        port_upper;
   logic        port_lower;
+  logic        data_clk;
+  logic        read_clk;
   logic [63:0] read_data;
 
   logic        port_fetch;
@@ -105,8 +107,19 @@ module szd_pair_weights
     end
   end
 
+  // Write data loads only for a write, which is all that reads it.
+  szd_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (clearing | config_write),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    port_data <= clearing ? 32'd0 : config_data;
+  end
+
   always_ff @(posedge clk) begin
-    port_data  <= clearing ? 32'd0 : config_data;
     port_upper <= clearing | config_addr[0];
     port_lower <= clearing | ~config_addr[0];
   end
@@ -125,9 +138,17 @@ module szd_pair_weights
   // SRAM
   // ------------------------------------------------------------------------
 
+  // The read register loads in the cycle after each read access.
+  szd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_fetch | access_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   szd_sram_512x64 u_pairw (
     .clk        (clk),
-    .read_clk   (clk),
+    .read_clk   (read_clk),
     .enable     (port_enable),
     .write      (port_write),
     .addr       (port_addr),
