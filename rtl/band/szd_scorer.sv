@@ -32,6 +32,8 @@ module szd_scorer
 );
 
   logic                    gated_clk;
+  logic                    held_clk;
+  logic                    out_clk;
 
   logic                    busy;
   logic [INDEX_WIDTH-1:0]  lane_index;
@@ -264,21 +266,39 @@ module szd_scorer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (score_in_valid & (~have_in | emit)) begin
-      held_in <= score_in;
-    end
+  szd_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (score_in_valid & (~have_in | emit)),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_in <= score_in;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       score_out_valid <= 1'b0;
-      score_out       <= '0;
     end else begin
       score_out_valid <= emit;
-      if (emit) begin
-        score_out <= chain_sum[32] ? 32'hFFFF_FFFF : chain_sum[31:0];
-      end
+    end
+  end
+
+  // The output score holds between scores, and its gate opens only for
+  // reset and a score that leaves.
+  szd_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (~rst_n | emit),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n) begin
+      score_out <= '0;
+    end else begin
+      score_out <= chain_sum[32] ? 32'hFFFF_FFFF : chain_sum[31:0];
     end
   end
 
