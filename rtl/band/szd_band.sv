@@ -157,6 +157,7 @@ module szd_band
   szd_operand_crossbar u_crossbar (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_data     (read_data),
     .valid         (operand_valid),
     .rotation      (operand_rotation),

@@ -10,6 +10,7 @@ module szd_operand_crossbar
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [63:0]             read_data [4],
   input  logic                    valid,
@@ -24,11 +25,13 @@ module szd_operand_crossbar
   output logic [15:0]             column_phasor [LANES]
 );
 
-  logic [15:0] window [16];
-  logic [15:0] rotate_one [16];
-  logic [15:0] rotate_two [16];
-  logic [15:0] rotate_four [16];
-  logic [15:0] rotate_eight [16];
+  logic [15:0]       window [16];
+  logic [15:0]       rotate_one [16];
+  logic [15:0]       rotate_two [16];
+  logic [15:0]       rotate_four [16];
+  logic [15:0]       rotate_eight [16];
+  logic [LANES-1:0]  lane_load;
+  logic [LANES-1:0]  column_clk;
 
   // ------------------------------------------------------------------------
   // Window rotation
@@ -55,7 +58,21 @@ module szd_operand_crossbar
 
   always_ff @(posedge clk) begin
     row_phasor <= row_operand;
-    for (int lane = 0; lane < LANES; lane++) begin
+  end
+
+  // A lane's column operand loads only when the lane takes a pair, so an
+  // idle lane's multipliers see no new data.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_column
+    assign lane_load[lane] = valid & (COUNT_WIDTH'(lane) < lanes);
+
+    szd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_load[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (column_clk[lane])
+    );
+
+    always_ff @(posedge column_clk[lane]) begin
       column_phasor[lane] <= rotate_eight[lane + 1];
     end
   end
@@ -64,9 +81,7 @@ module szd_operand_crossbar
     if (!rst_n) begin
       lane_valid <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        lane_valid[lane] <= valid & (COUNT_WIDTH'(lane) < lanes);
-      end
+      lane_valid <= lane_load;
     end
   end
 
