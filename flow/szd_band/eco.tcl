@@ -55,7 +55,7 @@ set before [net_pins]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move in legalization, so that the wires of
 # the others stay valid.

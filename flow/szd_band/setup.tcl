@@ -120,9 +120,12 @@ set antenna_margin 10
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# Hold at the SRAM inputs came out below 0.05 ns on the fast corner's
-# parasitics, so the ECO also runs for hold under 0.08 ns.
-set eco_hold_entry 0.08
+# The estimates' margin of 0.10 ns leaves many endpoints at exactly 0.10 ns
+# after the route, so the ECO runs for hold under 0.105 ns on the extracted
+# wires. A margin of 0.12 ns there, or before the route, took the placed
+# cells over the area ceiling.
+set eco_hold_entry  0.105
+set eco_hold_margin 0.105
 
 # Decap cells break rule M1.b of the kit's deck, so the rows take plain fill.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
