@@ -97,6 +97,15 @@ stage  = "layout"
 reason = "scan flip-flops and chains are added by the layout flow"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# 15% below release 1.1's 61.66 mW on the sign-off workload
+[[goal]]
+figure = "power_mw"
+max    = 52.4
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 

@@ -52,6 +52,15 @@ gds  = "build/szd_band/final.gds"
 lib  = { slow = "build/szd_band/views/szd_band_slow.lib", typical = "build/szd_band/views/szd_band_typ.lib", fast = "build/szd_band/views/szd_band_fast.lib" }
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# 15% below release 1.1's 260.03 mW on the sign-off workload
+[[goal]]
+figure = "power_mw"
+max    = 221.0
+
+# ------------------------------------------------------------------------------
 # Inserted logic
 # ------------------------------------------------------------------------------
 
