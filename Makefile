@@ -21,7 +21,7 @@ include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
         check-flow check-flow-fails signoff signoff-band signoff-top signoff-excerpts \
-        signoff-excerpts-fails lock
+        signoff-excerpts-fails power-units power-units-fails lock
 
 help:
 	@echo "make ci               checks run on every landing"
@@ -104,7 +104,8 @@ ci-floorplan: check-floorplan-szd_band check-floorplan-szd_band-final check-floo
 
 ci-verif: equiv-band equiv-top equiv-band-fails equiv-x-fails sim-band-4state sim-top-4state \
           clock-figures-fails scan-band-protocol-fails scan-enable-arrival-fails \
-          worst-paths-fails signoff-excerpts-fails handoff-check-fails mutants-rtl-fails
+          worst-paths-fails signoff-excerpts-fails handoff-check-fails mutants-rtl-fails \
+          power-units-fails
 
 FORCE:
 
@@ -140,6 +141,21 @@ signoff-excerpts:
 	  python3 scripts/signoff_excerpt.py --report $(BUILD)/signoff/$$level/report.json \
 	    --run "$(SIGNOFF_RUN)" --out $(BUILD)/signoff/$$level.excerpt.json; \
 	done
+
+# Power of each level by group and by unit, from the last whole runs
+power-units:
+	python3 scripts/power_units.py --level szd_band=$(BUILD)/signoff/szd_band \
+	  --level szd_top=$(BUILD)/signoff/szd_top --block szd_band=$(BUILD)/signoff/szd_band
+
+# The unit sums must refuse an instance table that misses part of the power.
+power-units-fails:
+	@mkdir -p $(CI)
+	@if python3 scripts/power_units.py --level szd_band=tests/cases/power_units_short \
+	      > $(CI)/power_units_fault.txt 2>&1; then \
+	  echo "power_units passed a table that misses part of the power"; exit 1; \
+	fi
+	@grep -q "instances add up to 1.9000 mW, the report gives 2.0000 mW" $(CI)/power_units_fault.txt
+	@echo "power_units rejected the short table, as it must"
 
 # The record must refuse a goal whose figure the report lacks.
 signoff-excerpts-fails:
