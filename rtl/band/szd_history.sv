@@ -30,7 +30,7 @@ module szd_history (
   logic [ 7:0] port_addr [4];
   logic [15:0] port_data;
   logic [ 3:0] port_field;
-  logic [ 3:0] read_load;
+  logic        read_load;
   logic [63:0] write_mask;
   logic [ 3:0] read_clk;
   logic [ 2:0] read_row;
@@ -50,9 +50,9 @@ module szd_history (
     if (!rst_n) begin
       port_enable <= '0;
       port_write  <= 1'b0;
-      read_load   <= '0;
+      read_load   <= 1'b0;
     end else begin
-      read_load <= port_enable & {4{~port_write}};
+      read_load <= |port_enable & ~port_write;
       if (clearing) begin
         port_enable <= '1;
         port_write  <= 1'b1;
@@ -101,7 +101,7 @@ module szd_history (
   for (genvar bank = 0; bank < 4; bank++) begin : g_read_gate
     szd_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (read_load[bank]),
+      .enable      (read_load),
       .test_enable (scan_en),
       .gated_clk   (read_clk[bank])
     );
