@@ -12,6 +12,7 @@ module szd_row_register (
   output logic [15:0]  row_operand
 );
 
+  logic        gated_clk;
   logic [ 1:0] phase;
   logic [ 3:0] bank_clk;
   logic [15:0] bank_last [4];
@@ -22,7 +23,14 @@ module szd_row_register (
   assign row_operand = first_group ? window_first : bank_last[phase];
 
   // Phase is cleared between sweeps, and a sweep starts at slot 0.
-  always_ff @(posedge clk) begin
+  szd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (valid | (phase != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
     if (valid) begin
       phase <= phase + 1'b1;
     end else begin
