@@ -8,6 +8,7 @@ module szd_reset_ctrl
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   output logic       clear_active,
   output logic [8:0] clear_addr,
   output logic       clear_done,
@@ -20,15 +21,23 @@ module szd_reset_ctrl
   localparam logic [9:0] READY_COUNT = 10'(CLEAR_CYCLES + READY_DELAY);
 
   logic [9:0] count;
+  logic       count_clk;
 
   // ------------------------------------------------------------------------
   // Clearing and ready delay
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  szd_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (count != READY_COUNT)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= '0;
-    end else if (count != READY_COUNT) begin
+    end else begin
       count <= count + 10'd1;
     end
   end

@@ -101,6 +101,7 @@ module szd_top (
   szd_reset_ctrl u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear_active (clear_active),
     .clear_addr   (clear_addr),
     .clear_done   (clear_done),
