@@ -8,6 +8,7 @@ module szd_acq_receiver
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        acq_enable,
   input  logic        acq_valid,
   output logic        acq_ready,
@@ -47,6 +48,11 @@ module szd_acq_receiver
   logic        frame_open;
   logic [ 3:0] gap;
   logic [15:0] write_low;
+
+  logic        beat_clk;
+  logic        header_clk;
+  logic        low_clk;
+  logic        high_clk;
 
   logic        take;
   logic        sync;
@@ -191,22 +197,51 @@ module szd_acq_receiver
 
   // The command fields hold until the next header, and configuration still
   // reads them while it executes a command.
-  always_ff @(posedge clk) begin
-    if (take & (state == SAMPLE_BEATS)) begin
-      beat_data  <= acq_data;
-      beat_index <= next_index;
-      beat_final <= sample_set == LAST_SET;
-    end
-    if (header) begin
-      command_write <= kind == PACKET_WRITE;
-      command_addr  <= acq_data[29:16];
-    end
-    if (take & (state == WRITE_LOW)) begin
-      write_low <= acq_data[31:16];
-    end
-    if (take & (state == WRITE_HIGH)) begin
-      command_data <= {acq_data[31:16], write_low};
-    end
+  szd_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (take & (state == SAMPLE_BEATS)),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  szd_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  szd_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (take & (state == WRITE_LOW)),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  szd_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (take & (state == WRITE_HIGH)),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data  <= acq_data;
+    beat_index <= next_index;
+    beat_final <= sample_set == LAST_SET;
+  end
+
+  always_ff @(posedge header_clk) begin
+    command_write <= kind == PACKET_WRITE;
+    command_addr  <= acq_data[29:16];
+  end
+
+  always_ff @(posedge low_clk) begin
+    write_low <= acq_data[31:16];
+  end
+
+  always_ff @(posedge high_clk) begin
+    command_data <= {acq_data[31:16], write_low};
   end
 
 endmodule

@@ -136,6 +136,7 @@ module szd_top (
   szd_acq_receiver u_receiver (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .acq_enable       (acq_enable),
     .acq_valid        (acq_valid),
     .acq_ready        (acq_ready),
