@@ -162,6 +162,7 @@ module szd_top (
   szd_config u_config (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .command_valid     (command_valid),
     .command_write     (command_write),
     .command_addr      (command_addr),
