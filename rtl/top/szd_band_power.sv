@@ -6,6 +6,7 @@
 module szd_band_power (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clear_active,
   input  logic [ 7:0] clear_addr,
   input  logic        result_valid,
@@ -28,6 +29,13 @@ module szd_band_power (
 );
 
   localparam int DELAY = 4;
+
+  logic              addr_clk;
+  logic              byte_clk;
+  logic              read_clk;
+  logic              power_clk;
+  logic              product_clk;
+  logic              score_clk;
 
   logic              sram_enable;
   logic              sram_write;
@@ -75,25 +83,55 @@ module szd_band_power (
   end
 
   // A weight write goes to one byte of the word, and clearing to both.
-  always_ff @(posedge clk) begin
+  szd_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (clear_active | result_valid | weight_request),
+    .test_enable (scan_en),
+    .gated_clk   (addr_clk)
+  );
+
+  szd_clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      (clear_active | (~result_valid & weight_request)),
+    .test_enable (scan_en),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge addr_clk) begin
     if (clear_active) begin
-      sram_addr  <= clear_addr;
+      sram_addr <= clear_addr;
+    end else if (result_valid) begin
+      sram_addr <= {result_channel, result_band[1]};
+    end else begin
+      sram_addr <= weight_addr[8:1];
+    end
+  end
+
+  always_ff @(posedge byte_clk) begin
+    if (clear_active) begin
       sram_byte  <= '0;
       sram_upper <= 1'b1;
       sram_lower <= 1'b1;
-    end else if (result_valid) begin
-      sram_addr <= {result_channel, result_band[1]};
-    end else if (weight_request) begin
-      sram_addr  <= weight_addr[8:1];
+    end else begin
       sram_byte  <= weight_data;
       sram_upper <= weight_addr[0];
       sram_lower <= ~weight_addr[0];
     end
   end
 
+  // The read register loads only in the cycle after a read access. Its two
+  // readers, the weight multiply and the configuration response, take the
+  // data one cycle later under valid_delay[2] and weight_read_valid.
+  szd_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (valid_delay[1] | read_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   szd_sram_256x16 u_bpw (
     .clk        (clk),
-    .read_clk   (clk),
+    .read_clk   (read_clk),
     .enable     (sram_enable),
     .write      (sram_write),
     .addr       (sram_addr),
@@ -134,21 +172,42 @@ module szd_band_power (
   assign weight        = high_byte[2] ? sram_read_data[15:8] : sram_read_data[7:0];
   assign sum           = {1'b0, score} + {9'd0, product};
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[0]) begin
-      power <= energy_scaled[16] ? 16'hFFFF : energy_scaled[15:0];
-    end
-    if (valid_delay[2]) begin
-      product <= power * weight;
-    end
-    if (valid_delay[3]) begin
-      if (first_delay[3]) begin
-        score <= {8'd0, product};
-      end else if (sum[32]) begin
-        score <= 32'hFFFF_FFFF;
-      end else begin
-        score <= sum[31:0];
-      end
+  szd_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (valid_delay[0]),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+  );
+
+  szd_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (valid_delay[2]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  szd_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (valid_delay[3]),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge power_clk) begin
+    power <= energy_scaled[16] ? 16'hFFFF : energy_scaled[15:0];
+  end
+
+  always_ff @(posedge product_clk) begin
+    product <= power * weight;
+  end
+
+  always_ff @(posedge score_clk) begin
+    if (first_delay[3]) begin
+      score <= {8'd0, product};
+    end else if (sum[32]) begin
+      score <= 32'hFFFF_FFFF;
+    end else begin
+      score <= sum[31:0];
     end
   end
 

@@ -225,6 +225,7 @@ module szd_top (
   szd_band_power u_band_power (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .clear_active      (clear_active),
     .clear_addr        (clear_addr[7:0]),
     .result_valid      (result_valid),
