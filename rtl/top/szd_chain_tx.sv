@@ -8,6 +8,7 @@ module szd_chain_tx
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        phasor_valid,
   input  logic [15:0] phasor,
   input  logic [ 6:0] phasor_channel,
@@ -34,6 +35,10 @@ module szd_chain_tx
 
   localparam logic [1:0] LAST_BAND = 2'd3;
 
+  logic [ 2:0] collect_clk;
+  logic        score_clk;
+  logic        chain_clk;
+
   logic [47:0] collect;
   logic        phasors_done;
   logic        score_held;
@@ -54,15 +59,32 @@ module szd_chain_tx
   // other beat.
   assign send_phasor = phasor_valid & (phasor_band == LAST_BAND);
 
-  always_ff @(posedge clk) begin
-    for (int band = 0; band < LAST_BAND; band++) begin
-      if (phasor_valid & (phasor_band == 2'(band))) begin
-        collect[16 * band +: 16] <= phasor;
-      end
+  for (genvar band = 0; band < LAST_BAND; band++) begin : g_collect
+    logic [15:0] stored;
+
+    szd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phasor_valid & (phasor_band == 2'(band))),
+      .test_enable (scan_en),
+      .gated_clk   (collect_clk[band])
+    );
+
+    always_ff @(posedge collect_clk[band]) begin
+      stored <= phasor;
     end
-    if (score_valid) begin
-      power_score <= score;
-    end
+
+    assign collect[16 * band +: 16] = stored;
+  end
+
+  szd_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (score_valid),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
+    power_score <= score;
   end
 
   // ------------------------------------------------------------------------
@@ -115,28 +137,39 @@ module szd_chain_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chain_valid <= 1'b0;
-      chain_kind  <= '0;
-      chain_addr  <= '0;
-      chain_data  <= '0;
     end else begin
       chain_valid <= send_phasor | send_thresholds | send_end | send_config;
-      if (send_phasor) begin
-        chain_kind <= KIND_PHASOR;
-        chain_addr <= {frame[4:0], phasor_channel};
-        chain_data <= {phasor, collect};
-      end else if (thresholds_pending) begin
-        chain_kind <= KIND_THRESHOLDS;
-        chain_addr <= {11'd0, enable};
-        chain_data <= {thr_off, thr_on};
-      end else if (end_pending) begin
-        chain_kind <= KIND_FRAME_END;
-        chain_addr <= frame[11:0];
-        chain_data <= {18'd0, frame, power_score};
-      end else if (config_valid) begin
-        chain_kind <= config_kind;
-        chain_addr <= config_addr;
-        chain_data <= {17'd0, config_data};
-      end
+    end
+  end
+
+  szd_clock_gate u_chain_gate (
+    .clk         (clk),
+    .enable      (~rst_n | send_phasor | thresholds_pending | end_pending | config_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    if (!rst_n) begin
+      chain_kind <= '0;
+      chain_addr <= '0;
+      chain_data <= '0;
+    end else if (send_phasor) begin
+      chain_kind <= KIND_PHASOR;
+      chain_addr <= {frame[4:0], phasor_channel};
+      chain_data <= {phasor, collect};
+    end else if (thresholds_pending) begin
+      chain_kind <= KIND_THRESHOLDS;
+      chain_addr <= {11'd0, enable};
+      chain_data <= {thr_off, thr_on};
+    end else if (end_pending) begin
+      chain_kind <= KIND_FRAME_END;
+      chain_addr <= frame[11:0];
+      chain_data <= {18'd0, frame, power_score};
+    end else begin
+      chain_kind <= config_kind;
+      chain_addr <= config_addr;
+      chain_data <= {17'd0, config_data};
     end
   end
 

@@ -254,6 +254,7 @@ module szd_top (
   szd_chain_tx u_chain_tx (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .phasor_valid   (phasor_valid),
     .phasor         (phasor),
     .phasor_channel (phasor_channel),
