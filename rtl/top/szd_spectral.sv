@@ -34,6 +34,8 @@ module szd_spectral (
   localparam logic [2:0] LAST_PAIR  = 3'd7;
 
   logic        gated_clk;
+  logic        state0_clk;
+  logic        state1_clk;
   logic        phase;
   logic        pending;
   logic        active;
@@ -67,6 +69,8 @@ module szd_spectral (
   logic [15:0] sample_a;
   logic [15:0] sample_b;
 
+  logic        state0_access;
+  logic        state1_access;
   logic        state0_enable;
   logic        state0_write;
   logic [ 8:0] state0_addr;
@@ -179,39 +183,58 @@ module szd_spectral (
 
   // state0 reads in phase 1 and writes in phase 0, state1 the other way
   // round, so neither port is asked for twice in a cycle.
+  assign state0_access = clear_active | (~phase & issue) | (phase & valid_c);
+  assign state1_access = clear_active | (phase & valid_a) | (~phase & valid_c);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state0_enable <= 1'b0;
       state0_write  <= 1'b0;
-      state0_addr   <= '0;
       state1_enable <= 1'b0;
       state1_write  <= 1'b0;
-      state1_addr   <= '0;
     end else begin
-      state0_enable <= clear_active | (~phase & issue) | (phase & valid_c);
+      state0_enable <= state0_access;
       state0_write  <= clear_active | (phase & valid_c);
-      state1_enable <= clear_active | (phase & valid_a) | (~phase & valid_c);
+      state1_enable <= state1_access;
       state1_write  <= clear_active | (~phase & valid_c);
+    end
+  end
 
-      if (clear_active) begin
-        state0_addr <= clear_addr;
-      end else if (!phase) begin
-        if (issue) begin
-          state0_addr <= {issue_channel, issue_band};
-        end
-      end else if (valid_c) begin
-        state0_addr <= {channel_c, band_c};
-      end
+  szd_clock_gate u_state0_gate (
+    .clk         (clk),
+    .enable      (~rst_n | state0_access),
+    .test_enable (scan_en),
+    .gated_clk   (state0_clk)
+  );
 
-      if (clear_active) begin
-        state1_addr <= clear_addr;
-      end else if (phase) begin
-        if (valid_a) begin
-          state1_addr <= {channel_a, band_a};
-        end
-      end else if (valid_c) begin
-        state1_addr <= {channel_c, band_c};
-      end
+  szd_clock_gate u_state1_gate (
+    .clk         (clk),
+    .enable      (~rst_n | state1_access),
+    .test_enable (scan_en),
+    .gated_clk   (state1_clk)
+  );
+
+  always_ff @(posedge state0_clk) begin
+    if (!rst_n) begin
+      state0_addr <= '0;
+    end else if (clear_active) begin
+      state0_addr <= clear_addr;
+    end else if (!phase) begin
+      state0_addr <= {issue_channel, issue_band};
+    end else begin
+      state0_addr <= {channel_c, band_c};
+    end
+  end
+
+  always_ff @(posedge state1_clk) begin
+    if (!rst_n) begin
+      state1_addr <= '0;
+    end else if (clear_active) begin
+      state1_addr <= clear_addr;
+    end else if (phase) begin
+      state1_addr <= {channel_a, band_a};
+    end else begin
+      state1_addr <= {channel_c, band_c};
     end
   end
 
