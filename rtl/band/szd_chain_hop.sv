@@ -41,7 +41,6 @@ module szd_chain_hop
   logic        own_write;
   logic        own_read;
   logic        pass;
-  logic        west_clk;
   logic        east_clk;
 
   // ------------------------------------------------------------------------
@@ -72,16 +71,10 @@ module szd_chain_hop
     end
   end
 
-  // The beat registers load only with a beat or in reset, and every flag
-  // that reads them comes from that same beat.
-  szd_clock_gate u_west_gate (
-    .clk         (clk),
-    .enable      (~rst_n | chain_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (west_clk)
-  );
-
-  always_ff @(posedge west_clk) begin
+  // The beat registers stay on the free clock. A gate here would end the hop
+  // at its clock pin, which the tree clocks about 0.7 ns ahead of the
+  // upstream port registers.
+  always_ff @(posedge clk) begin
     west_kind <= chain_in_kind;
     beat_addr <= chain_in_addr;
     beat_data <= chain_in_data;
