@@ -32,7 +32,6 @@ module szd_scorer
 );
 
   logic                    gated_clk;
-  logic                    held_clk;
   logic                    out_clk;
 
   logic                    busy;
@@ -266,15 +265,13 @@ module szd_scorer
     end
   end
 
-  szd_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (score_in_valid & (~have_in | emit)),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_in <= score_in;
+  // The held score stays on the free clock. A gate here would end the hop
+  // at its clock pin, which the tree clocks about 0.7 ns ahead of the
+  // upstream port registers.
+  always_ff @(posedge clk) begin
+    if (score_in_valid & (~have_in | emit)) begin
+      held_in <= score_in;
+    end
   end
 
   always_ff @(posedge clk) begin
