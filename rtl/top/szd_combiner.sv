@@ -29,8 +29,6 @@ module szd_combiner
   localparam logic [3:0] SCORE_ENTRIES = 4'd4;
 
   logic        gated_clk;
-  logic        beat_clk;
-  logic        score_clk;
 
   logic        beat_valid;
   logic [ 2:0] beat_kind;
@@ -81,30 +79,10 @@ module szd_combiner
     end
   end
 
-  // Everything that reads the beat or the chained score is qualified by
-  // beat_valid or chained_valid, so these registers load only with their
-  // flag.
-  szd_clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (chain_valid & accept),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  szd_clock_gate u_score_gate (
-    .clk         (clk),
-    .enable      (score_valid & accept),
-    .test_enable (scan_en),
-    .gated_clk   (score_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
-    beat_kind   <= chain_kind;
-    beat_enable <= chain_enable;
-    beat_data   <= chain_data;
-  end
-
-  always_ff @(posedge score_clk) begin
+  always_ff @(posedge clk) begin
+    beat_kind     <= chain_kind;
+    beat_enable   <= chain_enable;
+    beat_data     <= chain_data;
     chained_score <= score;
   end
 
