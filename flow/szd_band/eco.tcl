@@ -14,7 +14,7 @@ read_corner_parasitics $results/routed.spef
 # ------------------------------------------------------------------------------
 
 set misses [dict create \
-  setup       [expr {[worst_slack -max -corner slow] < 0}] \
+  setup       [expr {[worst_slack -max -corner slow] < $eco_setup_margin}] \
   hold        [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast]) < $eco_hold_entry}] \
   slew        [sta::max_slew_violation_count] \
   capacitance [sta::max_capacitance_violation_count] \
@@ -54,7 +54,7 @@ set before [net_pins]
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Only new and resized cells move in legalization, so that the wires of

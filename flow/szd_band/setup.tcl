@@ -127,6 +127,11 @@ set antenna_margin 10
 set eco_hold_entry  0.105
 set eco_hold_margin 0.105
 
+# The routed wires can leave an output port path with far less setup than
+# the estimates gave (score_out at +0.018 ns on one layout), so the ECO
+# also repairs setup below 0.3 ns, the release's bar.
+set eco_setup_margin 0.3
+
 # Decap cells break rule M1.b of the kit's deck, so the rows take plain fill.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules  $kit_platform/rcx_patterns.rules
