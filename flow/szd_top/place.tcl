@@ -11,6 +11,16 @@ estimate_parasitics -placement
 # Sign-off wants a buffer at every port that switches, and repair leaves
 # ports whose nets are short without one.
 buffer_ports -inputs -outputs
+
+set scan_out_master [[ord::get_db] findMaster $scan_out_driver]
+foreach bterm [[block] getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster $scan_out_master
+    }
+  }
+}
 repair_design
 repair_timing -setup
 

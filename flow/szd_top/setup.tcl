@@ -96,6 +96,11 @@ set tm2_offset    6.0
 
 set place_density      0.62
 set scan_head_select   sg13g2_mux2_1
+
+# A delay cell drives each scan output, because in flat timing the ports'
+# budgets count from the mean arrival over the partitions' flops too, which
+# read the last chain flop's hold at scan_out[1] 0.084 ns on a plain buffer.
+set scan_out_driver    sg13g2_dlygate4sd1_1
 set margin_guide_width 60.0
 set margin_density     10
 set channel_pin_reach  20.0
@@ -105,11 +110,11 @@ set combiner_span      {100.0 900.0}
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 holds on clock nets too. The skew bound keeps
-# the top's part of the tree inside the 0.2 ns allowed between partition
-# clock pins, with room for routing.
+# The kit's fanout limit of 8 holds on clock nets too. The partition's own
+# spread, with its SRAM clock pins, reaches 0.47 ns, so the top's part of
+# the tree is held to 0.10 ns to keep the whole inside 0.6 ns.
 set cts_cluster_size 8
-set cts_max_skew     0.15
+set cts_max_skew     0.10
 set cts_setup_margin 0.3
 set cts_hold_margin  0.10
 
