@@ -288,3 +288,75 @@ run that covers it.
        does not hold.
      - Each release is named by its commit alone.
      - README, ``runs/release_1_0.rst``, ``runs/release_1_1.rst``
+
+5. Power change review
+======================
+
+The partition's power changes of release 1.2 were reviewed against the plan
+alone before they were built: bank enables for the banks that a group uses,
+a row register in four banks by slot, and clock gates on registers that load
+rarely. The review worked each case through the plan and judged none of the
+changes to alter the memory organization, the read order or the pipeline
+depth. Each finding is listed with its case, the fix and the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A proposed rule stopped the row register in a row's last group. A
+       bank is always read at its last entry, so in row 116 (columns 117
+       to 126, then column 127) slot 4 of the last group read slot 0's
+       phasor. 117 rows had 28 of 32 slots wrong.
+     - serious
+     - The rule was dropped. Every bank shifts on its own slots in every
+       group, which returns each slot's phasor 32 cycles later as before.
+     - the partition bench, which failed on every run with the rule in
+   * - P2
+     - The bank formula has no meaning while the SRAMs are cleared or
+       written.
+     - minor
+     - The formula selects banks for sweep reads only. Clearing and
+       phasor writes keep their own enables.
+     - the partition bench runs ``reset`` and ``config``
+   * - P3
+     - The chain hop's west registers are gated by a port's valid, so the
+       input budget ends at a clock gate, which is clocked ahead of its
+       registers. The hop's port registers now sit behind gates at both
+       ends.
+     - minor
+     - Confirmed: the flat clock figures read 0.709 to 0.761 ns of skew
+       between the port registers of the hops, with the gates' clock pins
+       as capture points. The chain hop's beat registers, the scorer's held
+       score and the top combiner's beat and score registers stay on the
+       free clock. The output registers, whose gates registers inside the
+       partition open, stay gated.
+     - ``make clock-figures`` (hop skew 0.237 ns at most after the fix)
+   * - P4
+     - Without reset in its enable, the west data register stays unknown
+       after reset until the first beat.
+     - minor
+     - None needed. The west registers stay on the free clock (P3).
+     - ``make sim-band-4state``
+   * - P5
+     - A pair-weight read register that loads one cycle after the access
+       would capture too early with the plan's fallback of a two-cycle
+       read.
+     - minor
+     - None. The fallback is not used, and the enable would move with
+       the read latency.
+     - the sign-off slack check on the 512x64 read path
+   * - P6
+     - The enables of the scorer's output score and of the pair-weight
+       write data were not stated.
+     - minor
+     - The output score loads for reset or a leaving score and holds
+       between scores as before. The write data loads for a write or the
+       clearing.
+     - the partition bench

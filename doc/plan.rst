@@ -58,9 +58,10 @@ Unit                    Function
 ======================  =====================================================
 chain hop               west and east registers (two cycles a beat), own
                         beats taken, read data inserted into idle slots
-history                 four 256x64 banks, masked writes, read registers
-sweep sequencer         rows, column groups and slots
-row register            the row channel's 32 phasors
+history                 four 256x64 banks, masked writes, read registers,
+                        a bank read only when the group uses its word
+sweep sequencer         rows, column groups, slots and the banks to read
+row register            the row channel's 32 phasors, in four banks by slot
 operand crossbar        16 phasors a cycle to the lanes
 lane (x ``LANES``)      complex product and 22-bit accumulation
 scorer                  squared magnitude, pair weight, local score, score
@@ -112,6 +113,15 @@ No bank is read twice in a cycle. The row channel and the ``LANES`` columns
 of a row's first group are ``LANES + 1`` consecutive channels, which lie in at
 most ``ceil((LANES + 4) / 4)`` consecutive channel groups. That is four for
 ``LANES`` up to 12, and four consecutive groups lie in four different banks.
+
+Only the banks that hold a used channel are read. The row channel is used in
+a row's first group only, and a row's last group may have fewer columns than
+``LANES``. At 10 lanes, 51 of the 871 groups read one bank, 51 two, 554 three
+and 215 four, so a sweep cycle reads 3.07 banks on average. A bank that is
+not read holds its last word at its output, which its read register takes
+again, and that word reaches no lane. The row register keeps slot ``s`` of a group in bank ``s mod 4``, whose
+eight entries shift only on that bank's slots, so a quarter of its flip-flops
+are clocked in a sweep cycle.
 
 3.2 Detection latency
 ---------------------
@@ -213,9 +223,18 @@ registers of the next it is at most 0.3 ns, which the partition's output
 hold budget covers (section 6.2).
 
 Clock gates use ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
-``scan_en``. The gated groups are each lane, the row register, the scorer and
-the history read registers in the partition, and the spectral datapath and
-combiner at the top.
+``scan_en``. In the partition the gated groups are each lane and its result,
+the scorer, the scorer's output score, the history read registers, each bank
+of the row register and its phase, each lane's column operand, the chain
+hop's output registers, and the pair-weight read, write data, buffer and
+queue registers. At the top they are the spectral datapath and the state
+SRAM addresses, the combiner's record stage, the configuration registers and
+counters, the receiver's beat and command registers, the band-power
+pipeline and its SRAM port, the chain transmitter and the reset count.
+Registers that a port loads directly (the chain hop's beat registers, the
+scorer's held score and the combiner's beat and score registers) stay on
+the free clock, because a gate there would end the hop at its clock pin,
+which the tree clocks about 0.7 ns ahead of the upstream port registers.
 
 5.3 Reset
 ---------
