@@ -54,6 +54,25 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
 13    corner extraction in        final     0.376   0.000   0.144  0         0    0.4952
       routed stages, ECO for
       hold below 0.08 ns
+14    bank enables, row register  final     n/a     n/a     0.100  0         0    0.4968
+      banks, hop, pair-weight,
+      scorer and column gates
+15    hold margin 0.12 ns in the  final     n/a     n/a     0.147  0         0    0.5007
+      tree and route (not taken)
+16    ECO hold margin 0.12 ns     final     n/a     n/a     n/a    0         0    0.5011
+      (not taken)
+17    no column-operand gates     final     0.249   n/a     n/a    0         0    0.5003
+      (not taken)
+18    ECO for hold below          final     0.406   0.000   n/a    0         0    0.4988
+      0.105 ns
+19    read registers on every     route     0.018   0.000   0.082  0         0    n/a
+      read cycle, row phase
+      gated, hop beat and held
+      score on the free clock
+20    ECO also for setup below    final     0.316   0.000   0.136  0         0    0.4984
+      0.3 ns
+21    tree built to 0.20 ns (not  final     n/a     n/a     n/a    0         0    n/a
+      taken)
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1, 3 and 4 were global routes with congestion allowed, made only to
@@ -64,6 +83,15 @@ its ECO stage repaired that. The table gives its figures after the ECO.
 Runs 1 to 12 are timed on the nominal extraction and run 13 on each
 corner's scaled extraction, which reads setup lower. Sign-off reads run 13
 at +0.466 ns setup and +0.144 ns hold.
+
+Runs 14 to 21 build the power changes of ``power_02_partition.rst`` and
+``power_03_release.rst``. Their build folders, but for run 20's, were lost
+when the machine stopped, and the figures marked n/a were not kept. Run 19
+is given at its route stage, whose layout equals that of run 20 before the
+ECO, and its ECO, which then ran only for negative slack, left setup where
+the route had. Run 21 closed the top at +0.290 ns and is described in
+``power_03_release.rst``. Sign-off reads run 18 at +0.549 ns setup and
++0.133 ns hold, and run 20 at +0.435 ns and +0.136 ns.
 
 2. Sign-off runs
 ================
@@ -96,6 +124,8 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
                             (release 1.1)
 ``rel_szd_band``    13      all, ``--release``          0.466   0.144   PASS
                             (release 1.1)
+``band_c1``         18      all                         0.549   0.133   FAIL
+``szd_band`` (10)   20      all, with ``--record``      0.435   0.136   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -131,6 +161,14 @@ Record                                 Runs
 ``flat_vs_signoff.rst``                flat timing against sign-off on the
                                        layouts of top runs 13 and 27
 ``release_1_1.rst``                    the runs that made release 1.1
+``power_01_baseline.rst``              release 1.1's power by group and
+                                       by unit
+``power_02_partition.rst``             partition runs 14 to 18, the bank
+                                       enables, row register banks and
+                                       clock gates
+``power_03_release.rst``               partition runs 19 to 21, top runs
+                                       28 to 32, the top's clock gates and
+                                       tree
 =====================================  ====================================
 
 4. Top runs
@@ -193,6 +231,16 @@ Run   Change                      Reached   WNS     TNS     Hold   Overflow  DRC
       clk pin
 26    scan head select            final     0.438   0.000   0.036  0         0    n/a
 27    ECO for hold below 0.08 ns  final     0.433   0.000   0.142  0         0    0.3736
+28    partition run 18 views,     final     0.187   n/a     n/a    0         0    n/a
+      release 1.1 top RTL
+29    top clock gates, combiner   final     n/a     n/a     n/a    0         0    n/a
+      gated (not taken)
+30    combiner on the free        final     n/a     n/a     n/a    0         0    n/a
+      clock, partition run 20
+      views
+31    top tree built to 0.10 ns   final     n/a     n/a     n/a    0         0    n/a
+32    delay cells drive the scan  final     0.408   0.000   0.136  0         0    0.3670
+      outputs
 ====  ==========================  ========  ======  ======  =====  ========  ===  ======
 
 Runs 1 and 2 used the partition's views from its placement, runs 3 to 8 its
@@ -202,6 +250,14 @@ except in run 17. Runs 14 to 19 are timed on the nominal extraction and
 runs 20 to 27 on each corner's scaled extraction. Runs 14 to 22 use
 partition run 11's layout with its views on the corners' parasitics. The
 areas marked n/a were not kept. Record: ``szd_top_04_west_strip.rst``.
+
+Runs 28 to 32 build the power changes of ``power_03_release.rst``. Their
+build folders, but for run 32's, were lost when the machine stopped, and
+the figures marked n/a were not kept. Run 29 read 0.601 ns of hop skew
+from ``u_band3`` to the top in the flat clock figures, run 30 0.631 ns of
+skew over every flop, and run 31 0.528 ns of skew but +0.084 ns of flat
+hold at ``scan_out[1]``. Run 32 reads +0.370 ns setup and +0.136 ns hold
+in flat timing.
 
 5. Top sign-off runs
 ====================
@@ -234,6 +290,7 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
                             (release 1.1)
 ``rel_szd_top``     27      all, ``--release``          0.486   0.138   PASS
                             (release 1.1)
+``szd_top`` (9)     32      all, with ``--record``      0.477   0.136   PASS
 ==================  ======  ==========================  ======  ======  ========
 
 Partition run 9 and top run 11 were built and signed off by one
@@ -280,3 +337,13 @@ checks on ``u_band0``'s scan inputs; both causes and fixes are given in
 commit ``97f61d3``, in which the project's own scripts passed once commit
 ``131d6c2`` had fixed the scan enable check. The timing runs were made
 with ``--only`` in work trees of their own.
+
+``band_c1`` was the partition's first whole run after the power changes of
+``power_02_partition.rst``, and failed only its record check, since power
+had moved from the recorded 61.661 mW. ``szd_band`` (10) and ``szd_top``
+(9) were one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit ``4f389da`` (32 minutes), which built partition run 20 and top
+run 32. Both passed every check and their power goals, and the project's
+own scripts passed in the same run (``szd_band_signoff_full_9.json``,
+``szd_top_signoff_full_10.json``). ``make handoff`` then built the package
+in that build and passed its manifest check (27 files).
