@@ -24,9 +24,9 @@ The hand-off package is written by ``make handoff`` from one build of both
 levels, after their sign-off. Every figure below is read from a report of
 the package (section 2), so a new build is described by copying the
 figures from its reports. The figures given here are those of the package
-that ``make signoff`` and then ``make handoff`` built on the layouts of
-commit ``97f61d3``, in which both levels passed sign-off. Those are the
-layouts of partition run 13 and top run 27 of the document "SZD layout and
+that ``make signoff`` and then ``make handoff`` built from a clean checkout
+of commit ``4f389da``, in which both levels passed sign-off. Those are the
+layouts of partition run 20 and top run 32 of the document "SZD layout and
 sign-off runs".
 
 2. Package
@@ -190,12 +190,12 @@ sign-off workload at 8.0 ns.
 ==========  ==========  ================  =======
 Level       Power       IR drop, worst    Limit
 ==========  ==========  ================  =======
-partition   61.66 mW    0.0741% (VDD)     1.0%
-top         260.03 mW   0.1521% (VDD)     1.5%
+partition   50.81 mW    0.0633% (VDD)     1.0%
+top         212.20 mW   0.1292% (VSS)     1.5%
 ==========  ==========  ================  =======
 
-The top's power counts each partition with the 61.66 mW of the
-partition's own run, so the top's own cells and SRAMs take 13.4 mW. Both
+The top's power counts each partition with the 50.81 mW of the
+partition's own run, so the top's own cells and SRAMs take 9.0 mW. Both
 drops are static, with the supply pins held ideal: the partition fed over
 its 18 TopMetal1 straps of each net, the top over its 21 TopMetal2 straps.
 An integrator's bumps or pads add their own drop.
@@ -216,11 +216,11 @@ and early at the fast one.
 ==============================  ======  ===============  ===============
 Figure                          Budget  Slow             Fast
 ==============================  ======  ===============  ===============
-branch to each partition pin    2.4     0.790 to 0.839   0.312 to 0.353
-partition pin to latest flop    2.7     1.464 to 1.465
-root to any flop                5.1     2.314
-skew over every flop            0.6     0.472            0.184
-skew between hop registers      0.3     0.180 at most    0.060 at most
+branch to each partition pin    2.4     1.083 to 1.115   0.388 to 0.438
+partition pin to latest flop    2.7     1.479 to 1.480
+root to any flop                5.1     2.594
+skew over every flop            0.6     0.528            0.234
+skew between hop registers      0.3     0.237 at most    0.084 at most
 ==============================  ======  ===============  ===============
 
 The top's tree reaches each partition pin early by the longest tree path of
@@ -287,23 +287,23 @@ their first cell inside the partition and outputs at their driver.
 =================  ============================  ======  ======  ========  ======
 Pins               Hop                           Latest  Budget  Earliest  Budget
 =================  ============================  ======  ======  ========  ======
-``u_band0`` west   top > ``u_band0``             2.042   5.000   0.113     0.000
-``u_band0`` east   ``u_band0`` > ``u_band1``     2.266   2.750   0.596     0.350
-``u_band1`` west   ``u_band0`` > ``u_band1``     2.300   5.000   0.638     0.000
-``u_band1`` east   ``u_band1`` > ``u_band2``     2.267   2.750   0.595     0.350
-``u_band2`` west   ``u_band1`` > ``u_band2``     2.219   5.000   0.589     0.000
-``u_band2`` east   ``u_band2`` > ``u_band3``     2.267   2.750   0.596     0.350
-``u_band3`` west   ``u_band2`` > ``u_band3``     2.282   5.000   0.592     0.000
-``u_band3`` east   ``u_band3`` > combiner        2.472   2.750   0.639     0.350
+``u_band0`` west   top > ``u_band0``             0.486   5.000   0.093     0.000
+``u_band0`` east   ``u_band0`` > ``u_band1``     2.317   2.750   0.613     0.350
+``u_band1`` west   ``u_band0`` > ``u_band1``     2.318   5.000   0.632     0.000
+``u_band1`` east   ``u_band1`` > ``u_band2``     2.316   2.750   0.613     0.350
+``u_band2`` west   ``u_band1`` > ``u_band2``     2.337   5.000   0.645     0.000
+``u_band2`` east   ``u_band2`` > ``u_band3``     2.316   2.750   0.613     0.350
+``u_band3`` west   ``u_band2`` > ``u_band3``     2.286   5.000   0.575     0.000
+``u_band3`` east   ``u_band3`` > combiner        2.556   2.750   0.614     0.350
 =================  ============================  ======  ======  ========  ======
 
 Every side of every hop keeps its budget in both modes, the outputs with at
-least 0.278 ns of setup and 0.245 ns of hold margin in ``func``. In
+least 0.194 ns of setup and 0.263 ns of hold margin in ``func``. In
 ``shift`` the scan inputs of ``u_band0``, which a top flip-flop drives
-(section 8), arrive at most 2.338 ns after the clock against their 12.0 ns
+(section 8), arrive at most 1.539 ns after the clock against their 12.0 ns
 budget. The flat timing of the whole design, both levels at each corner's
-parasitics, passes with setup +0.433 ns at the slow corner and hold
-+0.119 ns at the fast one in ``func``.
+parasitics, passes with setup +0.370 ns at the slow corner and hold
++0.136 ns at the fast one in ``func``.
 
 6.4 Partition model against flat timing
 ---------------------------------------
@@ -316,18 +316,20 @@ corner and hold at the fast one. Both read each corner's parasitics.
 ============================  ===========  ============  ==========  ===========
 Hop                           Setup, flat  Setup, model  Hold, flat  Hold, model
 ============================  ===========  ============  ==========  ===========
-top > ``u_band0``             4.331        4.334         0.280       0.278
-``u_band0`` > ``u_band1``     3.731        3.729         0.801       0.800
-``u_band1`` > ``u_band2``     3.787        3.785         0.741       0.741
-``u_band2`` > ``u_band3``     3.745        3.744         0.752       0.751
-``u_band3`` > combiner        4.668        4.662         0.650       0.652
+top > ``u_band0``             5.707        5.603         0.239       0.231
+``u_band0`` > ``u_band1``     3.710        3.705         0.757       0.756
+``u_band1`` > ``u_band2``     3.670        3.666         0.762       0.761
+``u_band2`` > ``u_band3``     3.719        3.715         0.688       0.687
+``u_band3`` > combiner        4.333        4.317         0.631       0.638
 ============================  ===========  ============  ==========  ===========
 
-The models read at most 0.003 ns more slack than flat timing on any hop,
-check or corner in ``func`` (setup at both corners on the hop into
-``u_band0``), and at most 0.002 ns more of hold, so the top can be timed
-through them without a margin of its own. In ``shift`` the largest
-difference is 0.006 ns less slack through the model.
+The models read no more setup slack than flat timing on any hop in
+``func``, and at most 0.009 ns more of hold (on the hop into the combiner,
+whose hold slack is 0.631 ns or more), so the top can be timed through
+them without a margin of its own. The largest difference is 0.104 ns less
+setup slack through the model on the hop into ``u_band0``. In ``shift``
+the models read at most 0.010 ns more setup slack, on the same hop, whose
+setup slack is 36.690 ns.
 
 7. Reset
 ========
@@ -339,7 +341,7 @@ later, and every level then clears its SRAMs in 512 cycles. The top holds
 its clearing and 8 more cycles have passed, and no port accepts a transfer
 while the logic behind it is in reset or clearing. The rules are given in
 the SZD interface specification, section 1.9. At the partition pins
-``rst_n`` arrives at most 2.117 ns after the clock, against its budget of
+``rst_n`` arrives at most 2.088 ns after the clock, against its budget of
 4.0 ns.
 
 8. Scan
@@ -360,10 +362,10 @@ including the head.
 =====  ==============  =============  =====
 Chain  Each partition  Top's flops    Total
 =====  ==============  =============  =====
-0      992             550            4,518
+0      993             550            4,522
 1      993             550            4,522
 2      993             550            4,522
-3      993             550            4,522
+3      994             550            4,526
 =====  ==============  =============  =====
 
 No chain inverts its data. The shift and capture protocol, with the cycles
@@ -446,13 +448,18 @@ run is named. The project's list of open items carries each of them.
 Item                               Figure and cause
 =================================  ===========================================
 flat timing against sign-off       Flat timing reads the top's worst setup
-                                   (``u_spectral.u_datapath.imag_high[24]``)
-                                   at +0.433 ns where sign-off reads
-                                   +0.486 ns. The router's extractor, whose
-                                   parasitics the package holds, gives 1.9%
-                                   more capacitance than sign-off's on the
-                                   same rules. Resistance agrees within
-                                   0.6%. Sign-off is the reference.
+                                   (``det_ready`` to
+                                   ``u_combiner.g_entry[6].stored[4]``) at
+                                   +0.370 ns where sign-off reads
+                                   +0.477 ns. Flat timing launches the input
+                                   0.113 ns later, from the mean clock
+                                   arrival over every flop with the
+                                   partitions'. The router's extractor,
+                                   whose parasitics the package holds,
+                                   gives 1.9% more capacitance than
+                                   sign-off's on the same rules, which
+                                   slows the path by 0.034 ns. Sign-off is
+                                   the reference.
 views older than the layout        A target that rebuilds a level's final
                                    stage alone, such as ``make flat-timing``,
                                    leaves the views of the earlier layout.
@@ -468,7 +475,7 @@ mean clock arrival in the SDC      The SDC files of both levels need
                                    over five periods, because it changes
                                    only between shift cycles. Sign-off holds
                                    it by case analysis in both modes.
-partial proofs in sign-off         Sign-off's RTL check rests 594 of 13,426
+partial proofs in sign-off         Sign-off's RTL check rests 594 of 13,432
                                    compare points of the partition (lane
                                    products) and 129 of 7,796 of the top
                                    (band power) on 64 random runs of 20,000
@@ -476,12 +483,13 @@ partial proofs in sign-off         Sign-off's RTL check rests 594 of 13,426
                                    run proves both final netlists equal to
                                    the RTL, with the top's glitch rule off.
 surviving mutants                  Sign-off catches 29 of 30 mutants in the
-                                   partition and 28 of 30 in the top. Three
-                                   survivors only hold a clock gate open;
-                                   the benches' clock-gate checks catch them
-                                   (``make mutants-rtl``), which sign-off's
-                                   bench does not run. ``u_combiner.alarm``
-                                   inverted survives because every score
+                                   partition and 28 of 30 in the top. The
+                                   three survivors hold a clock gate open,
+                                   and the benches' clock-gate checks catch
+                                   them (``make mutants-rtl``), which
+                                   sign-off's bench does not run.
+                                   ``u_combiner.alarm`` inverted survived
+                                   release 1.1's draw because every score
                                    reaches the combiner on one cycle parity
                                    after reset, which 27 of 27 scores in
                                    five runs showed and no proof does.

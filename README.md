@@ -62,11 +62,10 @@ flat timing and sign-off, and the thin hold margins.
 ## Targets and results
 
 The table gives every target of the specification with its measured figure.
-All figures come from one `make signoff SIGNOFF_FLAGS=--record` run on the
-layouts of commit `97f61d3` (partition run 13 and top run 27 of
-`runs/README.rst`), with the project's own scripts rerun in the same build
-after commit `131d6c2` fixed the scan enable check, and `make handoff`
-in that build. Timing is at the slow corner (1.08 V, 125 C) for setup and
+All figures come from one `make signoff SIGNOFF_FLAGS=--record` run from a
+clean checkout of commit `4f389da` (partition run 20 and top run 32 of
+`runs/README.rst`), with the project's own scripts in the same run and
+`make handoff` in that build. Timing is at the slow corner (1.08 V, 125 C) for setup and
 the fast corner for hold, with 5% derates, 0.25 ns setup and 0.05 ns hold
 uncertainty, and extracted parasitics, scaled by 1.12 and 0.88 for the
 corners.
@@ -74,38 +73,41 @@ corners.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 8.0 ns (`func`), 40.0 ns (`shift`) | met in both modes | sign-off |
-| Partition setup WNS, func / shift | >= 0 | +0.466 / +24.892 ns | sign-off |
-| Partition hold WNS, func / shift | >= 0 | +0.144 / +0.144 ns | sign-off |
-| Top setup WNS, func / shift | >= 0 | +0.486 / +24.238 ns | sign-off |
-| Top hold WNS, func / shift | >= 0 | +0.138 / +0.138 ns | sign-off |
+| Partition setup WNS, func / shift | >= 0 | +0.435 / +24.722 ns | sign-off |
+| Partition hold WNS, func / shift | >= 0 | +0.136 / +0.136 ns | sign-off |
+| Top setup WNS, func / shift | >= 0 | +0.477 / +24.477 ns | sign-off |
+| Top hold WNS, func / shift | >= 0 | +0.136 / +0.136 ns | sign-off |
 | TNS, every mode and corner | 0 | 0 at both levels and flat | sign-off, `make flat-timing` |
-| Flat setup WNS, slow / fast | >= 0 | +0.433 / +2.527 ns | `make flat-timing` |
-| Flat hold WNS, slow / fast | >= 0 | +0.379 / +0.119 ns | `make flat-timing` |
-| Partition hops, setup slow / hold fast (worst) | >= 0 | +3.731 / +0.280 ns | `make flat-timing` |
+| Flat setup WNS, slow / fast | >= 0 | +0.370 / +2.425 ns | `make flat-timing` |
+| Flat hold WNS, slow / fast | >= 0 | +0.362 / +0.136 ns | `make flat-timing` |
+| Partition hops, setup slow / hold fast (worst) | >= 0 | +3.670 / +0.239 ns | `make flat-timing` |
 | Partition port budgets against flat timing | every side | all kept in `func` and `shift` | `make handoff` |
-| Insertion delay inside a partition | <= 2.7 ns | 1.464 to 1.465 ns | `make clock-figures` |
-| Insertion delay, root to any flop | <= 5.1 ns | 2.314 ns | `make clock-figures` |
-| Skew over every flop | <= 0.6 ns | 0.472 ns (slow), 0.184 ns (fast) | `make clock-figures` |
-| Skew between port registers of a hop | <= 0.3 ns | 0.180 ns at most | `make clock-figures` |
-| `scan_en` over five shift periods | >= 0 | +27.391 ns (top), +29.166 ns (partition) | `make scan-enable-arrival` |
+| Insertion delay inside a partition | <= 2.7 ns | 1.479 to 1.480 ns | `make clock-figures` |
+| Insertion delay, root to any flop | <= 5.1 ns | 2.594 ns | `make clock-figures` |
+| Skew over every flop | <= 0.6 ns | 0.528 ns (slow), 0.234 ns (fast) | `make clock-figures` |
+| Skew between port registers of a hop | <= 0.3 ns | 0.237 ns at most | `make clock-figures` |
+| `scan_en` over five shift periods | >= 0 | +26.234 ns (top), +28.478 ns (partition) | `make scan-enable-arrival` |
 | Chain and score hop, west to east pins | <= 3 cycles | 2 cycles, every beat | partition bench |
 | Score add | 1 cycle | 1 cycle | partition bench |
 | Detection latency, `LANES` = 3 / 10 (built) | <= 95,000 cycles | 88,120 / 27,928 | `make sim-top-lanes`, sign-off bench |
 | Sweep length, `LANES` = 3 / 10 | 32 G(L) + pipeline | 88,078 / 27,886 cycles | `make sim-band-lanes` |
-| Partition placed cell area | <= 0.50 mm2 | 0.4952 mm2 | sign-off |
-| Partition utilization (plan's definition) | 62% | 62.4% | flow report, floorplan check |
+| Partition placed cell area | <= 0.50 mm2 | 0.4984 mm2 | sign-off |
+| Partition utilization (plan's definition) | 62% | 62.8% | flow report, floorplan check |
 | Partition outline, aspect | about 1.6, goal <= 1,340,000 um2 | 916.8 x 1,459.08 um, 1.59, 1,337,685 um2 | sign-off goal |
 | Top outline | 3:1, under 7 mm2 | 4,513.4 x 1,504.4 um, 3.00, 6.790 mm2 | sign-off goal |
 | Channels between partitions | <= 30 um | 29.76 um | `make check-floorplan-szd_top` |
-| Static IR drop, partition / top | 1.0% / 1.5% | 0.074% / 0.152% | sign-off |
-| Power at 125 MHz, typical, sign-off workload | none | 61.66 mW a partition, 260.03 mW in all | sign-off |
+| Static IR drop, partition / top | 1.0% / 1.5% | 0.063% / 0.129% | sign-off |
+| Partition power at 125 MHz, typical, sign-off workload | goal <= 52.4 mW (15% below release 1.1's 61.66 mW) | 50.81 mW (-17.6%), partition run 20 | sign-off goal |
+| Whole design's power, same run | goal <= 221.0 mW (15% below 260.03 mW) | 212.20 mW (-18.4%), top run 32 | sign-off goal |
+| Partition workload energy | falls at least as far as power | 388,491 nJ, from 471,436 nJ (-17.6%), partition run 20 | sign-off |
+| Whole design's workload energy | falls at least as far as power | 1,751,943 nJ, from 2,146,766 nJ (-18.4%), top run 32 | sign-off |
 | DRC, LVS, antennas, router markers | clean | clean at both levels | sign-off |
-| Cells, partition | about 29,000 | 24,234 synthesized, 29,041 placed | sign-off |
-| Cells, top's own | about 22,000 | 22,228 synthesized, 27,185 placed | sign-off |
-| Coverage, lines / branches | >= 90% | partition 100 / 100%, top 100 / 98.9% | sign-off |
-| Mutants, all / control | 26 of 30, 14 of 20 | partition 29 / 20, top 28 / 19 | sign-off |
+| Cells, partition | about 29,000 | 24,142 synthesized, 29,323 placed | sign-off |
+| Cells, top's own | about 22,000 | 20,694 synthesized, 25,574 placed | sign-off |
+| Coverage, lines / branches | >= 90% | partition 100 / 100%, top 100 / 99.1% | sign-off |
+| Mutants, all / control | 26 of 30, 14 of 20 | partition 29 / 20, top 28 / 20 | sign-off |
 | Equivalence of the last netlist | proved | proved at both levels | `make equiv-band equiv-top` |
-| Scan shift through every chain | 4 chains | 992 to 993 flops (partition), 4,518 to 4,522 (top) | `make scan-band scan-top` |
+| Scan shift through every chain | 4 chains | 993 to 994 flops (partition), 4,522 to 4,526 (top) | `make scan-band scan-top` |
 | No control output unknown after reset | none | none at either level | `make sim-top-4state sim-band-4state` |
 
 ## Using the repository
@@ -142,7 +144,11 @@ IHP SG13G2 PDK in `$PDK_ROOT` and the tools named in `tools/README.rst`.
 ## Status
 
 RTL freeze was declared at commit `ce526c0`. Later RTL changes need a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. The clock gates and SRAM
+enables that lower active power each give their line of the power report
+(`runs/power_01_baseline.rst` to `runs/power_03_release.rst`), and the
+changes of memory use were reviewed against the plan first
+(`doc/design_review.rst`, section 5).
 
 The port budget of the partition was reworked once from flat timing (outputs
 hold 0.3 ns instead of 0.6 ns), with the figures before and after in
@@ -151,7 +157,7 @@ and `signoff/pending` lists them under the keys given.
 
 | Item | Reason |
 |---|---|
-| Flat timing against sign-off (`flat_vs_signoff`) | flat timing reads the top's worst setup at +0.433 ns where sign-off reads +0.486 ns, on the same endpoint, because the router's extractor gives 1.9% more capacitance than sign-off's on the same rules (`runs/flat_vs_signoff.rst`). Sign-off is the reference. |
-| Sign-off's mutant survivors (`mutant_alarm_inverted`, `mutant_clock_gates`) | `u_combiner.alarm` inverted toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches them with the clock-gate checks. |
+| Flat timing against sign-off (`flat_vs_signoff`) | flat timing reads the top's worst setup at +0.370 ns where sign-off reads +0.477 ns, on the same path from `det_ready`. Flat timing launches the input 0.113 ns later, from the mean clock arrival over every flop with the partitions', and its data path is 0.034 ns slower, because the router's extractor gives 1.9% more capacitance than sign-off's on the same rules (`runs/flat_vs_signoff.rst`). Sign-off is the reference. |
+| Sign-off's mutant survivors (`mutant_alarm_inverted`, `mutant_clock_gates`) | `u_combiner.alarm` inverted, which survived release 1.1's draw, toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors of release 1.2's draw (`u_history.g_read_gate[2]` in the partition, `u_band1`'s lane 6 gate and row register gate at the top) stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches all three with the clock-gate checks. |
 | Flow-only exception (`scan_en_exception`) | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
 | Partial proofs (`rtl_partial_proofs`) | sign-off's RTL check rests 594 of 13,426 compare points of the partition and 129 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists, and leaves the top's glitch rule off (`tools/README.rst`). |
