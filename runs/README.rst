@@ -126,6 +126,10 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
                             (release 1.1)
 ``band_c1``         18      all                         0.549   0.133   FAIL
 ``szd_band`` (10)   20      all, with ``--record``      0.435   0.136   PASS
+``szd_band`` (11)   20      all, with ``--record``      0.435   0.136   PASS
+                            (release 1.2)
+``rel_szd_band``    20      all, ``--release``          0.435   0.136   PASS
+                            (release 1.2)
 ==================  ======  ==========================  ======  ======  ========
 
 The recorded run failed only its record check, because the pending row that
@@ -169,6 +173,7 @@ Record                                 Runs
 ``power_03_release.rst``               partition runs 19 to 21, top runs
                                        28 to 32, the top's clock gates and
                                        tree
+``release_1_2.rst``                    the runs that made release 1.2
 =====================================  ====================================
 
 4. Top runs
@@ -291,6 +296,10 @@ Sign-off run        Layout  Checks                      Setup   Hold    Verdict
 ``rel_szd_top``     27      all, ``--release``          0.486   0.138   PASS
                             (release 1.1)
 ``szd_top`` (9)     32      all, with ``--record``      0.477   0.136   PASS
+``szd_top`` (10)    32      all, with ``--record``      0.477   0.136   PASS
+                            (release 1.2)
+``rel_szd_top``     32      all, ``--release``          0.477   0.136   PASS
+                            (release 1.2)
 ==================  ======  ==========================  ======  ======  ========
 
 Partition run 9 and top run 11 were built and signed off by one
@@ -319,7 +328,11 @@ Runs ``szd_band`` (6), ``szd_top`` (5), ``rel_szd_band`` and ``rel_szd_top``
 made release 1.0 from a clean checkout of commit ``61c1101``; their record
 is ``release_1_0.rst``. Runs ``szd_band`` (9), ``szd_top`` (8) and the
 second ``rel_szd_band`` and ``rel_szd_top`` made release 1.1 from a clean
-checkout of commit ``3291dc9``; their record is ``release_1_1.rst``.
+checkout of commit ``3291dc9``; their record is ``release_1_1.rst``. Runs
+``szd_band`` (11), ``szd_top`` (10) and the third ``rel_szd_band`` and
+``rel_szd_top`` made release 1.2 from a clean checkout of commit
+``09c254b``, which rebuilt partition run 20 and top run 32 unchanged; their
+record is ``release_1_2.rst``.
 
 The run on layout 10, after the scan segment moved behind the partitions
 and the partition's own run passed, passed all 30 checks

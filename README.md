@@ -9,11 +9,58 @@ spectral unit, configuration, combiner), with 23 SRAMs in all.
 
 ![Top level with its four partitions](doc/szd_top_layout.png)
 
-The design is signed off: one `make signoff` run from a clean checkout gave
-SIGNOFF PASS at both levels, and the project's own scripts passed. No
+The design is signed off as release 1.2: one `make signoff` run from a
+clean checkout gave SIGNOFF PASS at both levels, with the power goals, and
+the project's own scripts passed. No
 sign-off item is open; `signoff/pending` lists the project's own open items
 and weaknesses, which are also given under Status. The hand-off package and
 its notes (`doc/handoff.rst`) are built by `make handoff`.
+
+## Release 1.2
+
+Release 1.2 is commit `09c254b`. It lowers active power on the sign-off
+workload by clock gates on registers that load rarely, SRAM enables only
+for the history banks that hold a used channel, row register banks by slot
+and operand gates on lanes without a pair, and keeps function, timing and
+outlines. The testbench, the reference model and the interface
+specification are unchanged.
+
+From one clean checkout of `09c254b`, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt both levels and gave SIGNOFF PASS at both, with the power goals and
+every own script passing (2,270 s), and left `runs/signoff.csv` as
+committed; `make handoff` built the package and its manifest check passed
+(27 files); and `signoff run signoff/szd_band.toml --release` and
+`signoff run signoff/szd_top.toml --release`, each with its own `--out`,
+gave SIGNOFF PASS against `runs/signoff.csv` in 570 s and 646 s. The record
+is `runs/release_1_2.rst`, with the excerpts
+`runs/szd_band_signoff_release_1_2.json`,
+`runs/szd_top_signoff_release_1_2.json`,
+`runs/szd_band_signoff_full_10.json` and `runs/szd_top_signoff_full_11.json`.
+Its figures equal those in the table below in every digit given.
+
+| Figure | Release 1.1 | Release 1.2 | Goal or limit |
+|---|---|---|---|
+| Partition power, typical, sign-off workload | 61.66 mW | 50.81 mW (-17.6%) | <= 52.4 mW |
+| Whole design's power | 260.03 mW | 212.20 mW (-18.4%) | <= 221.0 mW |
+| Workload energy, partition / whole design | 471,436 / 2,146,766 nJ | 388,491 / 1,751,943 nJ | falls as far as power |
+| Setup WNS, partition / top / flat | +0.466 / +0.486 / +0.433 ns | +0.435 / +0.477 / +0.370 ns | >= +0.3 ns |
+| Hold WNS, partition / top / flat | +0.144 / +0.138 / +0.119 ns | +0.136 / +0.136 / +0.136 ns | >= +0.1 ns |
+| Partition placed cell area | 0.4952 mm2 | 0.4984 mm2 | <= 0.50 mm2 |
+
+Closed: both power goals, with the breakdown by group and by unit before
+and after (`runs/power_01_baseline.rst` to `runs/power_03_release.rst`);
+every timing margin, clock figure, outline, area and IR limit of release
+1.1 kept; a directed mutant for each clock-gate survivor of sign-off's
+draw. Open: no sign-off item; the project's own items are in
+`signoff/pending` and under Status. No row is a 'tool:' row. Cell sizes
+on paths with slack and a leaner clock tree were not tried.
+
+To reproduce the release, from a clean checkout of `09c254b` with
+`build/` linked to an empty folder:
+
+    make signoff SIGNOFF_FLAGS=--record && make handoff && make handoff-check
+    signoff run signoff/szd_band.toml -j 8 --release --out build/so/rel_szd_band
+    signoff run signoff/szd_top.toml -j 8 --release --out build/so/rel_szd_top
 
 ## Release 1.1
 
@@ -65,7 +112,8 @@ The table gives every target of the specification with its measured figure.
 All figures come from one `make signoff SIGNOFF_FLAGS=--record` run from a
 clean checkout of commit `4f389da` (partition run 20 and top run 32 of
 `runs/README.rst`), with the project's own scripts in the same run and
-`make handoff` in that build. Timing is at the slow corner (1.08 V, 125 C) for setup and
+`make handoff` in that build. The release 1.2 run of commit `09c254b`
+rebuilt the same layouts and gave the same figures. Timing is at the slow corner (1.08 V, 125 C) for setup and
 the fast corner for hold, with 5% derates, 0.25 ns setup and 0.05 ns hold
 uncertainty, and extracted parasitics, scaled by 1.12 and 0.88 for the
 corners.
