@@ -360,3 +360,266 @@ it.
        between scores as before. The write data loads for a write or the
        clearing.
      - the partition bench
+
+6. Onset change review
+======================
+
+The onset persistence of release 1.3 was reviewed as proposed, before it was
+built: an ``ONSET`` register and a run ``R`` at the top, ``ONSET`` carried in
+bits [4:1] of the thresholds beat through the unchanged partitions, and the
+whole built as a functional ECO on release 1.2's routed top. It was read
+against the plan and the interface specification (sections 1.3, 1.5 to 1.10
+and 2.2) alone. The cases worked were the ``ONSET`` bits through the four
+partitions, a configuration write between a frame's last sample beat and its
+thresholds beat, ``ONSET`` raised, lowered and set to 0 in a run, reset in a
+run and before a chained score, new flip-flops off a scan chain or the clock
+tree, the frozen check's except patterns, ``R`` at 15, ``CTRL.enable`` at 0,
+``ONSET`` 1 against release 1.2, the hysteresis with the alarm low, and the
+timing and hold of the new paths. Each finding is listed with its case, the
+fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Bits [4:1] of a thresholds beat through the four partitions. Section
+       2.2 passes every beat other than a partition's own configuration
+       beats on unchanged, two cycles a hop. Configuration beats are taken
+       by kind and band field, and all four bands take theirs before the
+       combiner. Bits [11:10] of a thresholds beat stay 0 in both designs,
+       so ``ONSET`` touches no band field. A partition in reset or clearing
+       drops a whole beat, and only within 4 cycles of a top reset, while the
+       combiner ignores its outputs. Read-data beats (kind 4, address 0) go
+       in idle slots only and cannot displace a thresholds beat.
+     - none
+     - None needed: the specification guarantees the bits. The combiner
+       loads its frame ``ONSET`` on kind 5 only, beside ``THR_ON``; the same
+       bits of a frame-end beat hold F[4:1].
+     - top bench run ``onset_three`` through the partitions' RTL, with
+       release 1.2's equivalence proof of the partition netlist
+   * - O2
+     - The planned values 0, 1, 3 and 15 never set ``ONSET`` bits 3 and 2
+       unequal, so a swap of address bits [4] and [3] anywhere from
+       ``szd_chain_tx`` to the combiner, the new wiring of ``u_band3``'s
+       ``chain_out_addr[4:1]`` included, passes every run: 0011 and 1111
+       read the same swapped.
+     - minor
+     - ``onset_limits`` adds ``ONSET`` 4 (0100). Swapped it reads 8, and the
+       alarm rises on the eighth frame instead of the fourth.
+     - top bench run ``onset_limits``
+   * - O3
+     - A configuration write between a frame's last sample beat and its
+       thresholds beat. The chain transmitter builds the thresholds beat
+       from the live registers about 60 cycles after the last sample beat
+       (plan 3.2). The write header waits with ``acq_ready`` low (section
+       1.3) until the frame's frame-end beat, which follows the thresholds
+       beat, has been sent, so the beat carries the old ``ONSET`` as it
+       carries the old ``THR_ON``. A write during the sweep lands after the
+       combiner has loaded the frame's ``ONSET``, and the next frame's
+       thresholds beat cannot come before frame-done.
+     - none
+     - None needed. ``ONSET`` follows the rule that ``THR_ON`` follows.
+     - top bench runs ``onset_write_last`` and ``ordering``
+   * - O4
+     - "In force when its last sample beat was accepted" is ambiguous for a
+       write whose last data beat directly precedes the last sample beat
+       and which is applied after that sample beat is accepted: by the
+       wording the frame takes the old value, by stream order and by how
+       the thresholds beat is built the new one. ``THR_ON``, ``THR_OFF`` and
+       ``CTRL.enable`` share the wording.
+     - minor
+     - Sections 1.5, 1.8 and 1.10 read: "a frame uses the value of the last
+       write to the register that precedes the frame's last sample beat in
+       the stream, or the reset value". ``onset_write_last`` adds a write
+       directly before the last sample beat.
+     - top bench run ``onset_write_last``
+   * - O5
+     - ``ONSET`` changed in a run. At ``ONSET`` 5 after three frames at or
+       above ``THR_ON``, ``R`` = 3. Raised to 7, the alarm rises on the
+       seventh frame of the run. Lowered to 5 (``R + 2``), the next frame
+       gives ``R`` = 4 and the one after raises; to 4 (``R + 1``), 2 or 0
+       (acts as 1), the next frame raises if it reaches ``THR_ON``, else
+       ``R`` = 0. ``R`` takes ``R + 1`` only if ``R + 1 < max(ONSET, 1)
+       <= 15``, so ``R <= 14`` after any change. Section 1.8 says "at or
+       below ``R + 1``", the bullet in 1.10 "below ``R + 1``" and the
+       planned run "below ``R``", which leaves out the boundary.
+     - minor
+     - 1.10 reads "Lowering ``ONSET`` to ``R + 1`` or below". ``onset_lowered``
+       lowers to ``R + 2``, ``R + 1``, a value below ``R`` and 0, each with
+       the next frame once at or above ``THR_ON`` and once below it.
+     - top bench run ``onset_lowered``
+   * - O6
+     - Reset in a run. ``R``, the alarm and ``ONSET`` restart at 0, 0 and 1,
+       and at ``ONSET`` 1 ``R`` cannot be seen: ``R + 1 >= 1`` always, and
+       ``R' = R + 1`` needs ``R + 1 < 1``, so ``R'`` = 0 every frame. A run
+       that leaves ``ONSET`` at 1 after the reset passes with ``R`` not
+       reset. Rewritten to 3 with a stale ``R`` of 2, the first frame
+       reaching ``THR_ON`` raises (2 + 1 >= 3), not the third. A reset
+       between the thresholds beat and the chained score is safe: the
+       combiner ignores the partitions until clearing ends and the next
+       thresholds beat reloads the frame ``ONSET``, but that register has
+       no stated reset although section 1.9 resets every top register.
+     - minor
+     - ``onset_reset`` writes ``ONSET`` 3 in the first cycle after clearing
+       ends and expects the alarm on the third frame after reset. The frame
+       ``ONSET`` register resets to 1 with ``THR_ON``'s frame register.
+     - top bench run ``onset_reset``, the four-state simulation
+   * - O7
+     - The ECO joins each new flop to "the clock net of its neighbours",
+       chosen by position, not by the patched netlist. The proposal puts
+       ``ONSET`` on the free clock, but its neighbours' "configuration clock
+       net" is gated (plan 5.2): on a gate whose enable decodes release
+       1.2's mapped addresses, ``ONSET`` never loads a write and stays 1, so
+       the alarm rises on the first frame at ``ONSET`` 3. The frame
+       ``ONSET`` hung on the free clock loads on every beat and holds the
+       address of the last one, a frame-end beat's F[4:1] (frame 6 gives
+       3) or a read-data beat's 0. The frozen check excepts new sinks on
+       any net, an equivalence proof with ideal clock pins sees equal
+       next-state functions, and the bench runs on RTL, so none of them
+       need catch it.
+     - serious
+     - Each new flop joins the net that the patched netlist gives it:
+       ``ONSET`` and ``R`` a free-clock leaf, the east register the beat
+       registers' free-clock leaves (plan 5.2), the frame ``ONSET``
+       ``THR_ON``'s gate. The except entries name flop and net. If
+       ``ONSET`` is gated after all, the gate's enable is a changed cone.
+     - the sign-off frozen check, the equivalence proof of the ECO netlist
+       with clock-gate enables compared (a frame ``ONSET`` on the free
+       clock must fail it)
+   * - O8
+     - New flops left out of a scan chain or off the clock tree. The plan
+       adds 16 (``ONSET``, east register, frame ``ONSET`` and ``R``, 4 each).
+       The ``clock_tree`` keep holds the start tree with new sinks excepted,
+       so a flop with no clock changes nothing it keeps and passes, as does
+       a flop outside every chain. If the scan description takes its
+       lengths from the ECO's own stitching, a missed flop agrees with it.
+     - minor
+     - The scan shift simulation expects release 1.2's chain lengths plus
+       the new flops of each chain, 16 in all. The scan check fails on a
+       flop outside every chain, sign-off timing on an unclocked register,
+       and the clock figures count every flop of the netlist.
+     - the scan shift simulation on the ECO layout, the floorplan and scan
+       checks, the clock figures on the ECO layout
+   * - O9
+     - An except pattern such as ``u_combiner*`` hides a moved start cell of
+       the combiner, such as an existing beat register beside the new east
+       flops, the very cells the ECO places next to. A wildcard on fill
+       names can match a register of the same name. A negative test that
+       moves a cell outside every pattern says nothing about the patterns.
+     - serious
+     - The except lists exact instance names written by the ECO from its own
+       lists (removed gates, removed fill, new sinks), with no wildcard, and
+       an entry that matches no cell or more than one fails. The negative
+       test moves an existing beat register of the combiner, a cell of
+       ``szd_config`` outside the cones and ``u_band3``, and each must fail.
+     - the sign-off frozen check and its negative test
+   * - O10
+     - "Repair only the paths the ECO touched" can resize or move start
+       cells on those paths (the drivers of the comparators, the hop's
+       fan-in), which the ``placement`` keep forbids and the except does
+       not list. The frozen check then fails, or invites a broader pattern.
+     - minor
+     - Repair inserts buffers and sizes new cells only. A start cell that
+       must change is excepted by exact name and reported.
+     - the sign-off frozen check
+   * - O11
+     - ``R`` at 15 after a scan load or an upset. Computed in 5 bits,
+       ``R + 1`` = 16 raises the alarm on the next frame at or above
+       ``THR_ON``. In 4 bits it wraps to 0 and the alarm stays low for that
+       frame. Either way ``R'`` = 0 on the next frame. ``max(ONSET, 1)``
+       is redundant while ``R + 1`` cannot wrap, so a mutant that drops it
+       is equivalent.
+     - none
+     - None needed: 15 is unreachable after reset and leaves in one frame.
+       The RTL computes ``R + 1`` in 5 bits, so model and RTL agree if a
+       bench forces 15.
+     - the equivalence proof of the ECO netlist, sign-off mutants (the
+       ``max`` mutant listed as equivalent)
+   * - O12
+     - ``CTRL.enable`` at 0 in a run. At ``ONSET`` 3, frame 1 enabled
+       (``R`` = 1), frames 2 and 3 disabled: the alarm rises on frame 3 with
+       no record, and frame 4, enabled at or above ``THR_OFF``, shows alarm
+       1 with no rising record before it. Enable and ``ONSET`` share the
+       thresholds beat, so they change on the same frame.
+     - none
+     - None needed. Section 1.10 states it.
+     - top bench run ``onset_disabled``
+   * - O13
+     - ``ONSET`` 1 against release 1.2. At 1 or 0, ``R'`` = 0 every frame
+       (O6) and the alarm follows section 1.5 bit for bit. A stream that
+       touches 0x000B differs: release 1.2 answers a read with the error
+       flag and data 0 and counts a write in ``ADDR_COUNT``. "(Or 0) ... gives
+       release 1.2's records" cannot hold, because 0 needs such a write. A
+       kept run that uses 0x000B as its unmapped address now tests a mapped
+       one. "A read returns the value" does not say that a written 0 reads
+       as 0.
+     - minor
+     - 1.10 reads "gives release 1.2's records for every stream that
+       neither reads nor writes 0x000B" and "a read returns bits [3:0] as
+       written; a written 0 reads 0". Kept runs use another unmapped address
+       (0x000C). ``onset_one`` keeps 0x000B out of its stream.
+       ``onset_limits`` writes 0xFFFFFFF0 and reads 0.
+     - top bench runs ``onset_one`` and ``onset_limits``, the kept top runs
+   * - O14
+     - A total between ``THR_OFF`` and ``THR_ON`` with the alarm low gives
+       alarm 0 and ``R`` = 0, so it breaks a run as section 1.10 states. A
+       break below both thresholds cannot tell this from a mutant that
+       counts against ``THR_OFF``. The frame on which the alarm falls gives
+       ``R`` = 0 because the alarm was high.
+     - minor
+     - None needed in the specification. ``onset_three`` breaks its run
+       with a total between the thresholds.
+     - top bench runs ``onset_three``, ``onset_alarm_high`` and
+       ``hysteresis``
+   * - O15
+     - The alarm and ``R`` update in one 8.0 ns cycle from the score
+       registers through the 32-bit saturating adder and two comparators.
+       With ``R + 1 >= max(ONSET, 1)`` taken from registers only, the alarm
+       gains one AND after the ``THR_ON`` comparator and ``R'`` runs beside
+       it. But a register's fan-in cone reaches back to registers, so the
+       ECO brings a new, unplaced copy of the adder and comparators for the
+       alarm (the routed copy still feeds the record's total) and of the
+       whole read mux for the read data. Spread over the east strip, the
+       combiner missed by 2.2 ns (plan 7.3).
+     - minor
+     - The ECO cuts each cone at routed nets whose function is unchanged
+       (the comparator outputs, release 1.2's read mux) and places the new
+       cells in the combiner's box.
+     - flat timing over the ECO top, the equivalence proof of the ECO
+       netlist, the power breakdown
+   * - O16
+     - The four east flops are port registers of the ``u_band3`` hop.
+       Release 1.2 measured 0.237 ns of hop skew (P3), 0.063 ns inside the
+       0.3 ns that the outputs' hold covers, and the added sinks also slow
+       the leaves of the existing beat registers. Placed by their cone in
+       the combiner's box, they lie away from ``u_band3``'s east pins
+       (plan 6.2).
+     - minor
+     - The east flops sit beside the beat registers, spread over their
+       leaves. The hop skew figure takes its registers from the ECO netlist.
+       Hold is repaired with new buffers only.
+     - the clock figures on the ECO layout (hop skew within 0.3 ns, the new
+       flops included), the hop timing, flat timing at the fast corner
+   * - O17
+     - By its definition in 1.10, ``R`` counts the frame that raises the
+       alarm, which reached ``THR_ON`` while the alarm was low. After a
+       rise at ``ONSET`` 15 the text gives 15 and the formula 0.
+     - minor
+     - 1.10 reads "... whose total reached ``THR_ON`` while the alarm was
+       low and did not raise it".
+     - top bench run ``onset_limits`` at ``ONSET`` 15
+   * - O18
+     - Section 3 of the specification lists the cases both benches must
+       cover and has none of the onset design. The plan does not describe
+       ``ONSET``, ``R``, their clocks or the ECO stage.
+     - minor
+     - Section 3 adds the onset cases. The plan records ``ONSET`` and ``R``
+       on the free clock (an exception to 5.2), the frame ``ONSET`` behind
+       the combiner's gate and the ECO stage with its checks.
+     - the onset runs as named in section 3

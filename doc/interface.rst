@@ -18,6 +18,12 @@ active-low reset, ``rst_n``. Every handshake transfers a beat in a cycle
 where ``valid`` and ``ready`` are both high at the rising edge of ``clk``.
 Numbers written as 0x are hexadecimal. Signed values are two's complement.
 
+Two designs share this specification. Release 1.2 is the design whose
+layouts were signed off at both levels. The onset design is release 1.2 with
+the onset persistence of section 1.10, built as a functional ECO on the top's
+routed layout; the partition is unchanged. Text that holds for one design only
+says so.
+
 1. Top level (szd_top)
 ======================
 
@@ -176,6 +182,9 @@ are the values in force when the frame's last sample beat was accepted
 With ``CTRL.enable`` at 0 the frame's record is not sent, and the alarm state
 is still updated.
 
+This rule is release 1.2's. The onset design replaces it with the rule of
+section 1.10, which equals it while ``ONSET`` is 1.
+
 1.6 Detection record
 --------------------
 
@@ -227,13 +236,20 @@ Address            Name            Reset          Contents
 0x000A             ``ADDR_COUNT``  0              writes to unmapped
                                                   addresses, 16 bits,
                                                   saturating
+0x000B             ``ONSET``       0x00000001     onset design only:
+                                                  bits [3:0] onset frame
+                                                  count (section 1.10);
+                                                  unmapped in release 1.2
 0x0200 to 0x03FF   ``BPW``         0              weight ``W(c, b)`` at
                                                   0x0200 + 4c + b, bits [7:0]
 0x1000 to 0x1FFF   ``PAIRW``       0              pair weights, below
 =================  ==============  =============  =========================
 
 All other addresses are unmapped. A write there is dropped and counted in
-``ADDR_COUNT``, and a read returns a response with the error flag set.
+``ADDR_COUNT``, and a read returns a response with the error flag set. In
+release 1.2, 0x000B is unmapped like them; in the onset design it is
+``ONSET``, its reads return the value with the error flag clear, and its
+writes are not counted.
 
 The coefficient reset values are ``r = 0.97`` at 20, 40, 70 and 150 Hz
 (``round(16384 r cos w)``, ``round(16384 r sin w)``, ``w = 2 pi f / 2000``).
@@ -281,6 +297,21 @@ two reads of one band's pair weights        responses return in request order
 reset in mid-packet                         the cut packet is lost; the
                                             receiver searches for the next
                                             header
+``ONSET`` write right after a frame's last  onset design: the frame uses the
+sample beat                                 ``ONSET`` in force when its last
+                                            sample beat was accepted, not the
+                                            new value; the next frame uses
+                                            the new value
+``ONSET`` change in the middle of a run     onset design: ``R`` is kept; the
+                                            first frame that carries the new
+                                            value compares ``R + 1`` with it,
+                                            so a value at or below ``R + 1``
+                                            raises the alarm on that frame if
+                                            its total reaches ``THR_ON``
+reset in the middle of a run                onset design: ``R``, the alarm
+                                            and ``ONSET`` restart at 0, 0 and
+                                            1; frames before the reset do not
+                                            count towards a run
 ==========================================  ==================================
 
 1.9 Reset
@@ -289,7 +320,8 @@ reset in mid-packet                         the cut packet is lost; the
 ``rst_n`` resets every register of the top and, through registered copies
 that are released at most 4 cycles later, every partition. After reset the
 top and each partition clear their SRAMs (512 cycles). The frame number,
-sample-set count, alarm, counters and credits restart at their reset values.
+sample-set count, alarm, counters and credits restart at their reset values,
+and in the onset design so do ``ONSET`` and the run ``R``.
 ``rst_n`` is synchronous, so the logic enters reset at the first rising
 edge of ``clk`` at which ``rst_n`` is sampled low. No port accepts a transfer
 while the logic behind it is in reset or clearing: from that edge on,
@@ -298,6 +330,58 @@ partitions' outputs until the top's clearing has finished. A transfer at that
 edge itself completes at the port and is then lost with the rest of the
 state. Both ports are driven from registers, so no path runs from ``rst_n`` to
 an output. Outstanding reads and queued records are lost.
+
+1.10 Onset persistence (onset design)
+-------------------------------------
+
+This section holds for the onset design only. Release 1.2's layout has no
+``ONSET`` register and no run: 0x000B is unmapped there, and its alarm
+follows the rule of section 1.5.
+
+The alarm rises only after the total has reached ``THR_ON`` in ``ONSET``
+consecutive frames. ``ONSET`` (0x000B, reset 0x00000001) holds the count in
+bits [3:0], 1 to 15; a value of 0 acts as 1. Bits [31:4] read 0 and writes
+to them are ignored. A read returns bits [3:0] as written, so a written 0
+reads back as 0. A write to 0x000B is not counted in ``ADDR_COUNT``.
+
+The combiner keeps a run ``R`` (0 to 14, 0 after reset): the number of
+frames in a row, ending with the previous frame, whose total reached
+``THR_ON`` while the alarm was low and did not raise it. For each frame, with ``total``,
+``THR_ON``, ``THR_OFF`` and ``ONSET`` the frame's values:
+
+.. code-block:: text
+
+   alarm' = alarm ? (total >= THR_OFF)
+                  : (total >= THR_ON and R + 1 >= max(ONSET, 1))
+   R'     = (not alarm and not alarm' and total >= THR_ON) ? R + 1 : 0
+
+A score record carries ``alarm'``. ``R`` is not visible at a port or in a
+register; it is seen only through the frame on which the alarm rises.
+Consequences of the rule:
+
+* With ``ONSET`` at 1 (or 0) the alarm follows the rule of section 1.5
+  exactly. For every stream that neither reads nor writes 0x000B, the onset
+  design with ``ONSET`` at its reset value gives release 1.2's records.
+* With ``ONSET`` at N, the alarm rises on the N-th of N consecutive frames
+  whose totals reach ``THR_ON``. A frame below ``THR_ON`` while the alarm is
+  low sets ``R`` to 0, so a broken run starts again from 0.
+* While the alarm is high, ``R`` stays 0 and no frame counts towards a run;
+  when the alarm falls, the frame on which it falls does not count, and a run
+  starts with the next frame.
+* A frame whose total reaches ``THR_ON`` with ``R + 1`` at or above
+  ``max(ONSET, 1)`` raises the alarm and sets ``R`` to 0, so ``R`` never
+  exceeds 14. Lowering ``ONSET`` to ``R + 1`` or below during a run raises
+  the alarm on the first frame that carries the new value, if its total
+  reaches ``THR_ON``.
+* With ``CTRL.enable`` at 0, ``R`` and the alarm are still updated; only the
+  record is not sent.
+
+``ONSET`` travels with the frame like ``THR_ON``, ``THR_OFF`` and
+``CTRL.enable``: a frame uses the value in force when its last sample beat
+was accepted (stream order). It rides in bits [4:1] of the thresholds beat's
+address (section 2.2), which the partitions pass on unchanged, so the
+partitions' design is that of release 1.2. The record format, the queue,
+frame-done and the detection latency are unchanged.
 
 2. Partition (szd_band)
 =======================
@@ -353,8 +437,11 @@ Kind    Name            ``addr``              ``data``
                                               address
 4       read data       0                     ``[31:0]`` data, ``[45:32]``
                                               address, ``[46]`` error
-5       thresholds      ``[0]`` enable        ``[31:0]`` ``THR_ON``,
-                                              ``[63:32]`` ``THR_OFF``
+5       thresholds      ``[0]`` enable,       ``[31:0]`` ``THR_ON``,
+                        ``[4:1]`` ``ONSET``   ``[63:32]`` ``THR_OFF``
+                        (onset design; 0
+                        in release 1.2),
+                        ``[11:5]`` 0
 6, 7    reserved        passed unchanged      passed unchanged
 ======  ==============  ====================  ==============================
 
