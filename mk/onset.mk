@@ -1,0 +1,162 @@
+# ==============================================================================
+# onset.mk
+# Onset ECO: patched sources, synthesis and layout stages
+# ==============================================================================
+
+# The patches apply to a copy of the release's sources, never to the
+# checkout, which stays release 1.2.
+ONSET         := $(BUILD)/onset
+ONSET_SRC     := $(ONSET)/src
+ONSET_PATCHES := $(sort $(wildcard eco/onset/*.patch))
+ONSET_TREES   := rtl model tb
+
+ONSET_INPUTS := $(ONSET_PATCHES) $(shell find $(ONSET_TREES) -type f | sort)
+
+$(eval $(call input_sum,$(ONSET)/src.sum,patch -p1,$(ONSET_INPUTS)))
+
+$(ONSET)/src.done: $(ONSET)/src.sum
+	@echo "onset: patched sources"
+	@rm -rf $(ONSET_SRC) && mkdir -p $(ONSET_SRC)
+	@cp -r $(ONSET_TREES) $(ONSET_SRC)/
+	@for patch in $(ONSET_PATCHES); do \
+	  patch -p1 -s -d $(ONSET_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+onset-src: $(ONSET)/src.done
+.PHONY: onset-src
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The release's top synthesis, with the same script and settings, on the
+# patched copy
+ONSET_RESULTS := $(BUILD)/szd_top_onset
+SOURCES_szd_top_onset := $(subst rtl/,$(ONSET_SRC)/rtl/,$(SOURCES_szd_top))
+
+$(eval $(call input_sum,$(ONSET_RESULTS)/synth.sum,$(SYNTH_VERSION) $(SYNTH_AROUND_PARTITION),$(ONSET)/src.sum $(SDC_FILES_szd_top) $(BUILD)/szd_top/band_views.sum tools/synth_top.tcl flow/common/kit.tcl))
+
+$(ONSET_RESULTS)/synth.v: $(ONSET_RESULTS)/synth.sum | $(ONSET)/src.done
+	@mkdir -p $(ONSET_RESULTS)/logs $(ONSET_RESULTS)/reports
+	@echo "szd_top_onset: synthesis"
+	@start=$$(date +%s); \
+	SYNTH_TOP=szd_top SYNTH_SOURCES="$(SOURCES_szd_top_onset)" SYNTH_SDC=$(firstword $(SDC_FILES_szd_top)) \
+	SYNTH_PARTITION=szd_band SYNTH_PARTITION_LIB=$(BAND_LIB_SLOW) \
+	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(ONSET_RESULTS)/reports \
+	  $(SYNTH_AROUND_PARTITION) > $(ONSET_RESULTS)/logs/synth.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ONSET_RESULTS)/logs/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(ONSET_RESULTS)/logs/synth.time
+
+szd_top_onset-synth: $(ONSET_RESULTS)/synth.v
+.PHONY: szd_top_onset-synth
+
+# ------------------------------------------------------------------------------
+# Changed cones
+# ------------------------------------------------------------------------------
+
+ECO_START  := $(BUILD)/szd_top/final.odb
+ECO_LEFS   := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+              $(foreach sram,$(TOP_SRAMS),$(firstword $(wildcard \
+                $(KIT_PLATFORM)/lef/$(sram).lef $(KIT_REF)/sg13g2_sram/lef/$(sram).lef))) \
+              $(BAND_LEF)
+ECO_CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# The write counter's gate enable joins a decode of one address to a full
+# counter, which the random patterns matched to a release net wrongly (the
+# equivalence run named the gate), so its cone is copied whole.
+ECO_WHOLE_CONES := --whole "u_config.u_addr_gate.u_gate/GATE"
+
+$(eval $(call input_sum,$(ONSET_RESULTS)/cones.sum,eco_cones $(ECO_WHOLE_CONES),$(BUILD)/szd_top/synth.v $(ONSET_RESULTS)/synth.v $(BUILD)/szd_top/final.v scripts/eco_cones.py))
+
+$(ONSET_RESULTS)/cones.tcl: $(ONSET_RESULTS)/cones.sum
+	@echo "szd_top_onset: cones"
+	@python3 scripts/eco_cones.py --old $(BUILD)/szd_top/synth.v --new $(ONSET_RESULTS)/synth.v \
+	  --routed $(BUILD)/szd_top/final.v $(addprefix --lef ,$(ECO_LEFS)) --liberty $(ECO_CELL_LIBERTY) \
+	  --constant scan_en=0 --ignore "<port>/scan_out*" --ignore "*/scan_in*" $(ECO_WHOLE_CONES) \
+	  --json $(ONSET_RESULTS)/cones.json --tcl $@ --report $(ONSET_RESULTS)/reports/cones.txt \
+	  > $(ONSET_RESULTS)/logs/cones.log 2>&1 || { rm -f $@; tail -20 $(ONSET_RESULTS)/logs/cones.log; exit 1; }
+
+szd_top_onset-cones: $(ONSET_RESULTS)/cones.tcl
+.PHONY: szd_top_onset-cones
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+# The stages run the top's settings on the release's routed database. Each
+# saves its database, and restarts from the one before it.
+export ECO_START
+export ECO_CONES := $(ONSET_RESULTS)/cones.tcl
+
+FILES_szd_top_onset       := flow/szd_top/setup.tcl flow/szd_top/summary.tcl flow/szd_top_onset/eco_procs.tcl $(BUILD)/szd_top/band_views.sum
+FILES_szd_top_onset_patch := $(ONSET_RESULTS)/cones.tcl $(BUILD)/szd_top/final.odb
+SDC_FILES_szd_top_onset   := $(SDC_FILES_szd_top)
+
+$(eval $(call flow_stage,szd_top_onset,patch,cones.tcl,patched.odb))
+
+FILES_szd_top_onset_route := $(ONSET_RESULTS)/patch_changes.txt scripts/spef_corner.py
+PNR_szd_top_onset_route   := $(PNR_ROUTE)
+
+$(ONSET_RESULTS)/patch_changes.txt: $(ONSET_RESULTS)/patched.odb
+
+$(eval $(call flow_stage,szd_top_onset,route,patched.odb,routed.odb))
+
+FILES_szd_top_onset_repair := $(ONSET_RESULTS)/patch_changes.txt scripts/spef_corner.py
+PNR_szd_top_onset_repair   := $(PNR_ROUTE)
+
+$(eval $(call flow_stage,szd_top_onset,repair,routed.odb,repaired.odb))
+
+FILES_szd_top_onset_final := scripts/spef_corner.py
+
+$(eval $(call flow_stage,szd_top_onset,final,repaired.odb,final.odb))
+
+$(ONSET_RESULTS)/final.def: $(ONSET_RESULTS)/final.odb
+
+# ------------------------------------------------------------------------------
+# Assembled GDS and picture
+# ------------------------------------------------------------------------------
+
+# The ECO's GDS holds release 1.2's partition GDS, as the release's does.
+$(ONSET_RESULTS)/final.gds: $(ONSET_RESULTS)/final.odb $(BUILD)/szd_top/band_gds.sum flow/szd_top/merge_gds.py
+	@echo "szd_top_onset: gds"
+	@mkdir -p $(ONSET_RESULTS)/gds_scratch
+	@start=$$(date +%s); \
+	$(TOP_GDS_MERGE) flow/szd_top/merge_gds.py --def $(ONSET_RESULTS)/final.def --top szd_top --out $@ \
+	  --map $(TOP_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS_szd_top)) \
+	  $(addprefix --gds ,$(GDS_CELLS_szd_top)) --partition szd_band=$(BAND_GDS) \
+	  --scratch $(ONSET_RESULTS)/gds_scratch \
+	  > $(ONSET_RESULTS)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(ONSET_RESULTS)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(ONSET_RESULTS)/logs/gds.time
+
+szd_top_onset-gds: $(ONSET_RESULTS)/final.gds
+szd_top_onset-all: szd_top_onset-gds
+.PHONY: szd_top_onset-gds szd_top_onset-all
+
+# ------------------------------------------------------------------------------
+# Project checks on the ECO layout
+# ------------------------------------------------------------------------------
+
+# The release's checks run on a folder that shows the ECO top as szd_top
+# beside the release's partition, with the patched sources as the top's RTL.
+# Its databases are marked as up to date, so that no flow stage runs there.
+ONSET_VERIF_BUILD := $(ONSET)/verif_build
+ONSET_VERIF_OLD   := $(foreach file,szd_top/final.odb szd_top/synth.v szd_band/final.odb szd_band/synth.v \
+                       $(foreach corner,slow typ fast,szd_band/views/szd_band_$(corner).lib) szd_band/views/szd_band.lef, \
+                       -o $(ONSET_VERIF_BUILD)/$(file))
+ONSET_VERIF_MAKE   = $(MAKE) BUILD=$(ONSET_VERIF_BUILD) STAGE_szd_top=final STAGE_szd_band=final \
+                       SOURCES_szd_top="$(SOURCES_szd_top_onset)" $(ONSET_VERIF_OLD)
+
+$(ONSET_VERIF_BUILD)/ready: $(ONSET_RESULTS)/final.odb
+	@rm -rf $(ONSET_VERIF_BUILD) && mkdir -p $(ONSET_VERIF_BUILD)/szd_top
+	@ln -s $(abspath $(BUILD)/szd_band) $(ONSET_VERIF_BUILD)/szd_band
+	@for file in final.odb final.def final.v final.spef synth.v views; do \
+	  ln -s $(abspath $(ONSET_RESULTS))/$$file $(ONSET_VERIF_BUILD)/szd_top/$$file; \
+	done
+	@touch $@
+
+verif-onset: $(ONSET_VERIF_BUILD)/ready | $(ONSET)/src.done
+	$(ONSET_VERIF_MAKE) equiv-top scan-top flat-timing clock-figures
+
+.PHONY: verif-onset

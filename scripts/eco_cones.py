@@ -1,0 +1,460 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_cones.py
+# Changed register cones between two synthesized netlists
+# ==============================================================================
+"""Compare the resynthesized netlist with the routed release netlist,
+register by register, and write the cells that a functional ECO must copy
+into the routed database.
+
+A net's signature is its value under 73,728 random patterns on the
+registers, macros, partitions and ports, whose names match across the
+netlists, so that logic that synthesis or repair built another way still
+matches. A register input whose signature differs has changed. Its new cone
+is copied down to nets of the routed netlist with the same signature. The
+equivalence proof of the ECO netlist is the check that no match was
+wrong."""
+
+import argparse
+import collections
+import fnmatch
+import hashlib
+import json
+import random
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbp|sg13g2_s?dfrbpq|sg13g2_dll|sg13g2_dlh|sg13g2_s?lgcp|RM_IHPSG13|szd_band$)")
+TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+
+
+# ------------------------------------------------------------------------------
+# Reading
+# ------------------------------------------------------------------------------
+
+def unescape(name):
+    name = name.strip()
+    return name[1:].strip() if name.startswith("\\") else name
+
+
+def lef_directions(paths):
+    """Output pins of every LEF macro."""
+    outputs = collections.defaultdict(set)
+    for path in paths:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    if words[1].upper() == "OUTPUT":
+                        outputs[macro].add(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return outputs
+
+
+class Netlist:
+    """A flat gate-level module: instances, ports and drivers."""
+
+    def __init__(self, path, outputs):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        self.cells = {}
+        self.inputs = set()
+        self.output_ports = set()
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+
+        for kind, width, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+            for name in names.split(","):
+                name = unescape(name)
+                bits = [name]
+                if width:
+                    high, low = map(int, width[1:-1].split(":"))
+                    bits = [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+                (self.inputs if kind == "input" else self.output_ports).update(bits)
+
+        body = text.split(";")
+        for statement in body:
+            match = re.match(r"\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\((.*)\)\s*$",
+                             statement, re.S)
+            if not match or match.group(1) in ("module", "input", "output", "wire", "assign", "endmodule"):
+                continue
+            master, name, body_text = match.group(1), unescape(match.group(2)), match.group(3)
+            pins = {}
+            for pin, value in re.findall(r"\.([A-Za-z0-9_\[\]]+)\s*\(([^()]*)\)", body_text):
+                value = value.strip()
+                if value.startswith("{"):
+                    bits = [unescape(bit) for bit in re.findall(r"\\\S+ |[^,{}\s]+", value)]
+                    for index, net in enumerate(bits):
+                        if net:
+                            pins[f"{pin}[{len(bits) - 1 - index}]"] = net
+                elif value:
+                    pins[pin] = unescape(value + " ")
+            self.cells[name] = (master, pins)
+            for pin, net in pins.items():
+                if pin in outputs.get(master, ()):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port in self.inputs:
+            self.driver[port] = ("<port>", port)
+
+    def sequential(self, name):
+        return bool(SEQUENTIAL.match(self.cells[name][0]))
+
+
+def unit(name):
+    return name.split(".", 1)[0] if "." in name else "top"
+
+
+def register_key(name):
+    return REGISTER_SUFFIX.sub("", name)
+
+
+# ------------------------------------------------------------------------------
+# Signatures
+# ------------------------------------------------------------------------------
+
+def liberty_functions(path):
+    """Output pin functions of every cell, as Python expressions."""
+    functions = collections.defaultdict(dict)
+    cell = pin = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if match:
+                cell, pin = match.group(1), None
+                continue
+            match = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'\s*function\s*:\s*"([^"]+)"', line)
+            if match and cell and pin:
+                expression = match.group(1).replace("!", "~").replace("*", " & ").replace("+", " | ").strip()
+                functions[cell][pin] = compile(expression, f"{cell}.{pin}", "eval")
+    return functions
+
+
+class Signatures:
+    """Random simulation values of every net, from leaves named alike in
+    both netlists, so that equal functions give equal values however
+    synthesis built them."""
+
+    # Patterns come in blocks of 8,192, each with its own density of ones.
+    # In the next block every bus holds a value below 16, so that decodes of
+    # one register address are hit too, and in the last one its upper bits
+    # are all 0 or all 1, so that such a decode meets a full counter.
+    BLOCK = 8192
+    DENSITIES = ((1, 1), (1, 2), (0, 2), (1, 3), (0, 3), (1, 4), (0, 4))
+    SMALL_BITS = 4
+    WIDTH = BLOCK * (len(DENSITIES) + 2)
+    MASK = (1 << WIDTH) - 1
+
+    def __init__(self, netlist, outputs, functions, constants):
+        self.netlist = netlist
+        self.outputs = outputs
+        self.functions = functions
+        self.memo = {port: (self.MASK if value else 0) for port, value in constants.items()}
+
+    def leaf(self, *key):
+        generator = random.Random(hashlib.sha512(repr(key).encode()).digest())
+        value = 0
+        for index, (ones, terms) in enumerate(self.DENSITIES):
+            block = generator.getrandbits(self.BLOCK)
+            for _ in range(terms - 1):
+                word = generator.getrandbits(self.BLOCK)
+                block = block | word if ones == 0 else block & word
+            if ones == 0:
+                block ^= (1 << self.BLOCK) - 1
+            value |= block << (index * self.BLOCK)
+        name = key[-1] if key[0] == "port" else f"{key[1]}/{key[2]}"
+        match = re.match(r"(.*)\[(\d+)\]([^\[]*)$", name)
+        bus, bit = (match.group(1) + match.group(3), int(match.group(2))) if match else (name, 0)
+        small = len(self.DENSITIES) * self.BLOCK
+        if bit < self.SMALL_BITS:
+            low = random.Random(hashlib.sha512(repr(("small", bus, bit)).encode()).digest())
+            value |= low.getrandbits(self.BLOCK) << small
+            low = random.Random(hashlib.sha512(repr(("edge", bus, bit)).encode()).digest())
+        else:
+            low = random.Random(hashlib.sha512(repr(("edge", bus)).encode()).digest())
+        value |= low.getrandbits(self.BLOCK) << (small + self.BLOCK)
+        return value
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.memo[current] = 0
+                stack.pop()
+                continue
+            cell, pin = driver
+            if cell == "<port>":
+                self.memo[current] = self.leaf("port", pin)
+                stack.pop()
+                continue
+            master, pins = self.netlist.cells[cell]
+            if SEQUENTIAL.match(master):
+                self.memo[current] = self.leaf("register", register_key(cell), pin)
+                stack.pop()
+                continue
+            if TIE.match(master):
+                self.memo[current] = self.MASK if master.endswith("hi") else 0
+                stack.pop()
+                continue
+            if pin not in self.functions.get(master, {}):
+                raise SystemExit(f"eco_cones: no function for {master}/{pin}")
+            inputs = {p: n for p, n in pins.items() if p not in self.outputs[master]}
+            waiting = [n for n in inputs.values() if n not in self.memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            values = {p: self.memo[n] for p, n in inputs.items()}
+            self.memo[current] = eval(self.functions[master][pin], {}, values) & self.MASK
+            stack.pop()
+        return self.memo[net]
+
+
+# ------------------------------------------------------------------------------
+# Cones
+# ------------------------------------------------------------------------------
+
+def sinks(netlist, outputs):
+    """Every register, macro and partition input pin, and every output port."""
+    found = []
+    for name, (master, pins) in netlist.cells.items():
+        if SEQUENTIAL.match(master):
+            for pin, net in pins.items():
+                if pin not in outputs[master]:
+                    found.append((name, pin, net))
+    for port in netlist.output_ports:
+        found.append(("<port>", port, port))
+    return found
+
+
+def tcl_reference(reference):
+    if "peers" in reference:
+        return "peers {" + " ".join(f"{{{peer}}}" for peer in reference["peers"]) + "}"
+    kind = "net" if "net" in reference else "new"
+    return f"{kind} {{{reference[kind]}}}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--old", required=True, help="release synthesized netlist")
+    parser.add_argument("--new", required=True, help="resynthesized netlist")
+    parser.add_argument("--routed", required=True, help="netlist written from the routed database")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--liberty", required=True, help="cell library with pin functions")
+    parser.add_argument("--prefix", default="eco_onset")
+    parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in functional mode")
+    parser.add_argument("--ignore", action="append", default=[], help="CELL/PIN pattern of inserted logic")
+    parser.add_argument("--whole", action="append", default=[],
+                        help="CELL/PIN pattern whose cone is copied whole, down to registers and ports")
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True, help="the same as Tcl lists, for the layout")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    outputs = lef_directions(args.lef)
+    old = Netlist(args.old, outputs)
+    new = Netlist(args.new, outputs)
+    routed = Netlist(args.routed, outputs)
+    functions = liberty_functions(args.liberty)
+    constants = dict((name, int(value)) for name, value in (item.split("=") for item in args.constant))
+    old_sig = Signatures(old, outputs, functions, constants)
+    new_sig = Signatures(new, outputs, functions, constants)
+    routed_sig = Signatures(routed, outputs, functions, constants)
+
+    # Nets of the routed database by signature. Repair renamed and rebuilt
+    # some logic, so a net's function is taken from the routed netlist
+    # itself, never from its name in synthesis.
+    available = collections.defaultdict(list)
+    for net in sorted(routed.driver):
+        available[routed_sig.of(net)].append(net)
+
+    old_registers = {register_key(name): name for name in routed.cells if routed.sequential(name)}
+    routed_names = set(routed.cells)
+
+    # Changed sinks of cells that the release has, and inputs of new ones
+    changed = []
+    new_registers = []
+    for cell, pin, net in sinks(new, outputs):
+        if any(fnmatch.fnmatchcase(f"{cell}/{pin}", pattern) for pattern in args.ignore):
+            continue
+        if cell == "<port>":
+            if net not in routed.driver or routed_sig.of(net) != new_sig.of(net):
+                changed.append((cell, pin, net))
+            continue
+        key = register_key(cell)
+        if key not in old_registers:
+            if cell not in new_registers:
+                new_registers.append(cell)
+            continue
+        old_pins = routed.cells[old_registers[key]][1]
+        old_net = old_pins.get(pin)
+        if old_net is None or routed_sig.of(old_net) != new_sig.of(net):
+            changed.append((old_registers[key], pin, net))
+
+    removed_registers = sorted(set(old_registers) - {register_key(c) for c in new.cells if new.sequential(c)})
+
+    # Copy of the new cones down to available release nets
+    copied = {}
+    net_names = {}
+    order = []
+
+    # Of the equal release nets, a net of the same name comes first, then
+    # one of the user's own unit, so that a reset or a decode shared by
+    # several units is taken from near by.
+    def reference(net, user, whole=False):
+        signature = new_sig.of(net)
+        if signature in available and (not whole or new.driver.get(net, ("<port>",))[0] == "<port>"
+                                       or SEQUENTIAL.match(new.cells[new.driver[net][0]][0])):
+            candidates = available[signature]
+            if net in candidates:
+                return {"net": net}
+            own = [c for c in candidates if unit(c) == unit(user)]
+            return {"net": (own or candidates)[0]}
+        driver = new.driver.get(net)
+        if driver is None:
+            raise SystemExit(f"eco_cones: {net} has no driver in the new netlist")
+        cell, pin = driver
+        if cell == "<port>":
+            raise SystemExit(f"eco_cones: port {pin} is not driven in the routed netlist")
+        if cell in new_registers:
+            return {"new": net_name(net)}
+        master = new.cells[cell][0]
+        if SEQUENTIAL.match(master):
+            raise SystemExit(f"eco_cones: register {cell} drives {net} but the routed netlist lacks it")
+        if cell not in copied:
+            copied[cell] = None
+            connections = {}
+            for input_pin, input_net in sorted(new.cells[cell][1].items()):
+                if input_pin in outputs[master]:
+                    connections[input_pin] = {"new": net_name(input_net)}
+                else:
+                    connections[input_pin] = reference(input_net, cell, whole)
+            copied[cell] = connections
+            order.append(cell)
+        return {"new": net_name(net)}
+
+    def net_name(net):
+        if net not in net_names:
+            module = net.rsplit(".", 1)[0] if "." in net else "top"
+            net_names[net] = f"{module}.{args.prefix}_net_{len(net_names)}"
+        return net_names[net]
+
+    sys.setrecursionlimit(100000)
+    reconnect = []
+    for cell, pin, net in changed:
+        whole = any(fnmatch.fnmatchcase(f"{cell}/{pin}", pattern) for pattern in args.whole)
+        reconnect.append({"cell": cell, "pin": pin, "to": reference(net, cell, whole)})
+
+    flops = []
+    for cell in new_registers:
+        master, pins = new.cells[cell]
+        connections = {}
+        for pin, net in sorted(pins.items()):
+            if pin in outputs[master]:
+                connections[pin] = {"new": net_name(net)}
+            elif pin == "CLK":
+                connections[pin] = {"clock": new_sig.of(net) if isinstance(new_sig.of(net), tuple) else None,
+                                    "peers": sorted(peer for peer, _ in new.loads[net]
+                                                    if peer in routed_names and peer not in new_registers)}
+            else:
+                connections[pin] = reference(net, cell)
+        flops.append({"name": cell, "master": master, "pins": connections})
+
+    cells = []
+    for index, cell in enumerate(order):
+        module = cell.rsplit(".", 1)[0] if "." in cell else "top"
+        cells.append({"name": f"{module}.{args.prefix}_{index}", "source": cell,
+                      "master": new.cells[cell][0], "pins": copied[cell]})
+
+    # Release cells that only the changed sinks used
+    needed = set()
+    stack = []
+    changed_pins = {(cell, pin) for cell, pin, _ in changed}
+    for cell, pin, net in sinks(old, outputs):
+        if (cell, pin) not in changed_pins:
+            stack.append(net)
+    for entry in cells + flops:
+        for connection in entry["pins"].values():
+            if "net" in connection:
+                stack.append(connection["net"])
+    while stack:
+        net = stack.pop()
+        driver = old.driver.get(net)
+        if not driver or driver[0] == "<port>" or driver[0] in needed:
+            continue
+        cell = driver[0]
+        master, pins = old.cells[cell]
+        if SEQUENTIAL.match(master):
+            continue
+        needed.add(cell)
+        stack.extend(n for p, n in pins.items() if p not in outputs[master])
+    dead = sorted(c for c, (m, _) in old.cells.items() if not SEQUENTIAL.match(m) and c not in needed)
+
+    result = {
+        "changed": reconnect,
+        "flops": flops,
+        "cells": cells,
+        "removed_registers": removed_registers,
+        "dead_in_release_netlist": dead,
+    }
+    with open(args.json, "w") as handle:
+        json.dump(result, handle, indent=1, default=list)
+    with open(args.tcl, "w") as handle:
+        handle.write(f"# Written by scripts/eco_cones.py from {args.old} and {args.new}\n")
+        handle.write("set eco_changed {\n")
+        for entry in reconnect:
+            handle.write(f"  {{{{{entry['cell']}}} {entry['pin']} {tcl_reference(entry['to'])}}}\n")
+        handle.write("}\n")
+        for variable, entries in (("eco_flops", flops), ("eco_cells", cells)):
+            handle.write(f"set {variable} {{\n")
+            for entry in entries:
+                pins = " ".join(f"{{{pin} {tcl_reference(ref)}}}" for pin, ref in entry["pins"].items())
+                handle.write(f"  {{{{{entry['name']}}} {entry['master']} {{{pins}}}}}\n")
+            handle.write("}\n")
+
+    by_module = collections.Counter(c["name"].rsplit(".", 1)[0] for c in cells)
+    dead_by_module = collections.Counter(c.rsplit(".", 1)[0] if "." in c else "top" for c in dead)
+    with open(args.report, "w") as handle:
+        handle.write(f"release netlist     {len(old.cells):7d} cells\n")
+        handle.write(f"patched netlist     {len(new.cells):7d} cells\n")
+        handle.write(f"changed sinks       {len(changed):7d}\n")
+        handle.write(f"new registers       {len(new_registers):7d}\n")
+        handle.write(f"removed registers   {len(removed_registers):7d}\n")
+        handle.write(f"copied gates        {len(cells):7d}\n")
+        handle.write(f"dead release gates  {len(dead):7d} (synthesized netlist)\n")
+        handle.write("\ncopied gates by module\n")
+        for module, count in sorted(by_module.items()):
+            handle.write(f"  {module:24s} {count:5d}\n")
+        handle.write("\ndead release gates by module\n")
+        for module, count in sorted(dead_by_module.items()):
+            handle.write(f"  {module:24s} {count:5d}\n")
+        handle.write("\nchanged sinks\n")
+        for cell, pin, _ in changed:
+            handle.write(f"  {cell}/{pin}\n")
+        handle.write("\nnew registers\n")
+        for cell in new_registers:
+            handle.write(f"  {cell}\n")
+    print(open(args.report).read().split("\nchanged sinks")[0])
+
+
+if __name__ == "__main__":
+    main()
