@@ -32,6 +32,7 @@ help:
 	@echo "make szd_top-all      top from RTL to the assembled GDS"
 	@echo "make verif            equivalence, scan shift, flat timing, clock figures"
 	@echo "make signoff          every level from a clean checkout, then sign-off"
+	@echo "make szd_top_onset-all  the onset ECO on the routed release top"
 	@echo "make handoff          hand-off views in build/handoff"
 
 # ----------------------------------------------------------------------------
@@ -40,7 +41,7 @@ help:
 
 CI := $(BUILD)/ci
 
-ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif
+ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif ci-onset
 	@echo "CI PASS"
 
 lock:
@@ -119,9 +120,10 @@ FORCE:
 # The own scripts find their netlists and parasitics among the files that
 # exist when make starts, so they run in a second make once both levels are
 # built. Otherwise a clean build times placement estimates.
-signoff: signoff-band signoff-top
+signoff: signoff-band signoff-top signoff-onset
 	$(MAKE) verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
 	  sim-band-4state sim-band-gates sim-top-gates mutants-rtl
+	$(MAKE) verif-onset sim-top-onset sim-top-onset-4state
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

@@ -62,18 +62,13 @@ ECO_LEFS   := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
               $(BAND_LEF)
 ECO_CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
-# The write counter's gate enable joins a decode of one address to a full
-# counter, which the random patterns matched to a release net wrongly (the
-# equivalence run named the gate), so its cone is copied whole.
-ECO_WHOLE_CONES := --whole "u_config.u_addr_gate.u_gate/GATE"
-
-$(eval $(call input_sum,$(ONSET_RESULTS)/cones.sum,eco_cones $(ECO_WHOLE_CONES),$(BUILD)/szd_top/synth.v $(ONSET_RESULTS)/synth.v $(BUILD)/szd_top/final.v scripts/eco_cones.py))
+$(eval $(call input_sum,$(ONSET_RESULTS)/cones.sum,eco_cones,$(BUILD)/szd_top/synth.v $(ONSET_RESULTS)/synth.v $(BUILD)/szd_top/final.v scripts/eco_cones.py))
 
 $(ONSET_RESULTS)/cones.tcl: $(ONSET_RESULTS)/cones.sum
 	@echo "szd_top_onset: cones"
 	@python3 scripts/eco_cones.py --old $(BUILD)/szd_top/synth.v --new $(ONSET_RESULTS)/synth.v \
 	  --routed $(BUILD)/szd_top/final.v $(addprefix --lef ,$(ECO_LEFS)) --liberty $(ECO_CELL_LIBERTY) \
-	  --constant scan_en=0 --ignore "<port>/scan_out*" --ignore "*/scan_in*" $(ECO_WHOLE_CONES) \
+	  --constant scan_en=0 --ignore "<port>/scan_out*" --ignore "*/scan_in*" \
 	  --json $(ONSET_RESULTS)/cones.json --tcl $@ --report $(ONSET_RESULTS)/reports/cones.txt \
 	  > $(ONSET_RESULTS)/logs/cones.log 2>&1 || { rm -f $@; tail -20 $(ONSET_RESULTS)/logs/cones.log; exit 1; }
 
@@ -160,3 +155,74 @@ verif-onset: $(ONSET_VERIF_BUILD)/ready | $(ONSET)/src.done
 	$(ONSET_VERIF_MAKE) equiv-top scan-top flat-timing clock-figures
 
 .PHONY: verif-onset
+
+# ------------------------------------------------------------------------------
+# Frozen-check exceptions
+# ------------------------------------------------------------------------------
+
+szd_top_onset-frozen-list: $(ONSET_RESULTS)/patched.odb
+	python3 scripts/eco_frozen_except.py --changes $(ONSET_RESULTS)/patch_changes.txt \
+	  --config signoff/szd_top_onset.toml
+
+onset-frozen-list-check: $(ONSET_RESULTS)/patched.odb
+	python3 scripts/eco_frozen_except.py --changes $(ONSET_RESULTS)/patch_changes.txt \
+	  --config signoff/szd_top_onset.toml --check
+
+.PHONY: szd_top_onset-frozen-list onset-frozen-list-check
+
+# The check must refuse the ECO's change list with one more removed cell.
+onset-frozen-list-check-fails: $(ONSET_RESULTS)/patched.odb
+	@mkdir -p $(ONSET)
+	@{ cat $(ONSET_RESULTS)/patch_changes.txt; echo "removed u_combiner._9999_"; } > $(ONSET)/changes_extra.txt
+	@if python3 scripts/eco_frozen_except.py --changes $(ONSET)/changes_extra.txt \
+	      --config signoff/szd_top_onset.toml --check > $(ONSET)/frozen_list_fault.txt 2>&1; then \
+	  echo "eco_frozen_except passed a list that misses a removed cell"; exit 1; \
+	fi
+	@grep -q "misses 1, such as \['u_combiner._9999_'\]" $(ONSET)/frozen_list_fault.txt \
+	  || { cat $(ONSET)/frozen_list_fault.txt; echo "the missing cell was not named"; exit 1; }
+	@echo "eco_frozen_except rejected the list with an extra removed cell, as it must"
+
+.PHONY: onset-frozen-list-check-fails
+
+# ------------------------------------------------------------------------------
+# Simulation of the patched copy
+# ------------------------------------------------------------------------------
+
+ONSET_SIM_MAKE = $(MAKE) TOP_SIM_DIR=$(ONSET)/sim \
+	TOP_PKG=$(ONSET_SRC)/rtl/common/szd_pkg.sv \
+	TOP_COMMON="$(addprefix $(ONSET_SRC)/,$(TOP_COMMON))" \
+	TOP_RTL="$(addprefix $(ONSET_SRC)/,$(TOP_RTL))" \
+	TOP_MODEL=$(ONSET_SRC)/$(TOP_MODEL) \
+	TOP_BENCH="$(addprefix $(ONSET_SRC)/,$(TOP_BENCH))" \
+	TOP_RUNS="$(TOP_RUNS) $(ONSET_RUNS)"
+
+# The directed runs of the onset rule, beside every run of the release
+ONSET_RUNS := test=onset_one test=onset_three test=onset_limits test=onset_write_last \
+              test=onset_lowered test=onset_alarm_high test=onset_disabled test=onset_reset
+
+sim-top-onset: $(ONSET)/src.done
+	$(ONSET_SIM_MAKE) sim-top
+
+sim-top-onset-4state: $(ONSET)/src.done
+	$(ONSET_SIM_MAKE) sim-top-4state
+
+.PHONY: sim-top-onset sim-top-onset-4state
+
+# ------------------------------------------------------------------------------
+# Landing checks and sign-off
+# ------------------------------------------------------------------------------
+
+equiv-onset: $(ONSET_VERIF_BUILD)/ready | $(ONSET)/src.done
+	$(ONSET_VERIF_MAKE) equiv-top
+
+ci-onset: $(ONSET)/src.done
+	signoff run signoff/szd_top_onset.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI)/szd_top_onset-function
+	$(MAKE) szd_top_onset-all
+	$(MAKE) onset-frozen-list-check onset-frozen-list-check-fails equiv-onset
+
+signoff-onset: szd_top_onset-all signoff-top
+	$(MAKE) onset-frozen-list-check
+	signoff run signoff/szd_top_onset.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top_onset
+
+.PHONY: equiv-onset ci-onset signoff-onset

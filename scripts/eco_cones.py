@@ -11,22 +11,26 @@ A net's signature is its value under 73,728 random patterns on the
 registers, macros, partitions and ports, whose names match across the
 netlists, so that logic that synthesis or repair built another way still
 matches. A register input whose signature differs has changed. Its new cone
-is copied down to nets of the routed netlist with the same signature. The
-equivalence proof of the ECO netlist is the check that no match was
-wrong."""
+is copied down to nets of the routed netlist with the same signature, each
+cut proved equal by z3 over the two cones; a cut that is not proved in time
+is not taken, and the copy goes further. The equivalence proof of the ECO
+netlist checks the whole."""
 
 import argparse
+import ast
 import collections
 import fnmatch
 import hashlib
 import json
 import random
 import re
+import subprocess
 import sys
 
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbp|sg13g2_s?dfrbpq|sg13g2_dll|sg13g2_dlh|sg13g2_s?lgcp|RM_IHPSG13|szd_band$)")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
+EXPRESSIONS = {}
 
 
 # ------------------------------------------------------------------------------
@@ -142,6 +146,7 @@ def liberty_functions(path):
             if match and cell and pin:
                 expression = match.group(1).replace("!", "~").replace("*", " & ").replace("+", " | ").strip()
                 functions[cell][pin] = compile(expression, f"{cell}.{pin}", "eval")
+                EXPRESSIONS[(cell, pin)] = expression
     return functions
 
 
@@ -230,6 +235,99 @@ class Signatures:
 
 
 # ------------------------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------------------------
+
+def smt_expression(node, inputs):
+    """A Liberty function, parsed by Python, as an SMT-LIB term."""
+    if isinstance(node, ast.Expression):
+        return smt_expression(node.body, inputs)
+    if isinstance(node, ast.Name):
+        return inputs[node.id]
+    if isinstance(node, ast.Constant):
+        return "true" if node.value else "false"
+    if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+        return f"(not {smt_expression(node.operand, inputs)})"
+    if isinstance(node, ast.BinOp):
+        operator = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+        return f"({operator} {smt_expression(node.left, inputs)} {smt_expression(node.right, inputs)})"
+    raise SystemExit(f"eco_cones: no SMT term for {ast.dump(node)}")
+
+
+class Prover:
+    """Proves two nets of two netlists equal with z3, over leaves named alike
+    in both, as the random patterns assume. An undecided proof counts as
+    unequal, so the cone is only copied further."""
+
+    def __init__(self, first, second, outputs, constants, seconds):
+        self.netlists = (first, second)
+        self.outputs = outputs
+        self.constants = constants
+        self.seconds = seconds
+        self.proofs = 0
+        self.refused = 0
+
+    def cone(self, index, net, terms, definitions):
+        netlist = self.netlists[index]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            key = (index, current)
+            if key in terms:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                terms[key] = "false"
+            elif driver[0] == "<port>":
+                port = driver[1]
+                terms[key] = ("true" if self.constants[port] else "false") if port in self.constants \
+                    else leaf_name("port", port)
+            else:
+                cell, pin = driver
+                master, pins = netlist.cells[cell]
+                if SEQUENTIAL.match(master):
+                    terms[key] = leaf_name("register", register_key(cell), pin)
+                elif TIE.match(master):
+                    terms[key] = "true" if master.endswith("hi") else "false"
+                else:
+                    inputs = {p: n for p, n in pins.items() if p not in self.outputs[master]}
+                    waiting = [n for n in inputs.values() if (index, n) not in terms]
+                    if waiting:
+                        stack.extend(waiting)
+                        continue
+                    name = f"n{index}_{len(definitions)}"
+                    body = smt_expression(ast.parse(EXPRESSIONS[(master, pin)], mode="eval"),
+                                          {p: terms[(index, n)] for p, n in inputs.items()})
+                    definitions.append(f"(define-fun {name} () Bool {body})")
+                    terms[key] = name
+            stack.pop()
+        return terms[(index, net)]
+
+    def equal(self, first_net, second_net):
+        terms, definitions = {}, []
+        first = self.cone(0, first_net, terms, definitions)
+        second = self.cone(1, second_net, terms, definitions)
+        leaves = sorted({t for t in terms.values() if t.startswith("|")})
+        script = [f"(declare-const {leaf} Bool)" for leaf in leaves] + definitions
+        script += [f"(assert (not (= {first} {second})))", "(check-sat)"]
+        try:
+            result = subprocess.run(["z3", "-in", f"-T:{self.seconds}"], input="\n".join(script),
+                                    capture_output=True, text=True, timeout=self.seconds + 5)
+            verdict = result.stdout.strip()
+        except subprocess.TimeoutExpired:
+            verdict = "timeout"
+        self.proofs += 1
+        if verdict != "unsat":
+            self.refused += 1
+        return verdict == "unsat"
+
+
+def leaf_name(*key):
+    return "|" + "/".join(str(part) for part in key).replace("|", "_") + "|"
+
+
+# ------------------------------------------------------------------------------
 # Cones
 # ------------------------------------------------------------------------------
 
@@ -263,8 +361,7 @@ def main():
     parser.add_argument("--prefix", default="eco_onset")
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in functional mode")
     parser.add_argument("--ignore", action="append", default=[], help="CELL/PIN pattern of inserted logic")
-    parser.add_argument("--whole", action="append", default=[],
-                        help="CELL/PIN pattern whose cone is copied whole, down to registers and ports")
+    parser.add_argument("--proof-seconds", type=int, default=60, help="time limit of each proof of a cut")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True, help="the same as Tcl lists, for the layout")
     parser.add_argument("--report", required=True)
@@ -279,6 +376,7 @@ def main():
     old_sig = Signatures(old, outputs, functions, constants)
     new_sig = Signatures(new, outputs, functions, constants)
     routed_sig = Signatures(routed, outputs, functions, constants)
+    prover = Prover(new, routed, outputs, constants, args.proof_seconds)
 
     # Nets of the routed database by signature. Repair renamed and rebuilt
     # some logic, so a net's function is taken from the routed netlist
@@ -320,15 +418,16 @@ def main():
     # Of the equal release nets, a net of the same name comes first, then
     # one of the user's own unit, so that a reset or a decode shared by
     # several units is taken from near by.
-    def reference(net, user, whole=False):
+    def reference(net, user):
         signature = new_sig.of(net)
-        if signature in available and (not whole or new.driver.get(net, ("<port>",))[0] == "<port>"
-                                       or SEQUENTIAL.match(new.cells[new.driver[net][0]][0])):
+        if signature in available:
             candidates = available[signature]
-            if net in candidates:
-                return {"net": net}
-            own = [c for c in candidates if unit(c) == unit(user)]
-            return {"net": (own or candidates)[0]}
+            ordered = ([net] if net in candidates else []) + \
+                [c for c in candidates if unit(c) == unit(user) and c != net] + \
+                [c for c in candidates if unit(c) != unit(user) and c != net]
+            for candidate in ordered[:4]:
+                if prover.equal(net, candidate):
+                    return {"net": candidate}
         driver = new.driver.get(net)
         if driver is None:
             raise SystemExit(f"eco_cones: {net} has no driver in the new netlist")
@@ -347,7 +446,7 @@ def main():
                 if input_pin in outputs[master]:
                     connections[input_pin] = {"new": net_name(input_net)}
                 else:
-                    connections[input_pin] = reference(input_net, cell, whole)
+                    connections[input_pin] = reference(input_net, cell)
             copied[cell] = connections
             order.append(cell)
         return {"new": net_name(net)}
@@ -361,8 +460,7 @@ def main():
     sys.setrecursionlimit(100000)
     reconnect = []
     for cell, pin, net in changed:
-        whole = any(fnmatch.fnmatchcase(f"{cell}/{pin}", pattern) for pattern in args.whole)
-        reconnect.append({"cell": cell, "pin": pin, "to": reference(net, cell, whole)})
+        reconnect.append({"cell": cell, "pin": pin, "to": reference(net, cell)})
 
     flops = []
     for cell in new_registers:
@@ -440,6 +538,7 @@ def main():
         handle.write(f"new registers       {len(new_registers):7d}\n")
         handle.write(f"removed registers   {len(removed_registers):7d}\n")
         handle.write(f"copied gates        {len(cells):7d}\n")
+        handle.write(f"cuts proved         {prover.proofs - prover.refused:7d} of {prover.proofs} tried\n")
         handle.write(f"dead release gates  {len(dead):7d} (synthesized netlist)\n")
         handle.write("\ncopied gates by module\n")
         for module, count in sorted(by_module.items()):

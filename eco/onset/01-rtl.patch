@@ -100,15 +100,22 @@ diff -ruN a/rtl/top/szd_combiner.sv b/rtl/top/szd_combiner.sv
      beat_data     <= chain_data;
      chained_score <= score;
    end
-@@ -106,6 +117,7 @@
-       thr_on        <= beat_data[31:0];
-       thr_off       <= beat_data[63:32];
-       record_enable <= beat_enable;
-+      onset         <= beat_onset;
+@@ -113,6 +124,14 @@
      end
-     if (beat_valid & (beat_kind == KIND_FRAME_END)) begin
-       power_score  <= beat_data[31:0];
-@@ -123,7 +135,9 @@
+   end
+ 
++  // The frame's ONSET loads on the free clock, because the gated clock's
++  // leaves in the routed release have no room for more sinks.
++  always_ff @(posedge clk) begin
++    if (beat_valid & (beat_kind == KIND_THRESHOLDS)) begin
++      onset <= beat_onset;
++    end
++  end
++
+   // ------------------------------------------------------------------------
+   // Alarm and records
+   // ------------------------------------------------------------------------
+@@ -123,7 +142,9 @@
    assign read_valid   = beat_valid & (beat_kind == KIND_READ_DATA);
    assign total_sum    = {1'b0, power_score} + {1'b0, chained_score};
    assign total        = total_sum[32] ? 32'hFFFF_FFFF : total_sum[31:0];
@@ -119,7 +126,7 @@ diff -ruN a/rtl/top/szd_combiner.sv b/rtl/top/szd_combiner.sv
    assign score_record = {1'b0, alarm_next, frame_number, total};
    assign score_write  = chained_valid & record_enable;
  
-@@ -139,6 +153,27 @@
+@@ -139,6 +160,27 @@
      end
    end
  

@@ -295,27 +295,45 @@ foreach entry $tie_pins {
 }
 
 # Each flop hangs on the clock leaf of the nearest flop that shares its
-# clock in the patched netlist, one of its own module where there is one.
+# clock in the patched netlist, one of its own module where there is one,
+# and takes the scan enable of the nearest flop. Only nets below the kit's
+# fanout limit of 8 take a new sink, because the tree and the scan enable
+# are left as they are.
+proc sinks_below_limit {net} {
+  return [expr {[llength [$net getITerms]] - 1 < $::cts_cluster_size}]
+}
+
 foreach inst $new_flops {
   set name [$inst getName]
   set module [join [lrange [split $name .] 0 end-1] .]
   set same {}
   set other {}
+  set enables {}
   foreach peer_name [dict get $flop_peers $name] {
     set peer [[block] findInst $peer_name]
     if {$peer eq "NULL" || ![string match sg13g2_sdfrbp* [[$peer getMaster] getName]]} continue
-    if {[string match "$module.*" $peer_name]} {
-      lappend same $peer
-    } else {
-      lappend other $peer
+    if {[sinks_below_limit [[$peer findITerm CLK] getNet]]} {
+      if {[string match "$module.*" $peer_name]} {
+        lappend same $peer
+      } else {
+        lappend other $peer
+      }
     }
   }
   set peer [nearest $inst [expr {[llength $same] ? $same : $other}]]
   if {$peer eq ""} {
-    error "patch: no flop shares the clock of $name"
+    error "patch: no clock leaf of $name has room for another sink"
   }
   [$inst findITerm CLK] connect [[$peer findITerm CLK] getNet]
-  [$inst findITerm SCE] connect [[$peer findITerm SCE] getNet]
+
+  foreach flop [insts_of_master sg13g2_sdfrbp*] {
+    set enable [[$flop findITerm SCE] getNet]
+    if {$flop ne $inst && $enable ne "NULL" && [sinks_below_limit $enable]} {
+      lappend enables $flop
+    }
+  }
+  set neighbour [nearest $inst $enables]
+  [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
   puts "patch: $name clocked from [[[$peer findITerm CLK] getNet] getName] beside [$peer getName]"
 }
 
@@ -372,6 +390,10 @@ set out [open $results/patch_changes.txt w]
 puts $out "# cells added"
 foreach inst $added {
   puts $out "added [$inst getName] [[$inst getMaster] getName]"
+}
+puts $out "# new flops, clock sinks on existing leaves"
+foreach inst $new_flops {
+  puts $out "flop [$inst getName]"
 }
 puts $out "# cells removed from the changed cones"
 foreach name $removed {
