@@ -328,6 +328,205 @@ def leaf_name(*key):
 
 
 # ------------------------------------------------------------------------------
+# Rectification
+# ------------------------------------------------------------------------------
+
+# Gates that combine a routed net (A side) with a new one (B side), by the
+# kit's cell and pins: output, routed input, new input
+PATCH_GATES = {
+    ("sg13g2_and2_1", "X", "A", "B"): lambda kept, new: kept & new,
+    ("sg13g2_or2_1", "X", "A", "B"): lambda kept, new: kept | new,
+    ("sg13g2_nor2b_1", "Y", "B_N", "A"): lambda kept, new: kept & ~new,
+    ("sg13g2_nand2b_1", "Y", "A_N", "B"): lambda kept, new: kept | ~new,
+}
+
+def fan_in(netlist, outputs, net, depth):
+    """Nets driven by gates within depth levels behind a net."""
+    found = {}
+    frontier = [net]
+    for level in range(depth):
+        following = []
+        for current in frontier:
+            driver = netlist.driver.get(current)
+            if current in found or driver is None or driver[0] == "<port>":
+                continue
+            master, pins = netlist.cells[driver[0]]
+            if SEQUENTIAL.match(master) or TIE.match(master):
+                continue
+            found[current] = level
+            following.extend(n for p, n in pins.items() if p not in outputs[master])
+        frontier = following
+    return found
+
+
+def fanout_values(netlist, outputs, functions, signatures, start, value):
+    """Values of every net behind start with start forced, and the register
+    inputs and ports that it reaches."""
+    order, seen, reached = [], set(), []
+    stack = [(start, False)]
+    while stack:
+        net, done = stack.pop()
+        if done:
+            order.append(net)
+            continue
+        if net in seen:
+            continue
+        seen.add(net)
+        stack.append((net, True))
+        if net in netlist.output_ports:
+            reached.append(("<port>", net, net))
+        for cell, pin in netlist.loads.get(net, ()):
+            master, pins = netlist.cells[cell]
+            if SEQUENTIAL.match(master) or pin in outputs[master] or not pins:
+                if SEQUENTIAL.match(master):
+                    reached.append((cell, pin, net))
+                continue
+            for out_pin, out_net in pins.items():
+                if out_pin in outputs[master] and out_net not in seen:
+                    stack.append((out_net, False))
+    values = {start: value}
+    for net in reversed(order):
+        if net == start:
+            continue
+        cell, pin = netlist.driver[net]
+        master, pins = netlist.cells[cell]
+        inputs = {p: values.get(n, signatures.of(n)) for p, n in pins.items() if p not in outputs[master]}
+        values[net] = eval(functions[master][pin], {}, inputs) & Signatures.MASK
+    return values, reached
+
+
+def copy_cost(netlist, outputs, signatures, available, net):
+    """Gates that a copy of a new net's cone takes, down to nets that the
+    routed netlist has with the same signature."""
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if signatures.of(current) in available:
+            continue
+        driver = netlist.driver.get(current)
+        if driver is None or driver[0] == "<port>" or driver[0] in seen:
+            continue
+        master, pins = netlist.cells[driver[0]]
+        if SEQUENTIAL.match(master):
+            continue
+        seen.add(driver[0])
+        stack.extend(n for p, n in pins.items() if p not in outputs[master])
+    return len(seen)
+
+
+PAIR_COST_LIMIT = 6
+
+# Two-gate patches: the inner gate of two new nets, then the outer gate with
+# the routed net, by cell and pins
+PAIR_GATES = {
+    "and_or": (("sg13g2_or2_1", "X", "A", "B"), ("sg13g2_and2_1", "X", "A", "B"),
+               lambda kept, first, second: kept & (first | second)),
+    "or_and": (("sg13g2_and2_1", "X", "A", "B"), ("sg13g2_or2_1", "X", "A", "B"),
+               lambda kept, first, second: kept | (first & second)),
+}
+
+
+def gate_pair(netlist, outputs, signatures, available, kept, ones, zeros, new_net, depth):
+    """The cheapest pair of new nets near the changed input, or registers of
+    its unit, that in one of PAIR_GATES with the routed net meets the
+    required ones and zeros."""
+    mask = Signatures.MASK
+    nets = [n for n in sorted(fan_in(netlist, outputs, new_net, depth // 2))]
+    nets += sorted(n for n, (cell, pin) in netlist.driver.items()
+                   if cell != "<port>" and unit(cell) == unit(new_net)
+                   and SEQUENTIAL.match(netlist.cells[cell][0]))
+    costs = {}
+    for net in nets:
+        cost = copy_cost(netlist, outputs, signatures, available, net)
+        if cost <= PAIR_COST_LIMIT:
+            costs[net] = cost
+    best = None
+    for name, (inner, outer, function) in PAIR_GATES.items():
+        if name == "and_or":
+            usable = [n for n in costs if not (signatures.of(n) & zeros & kept)]
+        else:
+            usable = [n for n in costs if not (~signatures.of(n) & ones & ~kept & mask)]
+        for index, first in enumerate(usable):
+            for second in usable[index + 1:]:
+                value = function(kept, signatures.of(first), signatures.of(second)) & mask
+                if value & zeros or ~value & ones & mask:
+                    continue
+                cost = costs[first] + costs[second] + 2
+                if best is None or cost < best[0]:
+                    best = (cost, (name, inner, outer), (first, second))
+    return best
+
+
+def rectification(routed, new, outputs, functions, routed_sig, new_sig, changed, available, depth):
+    """Routed nets whose loads, moved to a copy of one new net each, mend
+    changed register inputs and keep the release's logic behind them.
+    Returns the pairs and the inputs that they mend."""
+    target = {(cell, pin): new_sig.of(net) for cell, pin, net in changed}
+    pending = [(cell, pin) for cell, pin, _ in changed]
+    pairs, mended, disturbed = [], set(), set()
+    mask = Signatures.MASK
+    while pending:
+        cell, pin = pending[0]
+        routed_net = routed.cells[cell][1].get(pin) if cell != "<port>" else pin
+        new_net = dict(((c, p), n) for c, p, n in changed)[(cell, pin)]
+        best = None
+        for candidate in sorted(fan_in(routed, outputs, routed_net, depth)):
+            if candidate in routed.output_ports or candidate in disturbed:
+                continue
+            low, reached = fanout_values(routed, outputs, functions, routed_sig, candidate, 0)
+            high, _ = fanout_values(routed, outputs, functions, routed_sig, candidate, mask)
+            ones = zeros = 0
+            fixed = []
+            for sink_cell, sink_pin, sink_net in reached:
+                key = (sink_cell, sink_pin)
+                goal = target.get(key, routed_sig.of(sink_net))
+                differ = low[sink_net] ^ high[sink_net]
+                if ~differ & (low[sink_net] ^ goal) & mask:
+                    break
+                ones |= differ & ~(high[sink_net] ^ goal)
+                zeros |= differ & (high[sink_net] ^ goal)
+                if key in target and key not in mended:
+                    fixed.append(key)
+            else:
+                if ones & zeros or not fixed or (cell, pin) not in fixed:
+                    continue
+                if best and len(fixed) <= len(best[2]):
+                    continue
+                # Of the new nets that serve, the one with the fewest gates to
+                # copy is taken, alone or in one gate with the routed net,
+                # which keeps all the release's logic ahead of it.
+                options = sorted(new.driver)
+                kept = routed_sig.of(candidate)
+                choice = None
+                for option in options:
+                    value = new_sig.of(option)
+                    serves = [(1, gate) for gate, function in PATCH_GATES.items()
+                              if not (function(kept, value) & zeros or ~function(kept, value) & ones & mask)]
+                    if not (value & zeros or ~value & ones & mask):
+                        serves.append((0, "net"))
+                    for extra, gate in serves:
+                        cost = copy_cost(new, outputs, new_sig, available, option) + extra
+                        if choice is None or cost < choice[0]:
+                            choice = (cost, gate, option)
+                # Where no single new net serves cheaply, the routed net may
+                # be ANDed with the OR of two new nets (or ORed with their
+                # AND), each of few gates.
+                if choice is None or choice[0] > PAIR_COST_LIMIT:
+                    pair = gate_pair(new, outputs, new_sig, available, kept, ones, zeros, new_net, depth)
+                    if pair and (choice is None or pair[0] < choice[0]):
+                        choice = pair
+                if choice:
+                    best = (candidate, choice[1:], fixed, set(low))
+        if best:
+            pairs.append(best[:2])
+            mended.update(best[2])
+            disturbed.update(best[3])
+        pending = [key for key in pending[1:] if key not in mended]
+    return pairs, mended, disturbed
+
+
+# ------------------------------------------------------------------------------
 # Cones
 # ------------------------------------------------------------------------------
 
@@ -362,6 +561,7 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="PORT=VALUE held in functional mode")
     parser.add_argument("--ignore", action="append", default=[], help="CELL/PIN pattern of inserted logic")
     parser.add_argument("--proof-seconds", type=int, default=60, help="time limit of each proof of a cut")
+    parser.add_argument("--depth", type=int, default=8, help="levels searched back from a changed input")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True, help="the same as Tcl lists, for the layout")
     parser.add_argument("--report", required=True)
@@ -458,9 +658,44 @@ def main():
         return net_names[net]
 
     sys.setrecursionlimit(100000)
+    rectify, mended, disturbed = rectification(routed, new, outputs, functions, routed_sig, new_sig,
+                                               changed, available, args.depth)
+
+    # Nets behind a rectified net change their function, so no cut may take
+    # one of them.
+    for signature in list(available):
+        available[signature] = [net for net in available[signature] if net not in disturbed]
+    rectified = []
+    cells_extra = []
+    for routed_net, (gate, new_net) in rectify:
+        user = routed.driver[routed_net][0]
+        if gate == "net":
+            rectified.append({"net": routed_net, "to": reference(new_net, user)})
+            continue
+        if gate[0] in PAIR_GATES:
+            _, inner, outer = gate
+            patched = f"{unit(user)}.{args.prefix}_patch_{len(rectified)}"
+            first, second = new_net
+            inner_pins = {inner[2]: reference(first, user), inner[3]: reference(second, user),
+                          inner[1]: {"new": patched + "_inner_net"}}
+            rectified.append({"net": routed_net, "to": {"new": patched + "_net"},
+                              "gate": {"name": patched, "master": outer[0],
+                                       "pins": {outer[2]: {"net": routed_net},
+                                                outer[3]: {"new": patched + "_inner_net"},
+                                                outer[1]: {"new": patched + "_net"}}}})
+            cells_extra.append({"name": patched + "_inner", "source": "patch", "master": inner[0],
+                                "pins": inner_pins})
+            continue
+        master, output, kept_pin, new_pin = gate
+        patched = f"{unit(user)}.{args.prefix}_patch_{len(rectified)}"
+        rectified.append({"net": routed_net, "to": {"new": patched + "_net"},
+                          "gate": {"name": patched, "master": master,
+                                   "pins": {kept_pin: {"net": routed_net}, new_pin: reference(new_net, user),
+                                            output: {"new": patched + "_net"}}}})
     reconnect = []
     for cell, pin, net in changed:
-        reconnect.append({"cell": cell, "pin": pin, "to": reference(net, cell)})
+        if (cell, pin) not in mended:
+            reconnect.append({"cell": cell, "pin": pin, "to": reference(net, cell)})
 
     flops = []
     for cell in new_registers:
@@ -477,7 +712,7 @@ def main():
                 connections[pin] = reference(net, cell)
         flops.append({"name": cell, "master": master, "pins": connections})
 
-    cells = []
+    cells = list(cells_extra)
     for index, cell in enumerate(order):
         module = cell.rsplit(".", 1)[0] if "." in cell else "top"
         cells.append({"name": f"{module}.{args.prefix}_{index}", "source": cell,
@@ -508,6 +743,7 @@ def main():
     dead = sorted(c for c, (m, _) in old.cells.items() if not SEQUENTIAL.match(m) and c not in needed)
 
     result = {
+        "rectified": rectified,
         "changed": reconnect,
         "flops": flops,
         "cells": cells,
@@ -518,6 +754,15 @@ def main():
         json.dump(result, handle, indent=1, default=list)
     with open(args.tcl, "w") as handle:
         handle.write(f"# Written by scripts/eco_cones.py from {args.old} and {args.new}\n")
+        handle.write("set eco_rectified {\n")
+        for entry in rectified:
+            gate = entry.get("gate")
+            gate_text = ""
+            if gate:
+                pins = " ".join(f"{{{pin} {tcl_reference(ref)}}}" for pin, ref in gate["pins"].items())
+                gate_text = f" {{{{{gate['name']}}} {gate['master']} {{{pins}}}}}"
+            handle.write(f"  {{{{{entry['net']}}} {tcl_reference(entry['to'])}{gate_text}}}\n")
+        handle.write("}\n")
         handle.write("set eco_changed {\n")
         for entry in reconnect:
             handle.write(f"  {{{{{entry['cell']}}} {entry['pin']} {tcl_reference(entry['to'])}}}\n")
@@ -535,6 +780,7 @@ def main():
         handle.write(f"release netlist     {len(old.cells):7d} cells\n")
         handle.write(f"patched netlist     {len(new.cells):7d} cells\n")
         handle.write(f"changed sinks       {len(changed):7d}\n")
+        handle.write(f"mended by moving    {len(mended):7d} (loads of {len(rectified)} routed nets)\n")
         handle.write(f"new registers       {len(new_registers):7d}\n")
         handle.write(f"removed registers   {len(removed_registers):7d}\n")
         handle.write(f"copied gates        {len(cells):7d}\n")
@@ -549,6 +795,15 @@ def main():
         handle.write("\nchanged sinks\n")
         for cell, pin, _ in changed:
             handle.write(f"  {cell}/{pin}\n")
+        handle.write("\nrouted nets whose loads move to new logic\n")
+        for routed_net, (gate, new_net) in rectify:
+            if gate == "net":
+                how = f"a copy of {new_net}"
+            elif gate[0] in PAIR_GATES:
+                how = f"{gate[2][0]} of itself and {gate[1][0]} of {new_net[0]} and {new_net[1]}"
+            else:
+                how = f"{gate[0]} of itself and {new_net}"
+            handle.write(f"  {routed_net} gives its loads to {how}\n")
         handle.write("\nnew registers\n")
         for cell in new_registers:
             handle.write(f"  {cell}\n")

@@ -5,8 +5,9 @@
 # ==============================================================================
 """Write the except list of a sign-off configuration's [frozen] table from
 the patch stage's change list: the gates removed from the changed cones and
-the new flops, each by its exact name. With --check, compare instead and
-fail on any difference."""
+the new flops, each by its exact name as sign-off prints it, without the
+database's escapes. With --check, compare instead and fail on any
+difference."""
 
 import argparse
 import re
@@ -18,9 +19,9 @@ def entries(changes):
     for line in open(changes):
         words = line.split()
         if len(words) == 2 and words[0] == "removed":
-            removed.append(words[1])
+            removed.append(words[1].replace("\\", ""))
         elif len(words) == 2 and words[0] == "flop":
-            flops.append(words[1])
+            flops.append(words[1].replace("\\", ""))
     if not removed or not flops:
         raise SystemExit(f"eco_frozen_except: {changes} lists {len(removed)} removed cells and {len(flops)} flops")
     return removed, flops

@@ -71,7 +71,7 @@ diff -ruN a/rtl/top/szd_combiner.sv b/rtl/top/szd_combiner.sv
    logic [63:0] beat_data;
    logic        chained_valid;
    logic [31:0] chained_score;
-@@ -40,12 +42,20 @@
+@@ -40,12 +42,22 @@
    logic [31:0] thr_on;
    logic [31:0] thr_off;
    logic        record_enable;
@@ -87,12 +87,14 @@ diff -ruN a/rtl/top/szd_combiner.sv b/rtl/top/szd_combiner.sv
 +  logic [ 3:0] onset_frames;
 +  logic [ 4:0] run_frames;
 +  logic        run_complete;
++  (* keep *)
++  logic        onset_pass;
 +  logic [ 3:0] run;
 +  logic [ 3:0] run_next;
    logic        alarm;
    logic        alarm_next;
    logic [47:0] score_record;
-@@ -82,6 +92,7 @@
+@@ -82,6 +94,7 @@
    always_ff @(posedge clk) begin
      beat_kind     <= chain_kind;
      beat_enable   <= chain_enable;
@@ -100,7 +102,7 @@ diff -ruN a/rtl/top/szd_combiner.sv b/rtl/top/szd_combiner.sv
      beat_data     <= chain_data;
      chained_score <= score;
    end
-@@ -113,6 +124,14 @@
+@@ -113,6 +126,14 @@
      end
    end
  
@@ -115,18 +117,19 @@ diff -ruN a/rtl/top/szd_combiner.sv b/rtl/top/szd_combiner.sv
    // ------------------------------------------------------------------------
    // Alarm and records
    // ------------------------------------------------------------------------
-@@ -123,7 +142,9 @@
+@@ -123,7 +144,10 @@
    assign read_valid   = beat_valid & (beat_kind == KIND_READ_DATA);
    assign total_sum    = {1'b0, power_score} + {1'b0, chained_score};
    assign total        = total_sum[32] ? 32'hFFFF_FFFF : total_sum[31:0];
 -  assign alarm_next   = alarm ? (total >= thr_off) : (total >= thr_on);
 +  assign above_on     = total >= thr_on;
 +  assign above_off    = total >= thr_off;
-+  assign alarm_next   = alarm ? above_off : (above_on & run_complete);
++  assign onset_pass   = alarm | run_complete;
++  assign alarm_next   = (alarm ? above_off : above_on) & onset_pass;
    assign score_record = {1'b0, alarm_next, frame_number, total};
    assign score_write  = chained_valid & record_enable;
  
-@@ -139,6 +160,27 @@
+@@ -139,6 +163,28 @@
      end
    end
  
@@ -137,7 +140,8 @@ diff -ruN a/rtl/top/szd_combiner.sv b/rtl/top/szd_combiner.sv
 +  // The run counts the frames in a row, up to the previous one, whose total
 +  // reached THR_ON while the alarm was low. The alarm rises once this frame
 +  // makes the run ONSET frames long, an ONSET of 0 counting as 1, so the run
-+  // never passes 14.
++  // never passes 14. onset_pass is kept as a net of its own, because the
++  // layout gates the release's alarm rule with it.
 +  assign onset_frames = (onset == 4'd0) ? 4'd1 : onset;
 +  assign run_frames   = {1'b0, run} + 5'd1;
 +  assign run_complete = run_frames >= {1'b0, onset_frames};

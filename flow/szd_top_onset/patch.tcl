@@ -60,7 +60,7 @@ proc reference_net {kind name} {
   }
   set net [[block] findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] [db_name $name]]
   }
   return $net
 }
@@ -89,6 +89,13 @@ proc connect_reference {iterm kind name} {
 
 set tie_pins {}
 
+# New names take the escaped brackets that the database gives the names it
+# read from the netlist, so that the DEF, the netlist and the parasitics
+# written from it name a cell alike.
+proc db_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -104,7 +111,7 @@ proc master_of {name} {
 set added {}
 foreach entry $eco_cells {
   lassign $entry name master pins
-  set inst [odb::dbInst_create [block] [master_of $master] $name]
+  set inst [odb::dbInst_create [block] [master_of $master] [db_name $name]]
   foreach pin $pins {
     lassign $pin pin_name kind net_name
     connect_reference [$inst findITerm $pin_name] $kind $net_name
@@ -118,11 +125,11 @@ set new_flops {}
 foreach entry $eco_flops {
   lassign $entry name master pins
   set scan_master [regsub {^sg13g2_dfrbp} $master sg13g2_sdfrbp]
-  set inst [odb::dbInst_create [block] [master_of $scan_master] $name]
+  set inst [odb::dbInst_create [block] [master_of $scan_master] [db_name $name]]
   foreach pin $pins {
     lassign $pin pin_name kind value
     if {$kind eq "peers"} {
-      dict set flop_peers $name $value
+      dict set flop_peers [db_name $name] $value
       continue
     }
     connect_reference [$inst findITerm $pin_name] $kind $value
@@ -135,7 +142,33 @@ foreach entry $eco_flops {
 # Changed register inputs
 # ----------------------------------------------------------------------------
 
+# A rectified net's loads move to the new logic, which mends every changed
+# input behind it and keeps the release's gates there. Where that logic is
+# one gate of the net and a new signal, the net keeps its driver.
 set released {}
+foreach entry $eco_rectified {
+  lassign $entry net_name kind new_name gate
+  set old [find_net $net_name]
+  set target [reference_net $kind $new_name]
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  if {[llength $gate]} {
+    lassign $gate name master pins
+    set inst [odb::dbInst_create [block] [master_of $master] [db_name $name]]
+    foreach pin $pins {
+      lassign $pin pin_name pin_kind pin_net
+      connect_reference [$inst findITerm $pin_name] $pin_kind $pin_net
+    }
+    lappend added $inst
+  } else {
+    lappend released $net_name
+  }
+}
+
 foreach entry $eco_changed {
   lassign $entry cell pin kind net_name
   set iterm [[find_inst $cell] findITerm $pin]

@@ -44,7 +44,8 @@ foreach inst [[block] getInsts] {
   set name [$inst getName]
   dict set masters $name [[$inst getMaster] getName]
   dict set locations $name [$inst getLocation]
-  if {![dict exists $added_set $name] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $added_set $name] && [$inst getPlacementStatus] eq "PLACED"
+      && ![string match $fill_pattern [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -67,7 +68,8 @@ proc pins_by_net {} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set ends {}
     foreach iterm [$net getITerms] {
-      lappend ends "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set inst [$iterm getInst]
+      lappend ends [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $ends]
   }
@@ -79,7 +81,40 @@ set before [pins_by_net]
 # Repair
 # ----------------------------------------------------------------------------
 
+# The ECO's cells are few, so repair may spend area freely on their paths.
+set_opt_config -area_per_period 30
 global_route -start_incremental
+
+# A new gate whose net spans more than the drive distance gets a buffer
+# beside it. The kit's small gates are weak, and repair adds no buffer on a
+# path whose other cells are held.
+set drive_distance 150.0
+set drive_buffer   sg13g2_buf_4
+set driven 0
+foreach name $added {
+  set inst [[block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      set box [$pin getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span > $drive_distance} {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $drive_buffer -net [$net getName] \
+        -location [list [microns $x] [microns $y]] -buffer_name eco_onset_drive -net_name eco_onset_drive
+      incr driven
+    }
+  }
+}
+puts "repair: $driven long nets of new gates buffered"
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
