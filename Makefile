@@ -17,8 +17,8 @@ include mk/flow.mk
 include mk/flow_top.mk
 include mk/verif.mk
 include mk/floorplan_top.mk
-include mk/handoff.mk
 include mk/onset.mk
+include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
         check-flow check-flow-fails signoff signoff-band signoff-top signoff-excerpts \

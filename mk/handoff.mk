@@ -19,7 +19,7 @@ SCAN_PROTOCOL := the SZD interface specification, section 4 (Scan)
 # target that rebuilds a final stage alone, such as flat timing, leaves the
 # views of the earlier layout, and the top follows them.
 HANDOFF_LAYOUTS := $(foreach corner,slow typ fast,$(BUILD)/szd_band/views/szd_band_$(corner).lib) \
-                   $(BUILD)/szd_band/final.gds $(BUILD)/szd_top/final.gds
+                   $(BUILD)/szd_band/final.gds $(BUILD)/szd_top/final.gds $(BUILD)/szd_top_onset/final.gds
 
 handoff:
 	$(MAKE) $(HANDOFF_LAYOUTS)
@@ -190,12 +190,68 @@ $(HANDOFF)/reports/power_ir.txt: $(BUILD)/szd_band/final.odb $(BUILD)/szd_top/fi
 # Manifest
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------------------
+# Onset ECO top
+# ------------------------------------------------------------------------------
+
+# The ECO top is a set of its own beside release 1.2's: the same ports,
+# pins, partition views and constraints, with its own GDS, netlist,
+# parasitics and flat timing.
+HANDOFF_ONSET := $(HANDOFF)/szd_top_onset
+ONSET_VERIF   := $(ONSET_VERIF_BUILD)/verif
+
+$(HANDOFF_ONSET)/szd_top.gds: $(BUILD)/szd_top_onset/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,slow typ fast,$(HANDOFF_ONSET)/szd_top_$(corner).spef): $(BUILD)/szd_top_onset/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/szd_top_onset/views/$(@F) $@
+
+$(HANDOFF_ONSET)/szd_top.v: $(BUILD)/szd_band/final.odb $(BUILD)/szd_top_onset/final.odb
+	@mkdir -p $(@D)
+	cat $(HANDOFF_VIEW)/szd_band.v $(BUILD)/szd_top_onset/final.v > $@
+
+$(HANDOFF_ONSET)/szd_top_%.sdc: constraints/szd_top_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ONSET_VERIF)/flat/%/summary.txt: $(ONSET_VERIF_BUILD)/ready | $(ONSET)/src.done
+	$(ONSET_VERIF_MAKE) $@
+
+$(HANDOFF_ONSET)/reports/flat_%.txt: $(ONSET_VERIF)/flat/%/summary.txt
+	@mkdir -p $(@D)
+	@grep -q '^Parasitics: szd_band extracted, szd_top extracted$$' $< \
+	  || { grep '^Parasitics' $<; echo "flat timing of $* is not on extracted parasitics"; exit 1; }
+	@grep -q '^FLAT TIMING PASS$$' $< || { tail -5 $<; exit 1; }
+	cat $< $(ONSET_VERIF)/flat/$*/setup_slow.txt $(ONSET_VERIF)/flat/$*/hold_fast.txt > $@
+
+$(HANDOFF_ONSET)/reports/clock_figures.txt: $(ONSET_VERIF)/flat/func/summary.txt scripts/clock_figures.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/clock_figures.py $(ONSET_VERIF)/flat/func/clock_arrivals.txt \
+	  --top szd_top --partitions $(PARTITION_COUNT) > $@ || { cat $@; exit 1; }
+
+ONSET_NETLISTS := $(ONSET_VERIF)/szd_band/final/szd_band.v $(ONSET_VERIF)/szd_top/final/szd_top.v
+
+$(ONSET_NETLISTS): $(ONSET_VERIF_BUILD)/ready
+	$(ONSET_VERIF_MAKE) $@
+
+$(HANDOFF_ONSET)/reports/scan_chains.txt: $(ONSET_NETLISTS) scripts/scan_description.py scripts/scan_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_description.py --top szd_top --protocol "$(SCAN_PROTOCOL)" \
+	  $(ONSET_NETLISTS) > $@ || { rm -f $@; exit 1; }
+
+HANDOFF_ONSET_FILES := $(addprefix $(HANDOFF_ONSET)/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc \
+                         $(foreach corner,slow typ fast,szd_top_$(corner).spef)) \
+                       $(addprefix $(HANDOFF_ONSET)/reports/,flat_func.txt flat_shift.txt clock_figures.txt \
+                         scan_chains.txt)
+
 HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF)/szd_band/szd_band.v $(call CORNER_SPEFS,szd_band) \
                  $(HANDOFF)/szd_band/szd_band.gds $(call CORNER_SPEFS,szd_top) \
                  $(addprefix $(HANDOFF)/szd_top/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc) \
                  $(addprefix $(HANDOFF)/reports/,outline.txt flat_func.txt flat_shift.txt clock_figures.txt \
                    budget.txt budget_pins.txt model_vs_flat.txt power_ir.txt scan_chains.txt) \
-                 $(HANDOFF)/handoff.rst
+                 $(HANDOFF)/handoff.rst $(HANDOFF_ONSET_FILES)
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@python3 scripts/handoff_manifest.py write $(HANDOFF)

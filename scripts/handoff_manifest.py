@@ -42,6 +42,17 @@ GENERATORS = {
     "reports/model_vs_flat.txt":  "scripts/model_compare.py, model hops from scripts/model_timing.tcl",
     "reports/power_ir.txt":       "scripts/power_figures.py on the sign-off reports of both levels",
     "reports/scan_chains.txt":    "scripts/scan_description.py on the final netlists",
+    "szd_top_onset/szd_top.gds":  "flow/szd_top/merge_gds.py on the onset ECO's final DEF and the szd_band GDS",
+    "szd_top_onset/szd_top.v":    "final netlists of szd_band and the onset ECO top, joined",
+    "szd_top_onset/szd_top_slow.spef": "final stage of the onset ECO, scripts/spef_corner.py at slow",
+    "szd_top_onset/szd_top_typ.spef": "final stage of the onset ECO, scripts/spef_corner.py at typ",
+    "szd_top_onset/szd_top_fast.spef": "final stage of the onset ECO, scripts/spef_corner.py at fast",
+    "szd_top_onset/szd_top_func.sdc": "constraints/szd_top_func.sdc, copied",
+    "szd_top_onset/szd_top_shift.sdc": "constraints/szd_top_shift.sdc, copied",
+    "szd_top_onset/reports/flat_func.txt": "scripts/flat_timing.tcl on the onset ECO top, func mode",
+    "szd_top_onset/reports/flat_shift.txt": "scripts/flat_timing.tcl on the onset ECO top, shift mode",
+    "szd_top_onset/reports/clock_figures.txt": "scripts/clock_figures.py on the onset ECO top's clock arrivals",
+    "szd_top_onset/reports/scan_chains.txt": "scripts/scan_description.py on the onset ECO's final netlists",
 }
 
 ENTRY = re.compile(r"^([0-9a-f]{64})  (\S+)  (.+)$")
