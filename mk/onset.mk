@@ -35,7 +35,11 @@ onset-src: $(ONSET)/src.done
 ONSET_RESULTS := $(BUILD)/szd_top_onset
 SOURCES_szd_top_onset := $(subst rtl/,$(ONSET_SRC)/rtl/,$(SOURCES_szd_top))
 
-$(eval $(call input_sum,$(ONSET_RESULTS)/synth.sum,$(SYNTH_VERSION) $(SYNTH_AROUND_PARTITION),$(ONSET)/src.sum $(SDC_FILES_szd_top) $(BUILD)/szd_top/band_views.sum tools/synth_top.tcl flow/common/kit.tcl))
+# The patched sources are made with the copy, so synthesis follows their
+# content and not the model's or the testbench's patches.
+$(SOURCES_szd_top_onset): $(ONSET)/src.done ;
+
+$(eval $(call input_sum,$(ONSET_RESULTS)/synth.sum,$(SYNTH_VERSION) $(SYNTH_AROUND_PARTITION),$(SOURCES_szd_top_onset) $(SDC_FILES_szd_top) $(BUILD)/szd_top/band_views.sum tools/synth_top.tcl flow/common/kit.tcl))
 
 $(ONSET_RESULTS)/synth.v: $(ONSET_RESULTS)/synth.sum | $(ONSET)/src.done
 	@mkdir -p $(ONSET_RESULTS)/logs $(ONSET_RESULTS)/reports
@@ -226,3 +230,21 @@ signoff-onset: szd_top_onset-all signoff-top
 	signoff run signoff/szd_top_onset.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top_onset
 
 .PHONY: equiv-onset ci-onset signoff-onset
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# The west strip (configuration, chain transmitter) and the east strip
+# (combiner), with the ECO's cells marked
+ONSET_IMAGES := doc/szd_top_onset_west.png doc/szd_top_onset_east.png
+
+$(ONSET_IMAGES) &: $(ONSET_RESULTS)/final.odb flow/szd_top_onset/image.tcl
+	DEF=$(ONSET_RESULTS)/final.def CONES=$(ONSET_RESULTS)/cones.tcl IMAGE_WIDTH=300 \
+	CHANGES="$(ONSET_RESULTS)/patch_changes.txt $(ONSET_RESULTS)/repair_changes.txt" \
+	IMAGE_STRIPS="doc/szd_top_onset_west.png 0 600 doc/szd_top_onset_east.png 4150 4514" \
+	  $(LAYOUT_IMAGE) flow/szd_top_onset/image.tcl > $(ONSET_RESULTS)/logs/image.log 2>&1 \
+	  || { tail -20 $(ONSET_RESULTS)/logs/image.log; exit 1; }
+
+szd_top_onset-image: $(ONSET_IMAGES)
+.PHONY: szd_top_onset-image
