@@ -29,6 +29,7 @@ import sys
 
 SEQUENTIAL = re.compile(r"^(sg13g2_s?dfrbp|sg13g2_s?dfrbpq|sg13g2_dll|sg13g2_dlh|sg13g2_s?lgcp|RM_IHPSG13|szd_band$)")
 TIE = re.compile(r"^sg13g2_tie(hi|lo)$")
+ANTENNA = re.compile(r"^sg13g2_antenna")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 EXPRESSIONS = {}
 
@@ -718,29 +719,60 @@ def main():
         cells.append({"name": f"{module}.{args.prefix}_{index}", "source": cell,
                       "master": new.cells[cell][0], "pins": copied[cell]})
 
-    # Release cells that only the changed sinks used
-    needed = set()
-    stack = []
-    changed_pins = {(cell, pin) for cell, pin, _ in changed}
-    for cell, pin, net in sinks(old, outputs):
-        if (cell, pin) not in changed_pins:
-            stack.append(net)
-    for entry in cells + flops:
+    # Estimate of the layout's changes, on the routed netlist: the loads that
+    # leave routed nets, the gates and antenna diodes left without a load,
+    # and the nets whose pins change
+    loads = {net: [(c, p) for c, p in pins if not ANTENNA.match(routed.cells[c][0])]
+             for net, pins in routed.loads.items()}
+    gained = set()
+    for entry in rectified:
+        if "gate" in entry:
+            loads[entry["net"]] = [("<patch>", "A")]
+        else:
+            loads[entry["net"]] = []
+    for entry in reconnect:
+        cell, pin = entry["cell"], entry["pin"]
+        old_net = routed.cells[cell][1].get(pin) if cell != "<port>" else None
+        if old_net:
+            loads[old_net] = [(c, p) for c, p in loads.get(old_net, []) if (c, p) != (cell, pin)]
+    for entry in cells + flops + [e["gate"] for e in rectified if "gate" in e]:
         for connection in entry["pins"].values():
             if "net" in connection:
-                stack.append(connection["net"])
+                gained.add(connection["net"])
+    for net in gained:
+        loads.setdefault(net, []).append(("<new>", "in"))
+    dead, diodes, stack = set(), 0, [e["net"] for e in rectified] + \
+        [routed.cells[e["cell"]][1].get(e["pin"]) for e in reconnect if e["cell"] != "<port>"]
+    emptied = set()
     while stack:
         net = stack.pop()
-        driver = old.driver.get(net)
-        if not driver or driver[0] == "<port>" or driver[0] in needed:
+        if not net or loads.get(net) or net in routed.output_ports or net in emptied:
+            continue
+        emptied.add(net)
+        diodes += sum(1 for c, _ in routed.loads.get(net, ()) if ANTENNA.match(routed.cells[c][0]))
+        driver = routed.driver.get(net)
+        if not driver or driver[0] == "<port>":
             continue
         cell = driver[0]
-        master, pins = old.cells[cell]
-        if SEQUENTIAL.match(master):
+        master, pins = routed.cells[cell]
+        if SEQUENTIAL.match(master) or cell in dead:
             continue
-        needed.add(cell)
-        stack.extend(n for p, n in pins.items() if p not in outputs[master])
-    dead = sorted(c for c, (m, _) in old.cells.items() if not SEQUENTIAL.match(m) and c not in needed)
+        if any(loads.get(n) for p, n in pins.items() if p in outputs[master]):
+            continue
+        dead.add(cell)
+        for p, n in pins.items():
+            if p not in outputs[master]:
+                loads[n] = [(c, q) for c, q in loads.get(n, []) if c != cell]
+                stack.append(n)
+    new_nets = set()
+    for entry in cells + flops + [e["gate"] for e in rectified if "gate" in e]:
+        new_nets.update(c["new"] for c in entry["pins"].values() if "new" in c)
+    touched = (gained | {e["net"] for e in rectified}) - emptied
+    estimate = {
+        "cells_added": len(cells) + len(flops) + sum(1 for e in rectified if "gate" in e),
+        "cells_removed": len(dead) + diodes,
+        "nets_rerouted": len(new_nets) + len(touched) + 3 * len(flops),
+    }
 
     result = {
         "rectified": rectified,
@@ -748,7 +780,7 @@ def main():
         "flops": flops,
         "cells": cells,
         "removed_registers": removed_registers,
-        "dead_in_release_netlist": dead,
+        "estimate": estimate,
     }
     with open(args.json, "w") as handle:
         json.dump(result, handle, indent=1, default=list)
@@ -775,7 +807,6 @@ def main():
             handle.write("}\n")
 
     by_module = collections.Counter(c["name"].rsplit(".", 1)[0] for c in cells)
-    dead_by_module = collections.Counter(c.rsplit(".", 1)[0] if "." in c else "top" for c in dead)
     with open(args.report, "w") as handle:
         handle.write(f"release netlist     {len(old.cells):7d} cells\n")
         handle.write(f"patched netlist     {len(new.cells):7d} cells\n")
@@ -785,12 +816,13 @@ def main():
         handle.write(f"removed registers   {len(removed_registers):7d}\n")
         handle.write(f"copied gates        {len(cells):7d}\n")
         handle.write(f"cuts proved         {prover.proofs - prover.refused:7d} of {prover.proofs} tried\n")
-        handle.write(f"dead release gates  {len(dead):7d} (synthesized netlist)\n")
+        handle.write("\nestimate of the layout's changes, before placement and repair\n")
+        handle.write(f"  cells added       {estimate['cells_added']:7d} (copied gates, patch gates, flops)\n")
+        handle.write(f"  cells removed     {estimate['cells_removed']:7d} (routed gates and diodes left without a load)\n")
+        handle.write(f"  nets rerouted     {estimate['nets_rerouted']:7d} (new nets, routed nets whose loads change, "
+                     f"and a clock leaf, scan enable and scan link for each flop)\n")
         handle.write("\ncopied gates by module\n")
         for module, count in sorted(by_module.items()):
-            handle.write(f"  {module:24s} {count:5d}\n")
-        handle.write("\ndead release gates by module\n")
-        for module, count in sorted(dead_by_module.items()):
             handle.write(f"  {module:24s} {count:5d}\n")
         handle.write("\nchanged sinks\n")
         for cell, pin, _ in changed:

@@ -79,9 +79,19 @@ min    = 0.3
 figure = "hold_slack_ns"
 min    = 0.1
 
+# The cone step's estimate (runs/eco_01_estimate.rst) gives 103 cells added
+# and 1 removed; the ECO may take half as many again.
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 154.5
+
+[[goal]]
+figure = "cells_removed"
+max    = 1.5
 
 # ------------------------------------------------------------------------------
 # Frozen release layout
