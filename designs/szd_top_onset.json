@@ -50,7 +50,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=reset_traffic",
@@ -62,7 +62,8 @@
       "+test=wrap",
       "+test=random +seed=1",
       "+test=saturate",
-      "+test=hysteresis"
+      "+test=hysteresis",
+      "+test=onset"
     ]
   },
   "spec": "doc/interface.rst",
