@@ -410,7 +410,22 @@ layout      ``gds/``
 simulation  ``verilog/``, with ``RM_IHPSG13_1P_core_behavioral_bm_bist.v``
 ==========  ==================================================================
 
-10. Rebuilding and signing off
+10. Onset ECO top
+=================
+
+The onset design (interface specification, section 1.10) is delivered as
+a top of its own, ``szd_top_onset/`` in the package, beside release 1.2's.
+Integration sees the same ports, pins, outline, partition views, power
+grid and constraints as in release 1.2. The configuration map gains
+``ONSET`` at 0x000B, which release 1.2 leaves unmapped. The ECO's GDS,
+which holds release 1.2's partition GDS, replaces the top GDS, and its
+netlist and parasitics at each corner replace the top's. Its flat timing,
+clock figures and scan description are in ``szd_top_onset/reports``. The
+four chains hold 4,522 to 4,535 flops, since the 16 new flops join the
+nearest chains. The ECO is not yet signed off in full (section 12), so
+this set is for trial integration.
+
+11. Rebuilding and signing off
 ==============================
 
 Each level is rebuilt and signed off by the commands below, from the
@@ -438,7 +453,7 @@ to either level needs ``make signoff`` first. After a change to the
 partition, ``make handoff-views`` brings the committed views up to date,
 and the partition's next sign-off holds them to the build.
 
-11. Known weaknesses and open items
+12. Known weaknesses and open items
 ===================================
 
 The items below are open. Each figure is that of this package unless a
@@ -465,6 +480,13 @@ views older than the layout        A target that rebuilds a level's final
                                    leaves the views of the earlier layout.
                                    ``make handoff`` and ``make signoff`` make
                                    the views first.
+onset ECO not fully signed off     The ECO top passes sign-off's slack,
+                                   electrical, parasitics and frozen checks
+                                   (setup +0.412 ns, hold +0.137 ns) and its
+                                   bench, and its netlist is proved equal
+                                   to the patched RTL. Coverage, mutants,
+                                   gate-level runs, power, IR drop, DRC and
+                                   LVS have not been run on it.
 TopMetal1 over the partitions      The abstract blocks TopMetal1 over the
                                    whole die besides the supply pins, so no
                                    top signal crosses a partition.

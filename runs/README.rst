@@ -174,6 +174,13 @@ Record                                 Runs
                                        28 to 32, the top's clock gates and
                                        tree
 ``release_1_2.rst``                    the runs that made release 1.2
+``eco_01_estimate.rst``                the onset ECO's estimate from its
+                                       cones, against ECO run 3
+``eco_02_cone_copy.rst``               ECO runs 2a to 2e, whole cones
+                                       copied
+``eco_03_rectified.rst``               ECO run 3, release nets rectified,
+                                       and the frozen check on a faulty
+                                       copy
 =====================================  ====================================
 
 4. Top runs

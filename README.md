@@ -16,6 +16,46 @@ sign-off item is open; `signoff/pending` lists the project's own open items
 and weaknesses, which are also given under Status. The hand-off package and
 its notes (`doc/handoff.rst`) are built by `make handoff`.
 
+## Onset ECO (release 1.3, in progress)
+
+The onset design adds onset persistence: the alarm rises only after the
+total has reached `THR_ON` in `ONSET` consecutive frames (interface
+specification, section 1.10). It is built as a functional ECO on release
+1.2's routed top. The partitions, pins, outline and power grid stay those
+of release 1.2, and the checkout's `rtl/`, `model/`, `tb/` and
+`constraints/` stay release 1.2's. The RTL, model and testbench change is
+in `eco/onset/`, which make applies to a copy under `build/onset`. The ECO
+is a set of scripted stages on release 1.2's final top database
+(`flow/szd_top_onset/`, `mk/onset.mk`), signed off by
+`signoff/szd_top_onset.toml` with the release's limits, a `[frozen]` table
+and its own goals. The records are `runs/eco_01_estimate.rst` to
+`runs/eco_03_rectified.rst`.
+
+![ECO top, east strip, new cells marked](doc/szd_top_onset_east.png)
+![ECO top, west strip, new cells marked](doc/szd_top_onset_west.png)
+
+| Figure | Release 1.2 top | Onset ECO (ECO run 3) | Goal or limit |
+|---|---|---|---|
+| Setup WNS, sign-off / flat | +0.477 / +0.370 ns | +0.412 / +0.324 ns | >= +0.3 ns |
+| Hold WNS, sign-off / flat | +0.136 / +0.136 ns | +0.137 / +0.136 ns | >= +0.1 ns |
+| Cells added / removed / resized / moved | - | 119 / 1 / 0 / 0 | <= 154.5 / 1.5 / recorded / 0 |
+| Nets rerouted | - | 391 (estimate 227) | recorded |
+| Skew every flop / hop skew / insertion | 0.528 / 0.237 / 2.594 ns | 0.528 / 0.236 / 2.594 ns | 0.6 / 0.3 / 5.1 ns |
+| Scan chains | 4,522 to 4,526 flops | 4,522 to 4,535 flops | every flop |
+| Power | 212.20 mW | not measured | <= 221.0 mW |
+
+The ECO figures come from the layout that commit `1fff511` builds (sign-off
+with `--only slack,electrical,parasitics,frozen`, and `make verif-onset`).
+Closed: the patched bench (every release run and eight onset runs), the
+sign-off bench on the ECO's configuration, the equivalence proof of the ECO
+netlist against the patched RTL, flat and hop timing, clock figures, scan
+shift through every chain, the four-state run, and the ECO's hand-off set.
+Open: the whole sign-off run of `szd_top_onset` (coverage, mutants,
+gate-level runs, power and IR drop, DRC, LVS), the power goal, the release
+runs and the release record; `signoff/pending` lists them. The release 1.2
+layouts and their sign-off are unchanged by the ECO; `make signoff` runs
+the ECO after them.
+
 ## Release 1.2
 
 Release 1.2 is commit `09c254b`. It lowers active power on the sign-off
@@ -171,9 +211,12 @@ corners.
 | `make signoff` | every level rebuilt, then sign-off and the own scripts |
 | `make handoff` | the hand-off package and its manifest check in `build/handoff` |
 | `make sim-band-gates`, `make sim-top-gates`, `make mutants-rtl` | the benches with their clock-gate checks, and directed mutants |
+| `make szd_top_onset-all` | the onset ECO on release 1.2's routed top, to its GDS |
+| `make sim-top-onset`, `make verif-onset` | the patched bench, and the own checks on the ECO layout |
 
 The test command is `make ci`. It needs the installed `signoff` command, the
-IHP SG13G2 PDK in `$PDK_ROOT` and the tools named in `tools/README.rst`.
+IHP SG13G2 PDK in `$PDK_ROOT`, the tools named in `tools/README.rst`, `z3`
+(the ECO's cone step proves its cuts with it) and `patch`.
 `build/` may be a link to a folder outside the checkout.
 
 ## Documents
@@ -208,4 +251,6 @@ and `signoff/pending` lists them under the keys given.
 | Flat timing against sign-off (`flat_vs_signoff`) | flat timing reads the top's worst setup at +0.370 ns where sign-off reads +0.477 ns, on the same path from `det_ready`. Flat timing launches the input 0.113 ns later, from the mean clock arrival over every flop with the partitions', and its data path is 0.034 ns slower, because the router's extractor gives 1.9% more capacitance than sign-off's on the same rules (`runs/flat_vs_signoff.rst`). Sign-off is the reference. |
 | Sign-off's mutant survivors (`mutant_alarm_inverted`, `mutant_clock_gates`) | `u_combiner.alarm` inverted, which survived release 1.1's draw, toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors of release 1.2's draw (`u_history.g_read_gate[2]` in the partition, `u_band1`'s lane 6 gate and row register gate at the top) stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches all three with the clock-gate checks. |
 | Flow-only exception (`scan_en_exception`) | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
+| Onset ECO not signed off (`onset_signoff_open`, `onset_alarm_mutant`) | the whole sign-off of `szd_top_onset` has not been run on the ECO layout, so its power goal, coverage, mutants, gate-level runs, DRC and LVS are open, and so is the alarm select mutant on the ECO's configuration (its onset runs catch it as a hand mutant). |
+| ECO method (`onset_rectification`, `onset_max_equivalent`) | the release nets to rectify are chosen on random patterns, and only the whole ECO netlist's equivalence proof checks that choice; the mutant that drops `max(ONSET, 1)` is equivalent by the rule. |
 | Partial proofs (`rtl_partial_proofs`) | sign-off's RTL check rests 594 of 13,426 compare points of the partition and 129 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists, and leaves the top's glitch rule off (`tools/README.rst`). |
