@@ -54,7 +54,9 @@ Open: the whole sign-off run of `szd_top_onset` (coverage, mutants,
 gate-level runs, power and IR drop, DRC, LVS), the power goal, the release
 runs and the release record; `signoff/pending` lists them. The release 1.2
 layouts and their sign-off are unchanged by the ECO; `make signoff` runs
-the ECO after them.
+the ECO after them. CI runs the ECO's bench on sign-off, the ECO stage and
+the equivalence proof of its netlist; `.ci/run` on a clean clone of
+`35aa33c` with an empty HOME passed in 1,074 s with them.
 
 ## Release 1.2
 
