@@ -168,10 +168,12 @@ signoff-excerpts:
 	    --run "$(SIGNOFF_RUN)" --out $(BUILD)/signoff/$$level.excerpt.json; \
 	done
 
-# Power of each level by group and by unit, from the last whole runs
+# Power of each level and of the onset ECO's top by group and by unit, from
+# the last whole runs
 power-units:
 	python3 scripts/power_units.py --level szd_band=$(BUILD)/signoff/szd_band \
-	  --level szd_top=$(BUILD)/signoff/szd_top --block szd_band=$(BUILD)/signoff/szd_band
+	  --level szd_top=$(BUILD)/signoff/szd_top --level szd_top_onset=$(BUILD)/signoff/szd_top_onset \
+	  --block szd_band=$(BUILD)/signoff/szd_band
 
 # The unit sums must refuse an instance table that misses part of the power.
 power-units-fails:

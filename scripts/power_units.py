@@ -71,6 +71,11 @@ UNITS = {
     ),
 }
 
+# The onset ECO's top has the release top's units; its new cells carry the
+# names of the units that they join (u_config., u_combiner.), and its repair
+# buffers count with the flow's cells.
+UNITS["szd_top_onset"] = UNITS["szd_top"]
+
 FLOW_ROWS = ("clock tree buffers", "hold buffers", "repair buffers", "other top-level cells", "fill and taps")
 
 
