@@ -422,8 +422,10 @@ which holds release 1.2's partition GDS, replaces the top GDS, and its
 netlist and parasitics at each corner replace the top's. Its flat timing,
 clock figures and scan description are in ``szd_top_onset/reports``. The
 four chains hold 4,522 to 4,535 flops, since the 16 new flops join the
-nearest chains. The ECO is not yet signed off in full (section 12), so
-this set is for trial integration.
+nearest chains. The ECO layout gave SIGNOFF PASS in a whole sign-off run
+with every goal: setup +0.412 ns, hold +0.137 ns, 212.31 mW on the
+sign-off workload against the goal of 221.0 mW, IR drop 0.129%, no DRC or
+LVS error (ECO run 4 in the run records).
 
 11. Rebuilding and signing off
 ==============================
@@ -480,13 +482,6 @@ views older than the layout        A target that rebuilds a level's final
                                    leaves the views of the earlier layout.
                                    ``make handoff`` and ``make signoff`` make
                                    the views first.
-onset ECO not fully signed off     The ECO top passes sign-off's slack,
-                                   electrical, parasitics and frozen checks
-                                   (setup +0.412 ns, hold +0.137 ns) and its
-                                   bench, and its netlist is proved equal
-                                   to the patched RTL. Coverage, mutants,
-                                   gate-level runs, power, IR drop, DRC and
-                                   LVS have not been run on it.
 TopMetal1 over the partitions      The abstract blocks TopMetal1 over the
                                    whole die besides the supply pins, so no
                                    top signal crosses a partition.
@@ -514,5 +509,8 @@ surviving mutants                  Sign-off catches 29 of 30 mutants in the
                                    release 1.1's draw because every score
                                    reaches the combiner on one cycle parity
                                    after reset, which 27 of 27 scores in
-                                   five runs showed and no proof does.
+                                   five runs showed and no proof does. On
+                                   the onset ECO's configuration sign-off
+                                   caught an inversion of it, and left two
+                                   of the clock-gate survivors (28 of 30).
 =================================  ===========================================

@@ -181,6 +181,8 @@ Record                                 Runs
 ``eco_03_rectified.rst``               ECO run 3, release nets rectified,
                                        and the frozen check on a faulty
                                        copy
+``eco_04_signoff.rst``                 ECO run 4, the whole sign-off of
+                                       the ECO layout
 =====================================  ====================================
 
 4. Top runs

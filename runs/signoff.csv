@@ -27,3 +27,17 @@ szd_top,setup_slack_ns,0.477491
 szd_top,synth_cells,20694
 szd_top,timed_endpoints,10238
 szd_top,wire_length_um,1.35561e+06
+szd_top_onset,bench_cycles,1.032e+06
+szd_top_onset,bench_detect_latency,27928
+szd_top_onset,cell_area_um2,368976
+szd_top_onset,core_area_um2,6.74458e+06
+szd_top_onset,die_area_um2,6.7902e+06
+szd_top_onset,excepted_endpoints,0
+szd_top_onset,exceptions,2
+szd_top_onset,hold_slack_ns,0.137105
+szd_top_onset,period_ns,8
+szd_top_onset,power_mw,212.308
+szd_top_onset,setup_slack_ns,0.411757
+szd_top_onset,synth_cells,20936
+szd_top_onset,timed_endpoints,10302
+szd_top_onset,wire_length_um,1.36977e+06

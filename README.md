@@ -34,7 +34,7 @@ and its own goals. The records are `runs/eco_01_estimate.rst` to
 ![ECO top, east strip, new cells marked](doc/szd_top_onset_east.png)
 ![ECO top, west strip, new cells marked](doc/szd_top_onset_west.png)
 
-| Figure | Release 1.2 top | Onset ECO (ECO run 3) | Goal or limit |
+| Figure | Release 1.2 top | Onset ECO (ECO runs 3 and 4) | Goal or limit |
 |---|---|---|---|
 | Setup WNS, sign-off / flat | +0.477 / +0.370 ns | +0.412 / +0.324 ns | >= +0.3 ns |
 | Hold WNS, sign-off / flat | +0.136 / +0.136 ns | +0.137 / +0.136 ns | >= +0.1 ns |
@@ -42,21 +42,28 @@ and its own goals. The records are `runs/eco_01_estimate.rst` to
 | Nets rerouted | - | 391 (estimate 227) | recorded |
 | Skew every flop / hop skew / insertion | 0.528 / 0.237 / 2.594 ns | 0.528 / 0.236 / 2.594 ns | 0.6 / 0.3 / 5.1 ns |
 | Scan chains | 4,522 to 4,526 flops | 4,522 to 4,535 flops | every flop |
-| Power | 212.20 mW | not measured | <= 221.0 mW |
+| Power, typical, sign-off workload | 212.20 mW | 212.31 mW | <= 221.0 mW |
+| IR drop, worst rail | 0.129% | 0.129% | <= 1.5% |
 
-The ECO figures come from the layout that commit `1fff511` builds (sign-off
-with `--only slack,electrical,parasitics,frozen`, and `make verif-onset`).
-Closed: the patched bench (every release run and eight onset runs), the
-sign-off bench on the ECO's configuration, the equivalence proof of the ECO
+The ECO figures come from the layout that commit `1fff511` builds, which
+later commits leave unchanged: sign-off's slack and frozen figures and
+`make verif-onset` (flat and hop timing, clock figures, scan) from ECO run
+3, power and IR drop from the whole sign-off run of ECO run 4
+(`runs/eco_04_signoff.rst`, excerpt
+`runs/szd_top_onset_signoff_full_1.json`), which gave SIGNOFF PASS for
+`szd_top_onset` with every goal and wrote its rows of `runs/signoff.csv`.
+Closed: the whole sign-off of the ECO layout (bench, coverage, mutants,
+gate-level runs, power, IR drop, DRC, LVS, frozen), the patched bench
+(every release run and eight onset runs), the equivalence proof of the ECO
 netlist against the patched RTL, flat and hop timing, clock figures, scan
-shift through every chain, the four-state run, and the ECO's hand-off set.
-Open: the whole sign-off run of `szd_top_onset` (coverage, mutants,
-gate-level runs, power and IR drop, DRC, LVS), the power goal, the release
-runs and the release record; `signoff/pending` lists them. The release 1.2
-layouts and their sign-off are unchanged by the ECO; `make signoff` runs
-the ECO after them. CI runs the ECO's bench on sign-off, the ECO stage and
-the equivalence proof of its netlist; `.ci/run` on a clean clone of
-`35aa33c` with an empty HOME passed in 1,074 s with them.
+shift through every chain, the four-state run, the ECO's hand-off set and
+the byte comparison of release 1.2's rebuilt GDS with that release's run
+(`make release-1-2-gds`, in CI and in `make signoff`). Open: the release
+runs from a clean checkout and the release record. The release 1.2 layouts
+and their sign-off are unchanged by the ECO; `make signoff` runs the ECO
+after them. CI runs the ECO's bench on sign-off, the ECO stage and the
+equivalence proof of its netlist; `.ci/run` on a clean clone of `35aa33c`
+with an empty HOME passed in 1,074 s with them.
 
 ## Release 1.2
 
@@ -251,8 +258,7 @@ and `signoff/pending` lists them under the keys given.
 | Item | Reason |
 |---|---|
 | Flat timing against sign-off (`flat_vs_signoff`) | flat timing reads the top's worst setup at +0.370 ns where sign-off reads +0.477 ns, on the same path from `det_ready`. Flat timing launches the input 0.113 ns later, from the mean clock arrival over every flop with the partitions', and its data path is 0.034 ns slower, because the router's extractor gives 1.9% more capacitance than sign-off's on the same rules (`runs/flat_vs_signoff.rst`). Sign-off is the reference. |
-| Sign-off's mutant survivors (`mutant_alarm_inverted`, `mutant_clock_gates`) | `u_combiner.alarm` inverted, which survived release 1.1's draw, toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors of release 1.2's draw (`u_history.g_read_gate[2]` in the partition, `u_band1`'s lane 6 gate and row register gate at the top) stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches all three with the clock-gate checks. |
+| Sign-off's mutant survivors (`mutant_alarm_inverted`, `mutant_clock_gates`) | `u_combiner.alarm` inverted, which survived release 1.1's draw, toggles the register on every cycle without a score, and every score reaches the combiner on the same cycle parity after reset, so it is equivalent in use (review row G1; shown by runs, not proved). The three clock-gate survivors of release 1.2's draw (`u_history.g_read_gate[2]` in the partition, `u_band1`'s lane 6 gate and row register gate at the top) stay in sign-off's count because its bench may not reach inside the design; `make mutants-rtl` catches all three with the clock-gate checks. On the onset ECO's configuration, sign-off's draw took `u_combiner.alarm` inverted in the alarm register's logic and `test=short_reset` caught it, and left two of the same clock-gate survivors (`runs/eco_04_signoff.rst`); `mutant_alarm_inverted` stays open for release 1.2's configuration only. |
 | Flow-only exception (`scan_en_exception`) | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
-| Onset ECO not signed off (`onset_signoff_open`, `onset_alarm_mutant`) | the whole sign-off of `szd_top_onset` has not been run on the ECO layout, so its power goal, coverage, mutants, gate-level runs, DRC and LVS are open, and so is the alarm select mutant on the ECO's configuration (its onset runs catch it as a hand mutant). |
 | ECO method (`onset_rectification`, `onset_max_equivalent`) | the release nets to rectify are chosen on random patterns, and only the whole ECO netlist's equivalence proof checks that choice; the mutant that drops `max(ONSET, 1)` is equivalent by the rule. |
 | Partial proofs (`rtl_partial_proofs`) | sign-off's RTL check rests 594 of 13,426 compare points of the partition and 129 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists, and leaves the top's glitch rule off (`tools/README.rst`). |
