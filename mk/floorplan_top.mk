@@ -21,15 +21,20 @@ TOP_FAULTS_FOUND  := "channel 1 is 48.16 um" "u_band2 is placed MY, not R0" \
                      "chain 1 enters u_band3" "chain 2 enters u_band0/scan_in\[2\] after 1 top flops, without a scan_en select" \
                      "die area is 7.239 mm2"
 
+# The same faults must fail the check of a final layout (--final), which
+# leaves out only the placement's density bounds.
 check-floorplan-top-fails:
 	@mkdir -p $(BUILD)
-	@if $(TOP_FLOORPLAN_CHECK) --def tests/cases/floorplan_top_faults.def > $(TOP_FAULTS_REPORT) 2>&1; then \
-	  echo "check_floorplan_top passed a layout with faults"; exit 1; \
-	fi
-	@cat $(TOP_FAULTS_REPORT)
-	@for fault in $(TOP_FAULTS_FOUND); do \
-	  grep -q "^FAIL .*$$fault" $(TOP_FAULTS_REPORT) || { echo "check_floorplan_top missed: $$fault"; exit 1; }; \
+	@for mode in "" --final; do \
+	  if $(TOP_FLOORPLAN_CHECK) --def tests/cases/floorplan_top_faults.def $$mode > $(TOP_FAULTS_REPORT) 2>&1; then \
+	    echo "check_floorplan_top $$mode passed a layout with faults"; exit 1; \
+	  fi; \
+	  cat $(TOP_FAULTS_REPORT); \
+	  for fault in $(TOP_FAULTS_FOUND); do \
+	    grep -q "^FAIL .*$$fault" $(TOP_FAULTS_REPORT) \
+	      || { echo "check_floorplan_top $$mode missed: $$fault"; exit 1; }; \
+	  done; \
+	  echo "check_floorplan_top $$mode rejected the faulty layout, as it must"; \
 	done
-	@echo "check_floorplan_top rejected the faulty layout, as it must"
 
 .PHONY: check-floorplan-szd_top check-floorplan-top-fails

@@ -156,9 +156,15 @@ $(ONSET_VERIF_BUILD)/ready: $(ONSET_RESULTS)/final.odb
 	@touch $@
 
 verif-onset: $(ONSET_VERIF_BUILD)/ready | $(ONSET)/src.done
-	$(ONSET_VERIF_MAKE) equiv-top scan-top flat-timing clock-figures
+	$(ONSET_VERIF_MAKE) equiv-top scan-top flat-timing clock-figures scan-enable-arrival-szd_top
+	$(MAKE) check-floorplan-onset
 
-.PHONY: verif-onset
+# The release top's floorplan and scan check on the ECO's final layout, whose
+# tree and repair cells the placement's density bounds leave out
+check-floorplan-onset: $(ONSET_RESULTS)/final.odb
+	$(TOP_FLOORPLAN_CHECK) --def $(ONSET_RESULTS)/final.def --final
+
+.PHONY: verif-onset check-floorplan-onset
 
 # ------------------------------------------------------------------------------
 # Frozen-check exceptions
@@ -223,7 +229,7 @@ ci-onset: $(ONSET)/src.done
 	signoff run signoff/szd_top_onset.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(CI)/szd_top_onset-function
 	$(MAKE) szd_top_onset-all
-	$(MAKE) onset-frozen-list-check onset-frozen-list-check-fails equiv-onset
+	$(MAKE) onset-frozen-list-check onset-frozen-list-check-fails equiv-onset check-floorplan-onset
 
 signoff-onset: szd_top_onset-all signoff-top
 	$(MAKE) onset-frozen-list-check

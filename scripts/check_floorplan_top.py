@@ -38,6 +38,11 @@ KEEPOUT = 2.5
 # combiner met timing in, and is held to the density that global placement
 # spreads to. The south margin, which is kept for wires, is held to the
 # density of its partial blockages.
+#
+# The clock tree and the repairs add cells after placement, so the density
+# bounds hold only for a placed layout. A final layout (--final) reports
+# the densities without them: release 1.2's final top reads 66.4 % in the
+# west register column.
 WEST_DENSITY_MAX = 65.0
 EAST_STRIP_MIN = 160.0
 UNIT_SHARE_MIN = 0.90
@@ -285,7 +290,7 @@ def check_keepouts(check, layout, masters, boxes, settings):
 # Density
 # ------------------------------------------------------------------------------
 
-def check_density(check, layout, masters, settings, boxes, west, east, margin):
+def check_density(check, layout, masters, settings, boxes, west, east, margin, final):
     if len(boxes) != len(MACROS):
         check.failures.append("density not measured: SRAMs missing")
         return
@@ -325,8 +330,11 @@ def check_density(check, layout, masters, settings, boxes, west, east, margin):
     for part, (limits, holes, bound) in parts.items():
         free = area(limits) - sum(area(hole) for hole in holes)
         density = 100.0 * inside[part] / free if free > 0 else 100.0
-        check.figure("density " + part, "%.1f %%" % density, "%.0f %%" % bound)
-        check.expect(density <= bound, "%s density is %.1f %%" % (part, density))
+        if final:
+            check.figure("density " + part, "%.1f %%" % density, "%.0f %% at placement, not held" % bound)
+        else:
+            check.figure("density " + part, "%.1f %%" % density, "%.0f %%" % bound)
+            check.expect(density <= bound, "%s density is %.1f %%" % (part, density))
 
     for unit, strip in (("west units", "west strip"), ("combiner", "east strip")):
         count, held = shares[unit]
@@ -557,6 +565,8 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--band-lef", required=True)
+    parser.add_argument("--final", action="store_true",
+                        help="the layout has its clock tree and repairs, which the densities' bounds leave out")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2"))
     parser.add_argument("--kit", default=os.path.join(
@@ -599,7 +609,7 @@ def main():
         west, east, margin = check_strips(check, settings, core, bands)
         boxes = check_macros(check, layout, masters, settings, status, core, bands, west)
         check_keepouts(check, layout, masters, boxes, settings)
-        check_density(check, layout, masters, settings, boxes, west, east, margin)
+        check_density(check, layout, masters, settings, boxes, west, east, margin, arguments.final)
         check_pins(check, layout, layers, settings, bands, boxes)
     else:
         check.failures.append("strips, SRAMs, density and pins not checked: no core or partition row")
