@@ -183,6 +183,7 @@ Record                                 Runs
                                        copy
 ``eco_04_signoff.rst``                 ECO run 4, the whole sign-off of
                                        the ECO layout
+``release_1_3.rst``                    the runs that made release 1.3
 =====================================  ====================================
 
 4. Top runs

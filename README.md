@@ -9,14 +9,37 @@ spectral unit, configuration, combiner), with 23 SRAMs in all.
 
 ![Top level with its four partitions](doc/szd_top_layout.png)
 
-The design is signed off as release 1.2: one `make signoff` run from a
-clean checkout gave SIGNOFF PASS at both levels, with the power goals, and
-the project's own scripts passed. No
-sign-off item is open; `signoff/pending` lists the project's own open items
-and weaknesses, which are also given under Status. The hand-off package and
-its notes (`doc/handoff.rst`) are built by `make handoff`.
+The design is signed off as release 1.3: one `make signoff` run from a
+clean checkout gave SIGNOFF PASS for the partition, release 1.2's top and
+the onset ECO's top `szd_top_onset`, with every goal, and the project's
+own scripts passed. No sign-off item is open; `signoff/pending` lists the
+project's own open items and weaknesses, which are also given under
+Status. The hand-off package and its notes (`doc/handoff.rst`) are built
+by `make handoff`. The tools that the project needs, the sign-off command
+`signoff` among them, are listed in `tools/README.rst`.
 
-## Onset ECO (release 1.3, in progress)
+## Release 1.3: onset ECO
+
+Release 1.3 is commit `55dafbb`. From one clean checkout of it, with
+`build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt every level and the ECO and gave SIGNOFF PASS for `szd_band`,
+`szd_top` and `szd_top_onset`, with every goal and every own script
+passing (3,382 s), and left `runs/signoff.csv` as committed; release 1.2's
+rebuilt GDS files were compared with that release's run and are
+byte-identical (`make release-1-2-gds`); `make handoff` built the package
+and its manifest check passed (38 files); and `signoff run ... --release`
+on the three configurations, each with its own `--out`, gave SIGNOFF PASS
+against `runs/signoff.csv` (760 s, 821 s and 1,131 s, side by side). The
+record is `runs/release_1_3.rst`, with the excerpts
+`runs/*_signoff_release_1_3.json` and `runs/*_signoff_full_{11,12,2}.json`.
+
+To reproduce the release, from a clean checkout of `55dafbb` with
+`build/` linked to an empty folder:
+
+    make signoff SIGNOFF_FLAGS=--record && make handoff && make handoff-check
+    signoff run signoff/szd_band.toml -j 5 --release --out build/so/rel_szd_band
+    signoff run signoff/szd_top.toml -j 5 --release --out build/so/rel_szd_top
+    signoff run signoff/szd_top_onset.toml -j 5 --release --out build/so/rel_szd_top_onset
 
 The onset design adds onset persistence: the alarm rises only after the
 total has reached `THR_ON` in `ONSET` consecutive frames (interface
@@ -29,12 +52,12 @@ is a set of scripted stages on release 1.2's final top database
 (`flow/szd_top_onset/`, `mk/onset.mk`), signed off by
 `signoff/szd_top_onset.toml` with the release's limits, a `[frozen]` table
 and its own goals. The records are `runs/eco_01_estimate.rst` to
-`runs/eco_03_rectified.rst`.
+`runs/eco_04_signoff.rst`.
 
 ![ECO top, east strip, new cells marked](doc/szd_top_onset_east.png)
 ![ECO top, west strip, new cells marked](doc/szd_top_onset_west.png)
 
-| Figure | Release 1.2 top | Onset ECO (ECO runs 3 and 4) | Goal or limit |
+| Figure | Release 1.2 top | Release 1.3, ECO top | Goal or limit |
 |---|---|---|---|
 | Setup WNS, sign-off / flat | +0.477 / +0.370 ns | +0.412 / +0.324 ns | >= +0.3 ns |
 | Hold WNS, sign-off / flat | +0.136 / +0.136 ns | +0.137 / +0.136 ns | >= +0.1 ns |
@@ -45,25 +68,24 @@ and its own goals. The records are `runs/eco_01_estimate.rst` to
 | Power, typical, sign-off workload | 212.20 mW | 212.31 mW | <= 221.0 mW |
 | IR drop, worst rail | 0.129% | 0.129% | <= 1.5% |
 
-The ECO figures come from the layout that commit `1fff511` builds, which
-later commits leave unchanged: sign-off's slack and frozen figures and
-`make verif-onset` (flat and hop timing, clock figures, scan) from ECO run
-3, power and IR drop from the whole sign-off run of ECO run 4
-(`runs/eco_04_signoff.rst`, excerpt
-`runs/szd_top_onset_signoff_full_1.json`), which gave SIGNOFF PASS for
-`szd_top_onset` with every goal and wrote its rows of `runs/signoff.csv`.
-Closed: the whole sign-off of the ECO layout (bench, coverage, mutants,
-gate-level runs, power, IR drop, DRC, LVS, frozen), the patched bench
-(every release run and eight onset runs), the equivalence proof of the ECO
-netlist against the patched RTL, flat and hop timing, clock figures, scan
-shift through every chain, the four-state run, the ECO's hand-off set and
-the byte comparison of release 1.2's rebuilt GDS with that release's run
-(`make release-1-2-gds`, in CI and in `make signoff`). Open: the release
-runs from a clean checkout and the release record. The release 1.2 layouts
-and their sign-off are unchanged by the ECO; `make signoff` runs the ECO
-after them. CI runs the ECO's bench on sign-off, the ECO stage and the
-equivalence proof of its netlist; `.ci/run` on a clean clone of `35aa33c`
-with an empty HOME passed in 1,074 s with them.
+The figures are those of the release run of `55dafbb` (the ECO layout is
+byte-identical to that of ECO runs 3 and 4, `runs/eco_03_rectified.rst`
+and `runs/eco_04_signoff.rst`). Closed: the whole sign-off of the ECO top
+with its goals (power, cells added, removed and moved, timing margins),
+the frozen check on release 1.2's routed top, the patched bench (every
+release run and eight onset runs), coverage and mutants on the ECO's
+configuration (sign-off's draw caught an inversion of `u_combiner.alarm`),
+the equivalence proof of the ECO netlist against the patched RTL, flat and
+hop timing, clock figures, scan shift through every chain, the floorplan
+and scan check and the `scan_en` arrival on the ECO layout, the four-state
+run, power by unit (`make power-units`), the ECO's hand-off set and the
+byte comparison of release 1.2's GDS. Open: the project's own items under
+Status. The release 1.2 layouts and their sign-off are unchanged by the
+ECO; `make signoff` runs the ECO after them. CI runs the ECO's bench on
+sign-off, the ECO stage, the equivalence proof of its netlist, and, since
+`55dafbb`, its floorplan check and the byte comparison of release 1.2's
+GDS; `.ci/run` on a clean clone of `88faf64` with an empty HOME passed in
+1,158 s.
 
 ## Release 1.2
 
@@ -222,6 +244,7 @@ corners.
 | `make sim-band-gates`, `make sim-top-gates`, `make mutants-rtl` | the benches with their clock-gate checks, and directed mutants |
 | `make szd_top_onset-all` | the onset ECO on release 1.2's routed top, to its GDS |
 | `make sim-top-onset`, `make verif-onset` | the patched bench, and the own checks on the ECO layout |
+| `make release-1-2-gds` | compares release 1.2's rebuilt GDS files with that release's hashes |
 
 The test command is `make ci`. It needs the installed `signoff` command, the
 IHP SG13G2 PDK in `$PDK_ROOT`, the tools named in `tools/README.rst`, `z3`
