@@ -159,3 +159,10 @@ because it holds their checksum and the commit.
 - No antenna check beyond sign-off's own was run on the ECO's GDS.
 - The hand-off package was not read by any integrator's tools other than
   those of this flow and the sign-off command.
+
+5. Landing checks after the record
+==================================
+
+``.ci/run`` on a clean clone of ``d01d341``, the commit that adds this
+record, with an empty HOME: CI PASS in 1,047 s, with the ECO's floorplan
+check and the byte comparison of release 1.2's GDS in it.

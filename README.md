@@ -84,8 +84,8 @@ Status. The release 1.2 layouts and their sign-off are unchanged by the
 ECO; `make signoff` runs the ECO after them. CI runs the ECO's bench on
 sign-off, the ECO stage, the equivalence proof of its netlist, and, since
 `55dafbb`, its floorplan check and the byte comparison of release 1.2's
-GDS; `.ci/run` on a clean clone of `88faf64` with an empty HOME passed in
-1,158 s.
+GDS; `.ci/run` on a clean clone of `d01d341` (the release record) with an
+empty HOME passed in 1,047 s with all of them.
 
 ## Release 1.2
 
