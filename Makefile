@@ -109,10 +109,12 @@ ci-verif: equiv-band equiv-top equiv-band-fails equiv-x-fails sim-band-4state si
           worst-paths-fails signoff-excerpts-fails handoff-check-fails mutants-rtl-fails \
           power-units-fails
 
-# Release 1.2's layouts must come out of the committed scripts byte for byte
-# as in that release's run. runs/release_1_2_gds.sha256 holds the two GDS
-# hashes from the hand-off manifest of that run (clean clone of 09c254b),
-# in the form that sha256sum -c reads, with paths under the build folder.
+# Release 1.2's layouts and the onset ECO must come out of the committed
+# scripts byte for byte as in the release runs. runs/release_1_2_gds.sha256
+# holds the two GDS hashes from the hand-off manifest of release 1.2's run
+# (clean clone of 09c254b) and the ECO GDS's hash from release 1.3's run
+# (clean clone of 55dafbb), in the form that sha256sum -c reads, with paths
+# under the build folder.
 release-1-2-gds:
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_2_gds.sha256
 

@@ -62,8 +62,9 @@ szd_top-synth: $(BUILD)/szd_top/synth.v
 # ------------------------------------------------------------------------------
 
 FILES_szd_top           := flow/szd_top/setup.tcl $(BUILD)/szd_top/band_views.sum
-FILES_szd_top_floorplan := flow/common/tracks.tcl flow/common/scan_swap.tcl flow/szd_top/pins.tcl
-FILES_szd_top_global    := flow/szd_top/scan_stitch.tcl
+FILES_szd_top_floorplan := flow/common/tracks.tcl flow/common/scan_swap.tcl flow/szd_top/pins.tcl \
+                           flow/szd_top/floorplan_procs.tcl
+FILES_szd_top_global    := flow/szd_top/scan_stitch.tcl flow/szd_top/read_registers.tcl
 
 $(eval $(call flow_stage,szd_top,floorplan,synth.v,floorplan.odb))
 $(eval $(call flow_stage,szd_top,grid,floorplan.odb,grid.odb))

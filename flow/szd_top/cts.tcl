@@ -34,7 +34,14 @@ foreach inst [insts_of_master $band_master] {
   set tree_net [$pin getNet]
   set box [$pin getBBox]
   set buffer [odb::dbInst_create [block] $entry_master ${name}_clk_buffer]
-  $buffer setLocation [expr {[$box xMin] - [$entry_master getWidth] - [database_units 2.0]}] [$box yMin]
+  # The buffer stands outside the edge that carries the pin: west in R0,
+  # east in R180.
+  if {[$inst getOrient] eq "R180"} {
+    set x [expr {[$box xMax] + [database_units 2.0]}]
+  } else {
+    set x [expr {[$box xMin] - [$entry_master getWidth] - [database_units 2.0]}]
+  }
+  $buffer setLocation $x [$box yMin]
   $buffer setPlacementStatus PLACED
   set entry_net [odb::dbNet_create [block] ${name}_clk_entry]
   $entry_net setSigType CLOCK

@@ -33,7 +33,7 @@ foreach inst [insts_of_master $band_master] {
   odb::dbObstruction_create [block] $tm1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   lappend band_x [microns [$box xMin]]
 }
-set band_x [lsort -real $band_x]
+set band_x [lsort -unique -real $band_x]
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -67,13 +67,13 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # The turned state SRAMs carry their Metal4 supply pins east to west, under
 # the TopMetal1 straps.
 define_pdn_grid -name state -macro -cells [list $state_sram] \
-  -orient {R90 R270} -grid_over_boundary
+  -orient $state_orients -grid_over_boundary
 add_pdn_connect -grid state -layers {Metal4 TopMetal1}
 
 # The flat weight SRAM keeps its Metal4 pins upright, parallel to TopMetal1,
 # so the TopMetal2 straps above reach them through a via stack.
 define_pdn_grid -name weights -macro -cells [list $weight_sram] \
-  -orient {MX} -grid_over_boundary
+  -orient $weight_orients -grid_over_boundary
 add_pdn_connect -grid weights -layers {Metal4 TopMetal2}
 
 # ----------------------------------------------------------------------------

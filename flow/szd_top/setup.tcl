@@ -54,6 +54,10 @@ set aspect       3.0
 set state_sram   RM_IHPSG13_1P_512x64_c2_bm_bist
 set weight_sram  RM_IHPSG13_1P_256x16_c2_bm_bist
 
+# Orientations of each SRAM kind, for their supply grids
+set state_orients  {R90 R270}
+set weight_orients {MX}
+
 # The SRAMs' n-well reaches 0.225 um past their outline, so rows stop 2.5 um
 # from them to leave the 1.8 um of p-well that rule NW.b1 asks between
 # n-wells of different nets.
@@ -170,3 +174,14 @@ set rcx_rules  $kit_platform/rcx_patterns.rules
 set eco_setup_margin 0.4
 set eco_hold_entry   0.08
 set eco_hold_margin  0.10
+
+# ----------------------------------------------------------------------------
+# Derivative tops
+# ----------------------------------------------------------------------------
+
+# A top of another outline keeps every setting above but those that its own
+# settings file changes. The stage scripts of this level then serve it too.
+set derivative_settings flow/$::env(FLOW_LEVEL)/settings.tcl
+if {$::env(FLOW_LEVEL) ne "szd_top" && [file exists $derivative_settings]} {
+  source $derivative_settings
+}
