@@ -18,6 +18,7 @@ include mk/flow_top.mk
 include mk/verif.mk
 include mk/floorplan_top.mk
 include mk/onset.mk
+include mk/top_2x2.mk
 include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
