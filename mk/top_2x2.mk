@@ -29,7 +29,7 @@ FILES_szd_top_2x2_grid      := flow/szd_top/grid.tcl
 FILES_szd_top_2x2_global    := flow/szd_top/floorplan_procs.tcl flow/szd_top/scan_stitch.tcl \
                                flow/szd_top/read_registers.tcl flow/szd_top_2x2/spares.tcl
 FILES_szd_top_2x2_place     := flow/szd_top/place.tcl
-FILES_szd_top_2x2_cts       := flow/szd_top/cts.tcl flow/szd_top/summary.tcl
+FILES_szd_top_2x2_cts       := flow/szd_top/cts.tcl flow/szd_top/summary.tcl flow/szd_top_2x2/sram_clock.tcl
 FILES_szd_top_2x2_groute    := flow/szd_top/groute.tcl flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl
 FILES_szd_top_2x2_route     := flow/szd_top/route.tcl flow/szd_top/summary.tcl scripts/spef_corner.py
 FILES_szd_top_2x2_eco       := flow/szd_top/eco.tcl flow/szd_top/summary.tcl flow/szd_top/partition_diodes.tcl \

@@ -50,6 +50,11 @@ foreach inst [insts_of_master $band_master] {
   [$buffer findITerm X] connect $entry_net
   $pin connect $entry_net
 }
+# A derivative top can change the built tree before its budgets are read.
+foreach script $cts_tree_scripts {
+  source $script
+}
+
 global_connect
 detailed_placement
 

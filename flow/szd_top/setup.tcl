@@ -123,6 +123,7 @@ set cts_setup_margin 0.3
 set cts_hold_margin  0.10
 
 set partition_clock_buffer sg13g2_buf_4
+set cts_tree_scripts       {}
 
 # Stages after the tree read the constraints with the tree built, so that
 # the port budgets count from the registers' mean arrival.
