@@ -19,6 +19,8 @@ include mk/verif.mk
 include mk/floorplan_top.mk
 include mk/onset.mk
 include mk/top_2x2.mk
+include mk/floorplan_2x2.mk
+include mk/verif_2x2.mk
 include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
@@ -42,7 +44,7 @@ help:
 
 CI := $(BUILD)/ci
 
-ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif ci-onset
+ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif ci-onset ci-2x2
 	@echo "CI PASS"
 
 lock:
@@ -146,10 +148,11 @@ FORCE:
 # The own scripts find their netlists and parasitics among the files that
 # exist when make starts, so they run in a second make once both levels are
 # built. Otherwise a clean build times placement estimates.
-signoff: signoff-band signoff-top signoff-onset
+signoff: signoff-band signoff-top signoff-onset signoff-2x2
 	$(MAKE) release-1-2-gds verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
 	  sim-band-4state sim-band-gates sim-top-gates mutants-rtl
 	$(MAKE) verif-onset sim-top-onset sim-top-onset-4state
+	$(MAKE) verif-2x2 sim-top-2x2-4state check-floorplan-2x2 check-floorplan-2x2-final power-units-2x2
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

@@ -77,3 +77,24 @@ szd_top_2x2-gds: $(TOP_2X2)/final.gds
 szd_top_2x2-image: doc/szd_top_2x2_layout.png
 szd_top_2x2-all: szd_top_2x2-gds szd_top_2x2-image
 .PHONY: szd_top_2x2-gds szd_top_2x2-image szd_top_2x2-all
+
+# ------------------------------------------------------------------------------
+# Landing checks and sign-off
+# ------------------------------------------------------------------------------
+
+# The derivative's function and bench from the sources, its whole flow, the
+# constraints and taps of its placement, and its floorplan, equivalence and
+# clock checks with their fault cases
+ci-2x2: $(ONSET)/src.done
+	signoff run signoff/szd_top_2x2.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI)/szd_top_2x2-function
+	$(MAKE) szd_top_2x2-all
+	signoff run signoff/szd_top_2x2.toml --early $(TOP_2X2)/placed.def -j $(THREADS) \
+	  --out $(CI)/szd_top_2x2-early
+	$(MAKE) check-floorplan-2x2 check-floorplan-2x2-final check-floorplan-2x2-fails \
+	  verif-2x2 equiv-2x2-fails clock-figures-2x2-fails
+
+signoff-2x2: szd_top_2x2-all signoff-top
+	signoff run signoff/szd_top_2x2.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top_2x2
+
+.PHONY: ci-2x2 signoff-2x2

@@ -8,9 +8,10 @@ import argparse
 import sys
 
 # Targets of the specification, in ns
-TOP_INSERTION       = 5.1
-PARTITION_INSERTION = 2.7
-SKEW                = 0.6
+TOP_INSERTION        = 5.1
+PARTITION_INSERTION  = 2.7
+SKEW                 = 0.6
+PARTITION_PIN_SPREAD = 0.2
 
 # The partition's outputs hold 0.3 ns (a minimum output delay of -0.3 ns),
 # which covers no more skew than this between the port registers of a hop.
@@ -71,6 +72,22 @@ def figures(rows, top):
             yield label, None, PARTITION_INSERTION, "no arrival at the partition's clk pin"
         else:
             yield label, max(own) - min(entries), PARTITION_INSERTION, "slow, late"
+
+    # A hierarchical pin has no arrival of its own, so each partition's clk
+    # pin is timed at the earliest load on the clk net inside it.
+    pins = {}
+    for partition in partitions:
+        entries = [row[3] for row in rows if row[0] == "entry" and row[1] == partition]
+        if entries:
+            pins[partition] = entries
+    missing = [partition for partition in partitions if partition not in pins]
+    for index, (corner, side) in enumerate(CORNERS):
+        label = "spread, partition clk pins"
+        if missing:
+            yield label, None, PARTITION_PIN_SPREAD, f"no arrival at {missing[0]}/clk"
+            continue
+        first = [min(times[index] for times in arrivals) for arrivals in pins.values()]
+        yield label, max(first) - min(first), PARTITION_PIN_SPREAD, f"{corner}, {side}"
 
     for index, (corner, side) in enumerate(CORNERS):
         times = [row[3][index] for row in flops]

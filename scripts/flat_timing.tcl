@@ -99,6 +99,7 @@ if {$clocks eq "propagated"} {
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set missing {}
 set untimed 0
+set unconnected 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} {
@@ -110,6 +111,13 @@ foreach line [split $annotation \n] {
   }
   if {$pin eq ""} {
     fail "annotation report line not read: $name"
+    continue
+  }
+
+  # Spare flops leave their inverted output on no net, and a pin without a
+  # net has no wire to annotate.
+  if {[get_nets -quiet -of_objects $pin] eq ""} {
+    incr unconnected
     continue
   }
   set arrival [get_property $pin arrival_max]
@@ -335,7 +343,7 @@ lappend text "Stages: $::env(FLAT_STAGES)"
 lappend text "Parasitics: $parasitics"
 lappend text "Clocks: $clocks"
 lappend text "Partitions: $instances"
-lappend text "Drivers without parasitics: [llength $missing] timed, $untimed untimed"
+lappend text "Drivers without parasitics: [llength $missing] timed, $untimed untimed, $unconnected on no net"
 lappend text ""
 lappend text [format "%-24s %12s %12s" "Check (ns)" slow fast]
 foreach {check label} {setup "setup" hold "hold"} {

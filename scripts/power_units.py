@@ -76,6 +76,9 @@ UNITS = {
 # buffers count with the flow's cells.
 UNITS["szd_top_onset"] = UNITS["szd_top"]
 
+# The 2x2 derivative has the onset ECO's units and its spare cell groups.
+UNITS["szd_top_2x2"] = UNITS["szd_top"] + (("spare cells", ("spare_",)),)
+
 FLOW_ROWS = ("clock tree buffers", "hold buffers", "repair buffers", "other top-level cells", "fill and taps")
 
 
