@@ -27,6 +27,22 @@ szd_top,setup_slack_ns,0.477491
 szd_top,synth_cells,20694
 szd_top,timed_endpoints,10238
 szd_top,wire_length_um,1.35561e+06
+szd_top_2x2,aspect_height_width,1.27142
+szd_top_2x2,aspect_width_height,0.786524
+szd_top_2x2,bench_cycles,1.032e+06
+szd_top_2x2,bench_detect_latency,27928
+szd_top_2x2,cell_area_um2,371714
+szd_top_2x2,core_area_um2,6.86729e+06
+szd_top_2x2,die_area_um2,6.90761e+06
+szd_top_2x2,excepted_endpoints,0
+szd_top_2x2,exceptions,2
+szd_top_2x2,hold_slack_ns,0.128054
+szd_top_2x2,period_ns,8
+szd_top_2x2,power_mw,212.37
+szd_top_2x2,setup_slack_ns,0.308909
+szd_top_2x2,synth_cells,20936
+szd_top_2x2,timed_endpoints,10370
+szd_top_2x2,wire_length_um,1.53211e+06
 szd_top_onset,bench_cycles,1.032e+06
 szd_top_onset,bench_detect_latency,27928
 szd_top_onset,cell_area_um2,368976
