@@ -19,7 +19,8 @@ SCAN_PROTOCOL := the SZD interface specification, section 4 (Scan)
 # target that rebuilds a final stage alone, such as flat timing, leaves the
 # views of the earlier layout, and the top follows them.
 HANDOFF_LAYOUTS := $(foreach corner,slow typ fast,$(BUILD)/szd_band/views/szd_band_$(corner).lib) \
-                   $(BUILD)/szd_band/final.gds $(BUILD)/szd_top/final.gds $(BUILD)/szd_top_onset/final.gds
+                   $(BUILD)/szd_band/final.gds $(BUILD)/szd_top/final.gds $(BUILD)/szd_top_onset/final.gds \
+                   $(TOP_2X2)/final.gds
 
 handoff:
 	$(MAKE) $(HANDOFF_LAYOUTS)
@@ -187,10 +188,6 @@ $(HANDOFF)/reports/power_ir.txt: $(BUILD)/szd_band/final.odb $(BUILD)/szd_top/fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
-# Manifest
-# ------------------------------------------------------------------------------
-
-# ------------------------------------------------------------------------------
 # Onset ECO top
 # ------------------------------------------------------------------------------
 
@@ -246,12 +243,66 @@ HANDOFF_ONSET_FILES := $(addprefix $(HANDOFF_ONSET)/,szd_top.gds szd_top.v szd_t
                        $(addprefix $(HANDOFF_ONSET)/reports/,flat_func.txt flat_shift.txt clock_figures.txt \
                          scan_chains.txt)
 
+# ------------------------------------------------------------------------------
+# 2x2 derivative top
+# ------------------------------------------------------------------------------
+
+# The derivative is a set of its own. It keeps the row top's ports, budgets,
+# partition views and constraints, and brings its own GDS, netlist,
+# parasitics, flat timing and spare list.
+HANDOFF_2X2 := $(HANDOFF)/szd_top_2x2
+
+$(HANDOFF_2X2)/szd_top.gds: $(TOP_2X2)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,slow typ fast,$(HANDOFF_2X2)/szd_top_$(corner).spef): $(TOP_2X2)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_2X2)/views/$(@F) $@
+
+$(HANDOFF_2X2)/szd_top.v: $(BUILD)/szd_band/final.odb $(TOP_2X2)/final.odb
+	@mkdir -p $(@D)
+	cat $(HANDOFF_VIEW)/szd_band.v $(TOP_2X2)/final.v > $@
+
+$(HANDOFF_2X2)/szd_top_%.sdc: constraints/szd_top_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The derivative's flat timing comes from a verification run on its own
+# build, with both modes in one summary. A missing or failing summary stops
+# the package instead of leaving the report out.
+FLAT_2X2_REPORT ?= $(BUILD)/verif_2x2/verif/flat/summary.txt
+FLAT_2X2_PARASITICS := Parasitics: szd_band extracted, szd_top extracted
+
+$(HANDOFF_2X2)/reports/flat_timing.txt: $(FLAT_2X2_REPORT)
+	@mkdir -p $(@D)
+	@for mode in func shift; do \
+	  grep -qx "Flat timing of szd_top, $$mode mode" $< || { echo "$<: no flat timing in $$mode mode"; exit 1; }; \
+	done
+	@test "$$(grep -cx '$(FLAT_2X2_PARASITICS)' $<)" = 2 \
+	  || { echo "flat timing of the 2x2 top is not on extracted parasitics in both modes"; grep '^Parasitics' $<; exit 1; }
+	@test "$$(grep -cx 'FLAT TIMING PASS' $<)" = 2 \
+	  || { echo "flat timing of the 2x2 top does not pass in both modes"; grep '^FLAT TIMING' $<; exit 1; }
+	cp $< $@
+
+$(HANDOFF_2X2)/reports/spare_cells.txt: $(TOP_2X2)/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py $< > $@ || { rm -f $@; exit 1; }
+
+HANDOFF_2X2_FILES := $(addprefix $(HANDOFF_2X2)/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc \
+                       $(foreach corner,slow typ fast,szd_top_$(corner).spef)) \
+                     $(addprefix $(HANDOFF_2X2)/reports/,flat_timing.txt spare_cells.txt)
+
+# ------------------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------------------
+
 HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF)/szd_band/szd_band.v $(call CORNER_SPEFS,szd_band) \
                  $(HANDOFF)/szd_band/szd_band.gds $(call CORNER_SPEFS,szd_top) \
                  $(addprefix $(HANDOFF)/szd_top/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc) \
                  $(addprefix $(HANDOFF)/reports/,outline.txt flat_func.txt flat_shift.txt clock_figures.txt \
                    budget.txt budget_pins.txt model_vs_flat.txt power_ir.txt scan_chains.txt) \
-                 $(HANDOFF)/handoff.rst $(HANDOFF_ONSET_FILES)
+                 $(HANDOFF)/handoff.rst $(HANDOFF_ONSET_FILES) $(HANDOFF_2X2_FILES)
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@python3 scripts/handoff_manifest.py write $(HANDOFF)

@@ -53,6 +53,15 @@ GENERATORS = {
     "szd_top_onset/reports/flat_shift.txt": "scripts/flat_timing.tcl on the onset ECO top, shift mode",
     "szd_top_onset/reports/clock_figures.txt": "scripts/clock_figures.py on the onset ECO top's clock arrivals",
     "szd_top_onset/reports/scan_chains.txt": "scripts/scan_description.py on the onset ECO's final netlists",
+    "szd_top_2x2/szd_top.gds":    "flow/szd_top/merge_gds.py on the 2x2 top's final DEF and the szd_band GDS",
+    "szd_top_2x2/szd_top.v":      "final netlists of szd_band and the 2x2 top, joined",
+    "szd_top_2x2/szd_top_slow.spef": "final stage of the 2x2 top, scripts/spef_corner.py at slow",
+    "szd_top_2x2/szd_top_typ.spef": "final stage of the 2x2 top, scripts/spef_corner.py at typ",
+    "szd_top_2x2/szd_top_fast.spef": "final stage of the 2x2 top, scripts/spef_corner.py at fast",
+    "szd_top_2x2/szd_top_func.sdc": "constraints/szd_top_func.sdc, copied",
+    "szd_top_2x2/szd_top_shift.sdc": "constraints/szd_top_shift.sdc, copied",
+    "szd_top_2x2/reports/flat_timing.txt": "scripts/flat_timing.tcl on the 2x2 top, func and shift modes",
+    "szd_top_2x2/reports/spare_cells.txt": "scripts/spare_list.py on the 2x2 top's final DEF",
 }
 
 ENTRY = re.compile(r"^([0-9a-f]{64})  (\S+)  (.+)$")
