@@ -623,3 +623,170 @@ fix and the run that covers it.
        on the free clock (an exception to 5.2), the frame ``ONSET`` behind
        the combiner's gate and the ECO stage with its checks.
      - the onset runs as named in section 3
+
+7. 2x2 derivative review
+========================
+
+The 2x2 derivative was reviewed from the plan's section 10 and the
+interface specification alone, before the run records were written. The
+cases worked were the east hop at both corners, clock pins on opposite
+edges of the two rows, the R180 partitions under the TopMetal2 grid, the
+scan hops across the rows, the moved ``det_*`` pins against their budget,
+spare flops on the tree, the SRAM pin edges, and the hops inside the 30 um
+column channel, with the clock entry, the row channel, ties and antennas
+besides. The arithmetic of section 10 (pin heights in R180, the mirrored
+alternative, the east strip's tracks, the strip width and the spare grid)
+was recomputed and holds. Each finding is listed with its case, the fix
+and the run that covers it. The figures are those of derivative run 3
+(runs/szd_top_2x2_03.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The 113 nets from ``u_band1`` to ``u_band2`` run 461.6 to 1,323.4 um
+       down the east strip. The partition's output and input paths were
+       signed off beside a 30 um hop, and the capturing ``u_band2`` hangs
+       on the long clock branch, so fast hold rests on the wire and its
+       repeaters.
+     - minor
+     - None needed in the plan. The repairs buffer the nets, and the hop
+       is timed flat like the others, at slow setup and fast hold.
+     - hop timing in ``make verif-2x2``: setup +2.3 ns, hold +1.0 ns, port
+       register skew 0.131 ns slow
+   * - D2
+     - Clock pins lie on the west edges in R0 and the east edges in R180,
+       so ``u_band1`` and ``u_band3`` sit about 30 um from the channel
+       crossing and ``u_band0`` and ``u_band2`` about 950 um from it. The
+       0.2 ns between partition pins then rests on the tree builder's
+       balancing, and hops ``u_band0`` to ``u_band1`` and ``u_band2`` to
+       ``u_band3`` see the opposite residue to hop ``u_band1`` to
+       ``u_band2``.
+     - major
+     - The clock figures gain the 0.2 ns bound between the partitions'
+       clock pins at both corners, with a fault case 0.25 ns apart; every
+       hop's port register skew is judged at both corners.
+     - clock figures in ``make verif-2x2``: pins 0.049 ns slow and
+       0.024 ns fast apart, hop skew at most 0.204 ns
+   * - D3
+     - Section 10.5 put ``clk`` half way up the die, but the pin table
+       puts it at 1,052.52 um, 429 um below the row channel, because the
+       SRAMs cover the west edge above 1,262 um. The root climbs to the
+       channel before it runs east.
+     - major
+     - Section 10.5 gives the real entry and route. The insertion delay
+       from the root stays far inside 5.1 ns.
+     - clock figures: 2.78 ns from the root at slow
+   * - D4
+     - R180 moves any TopMetal1 supply segment of the partition to another
+       height, which may then miss the top's TopMetal2 straps.
+     - major
+     - The partition's TopMetal1 supply pins are 19 stripes a net, each
+       from 3.56 to 1,455.52 um, so R180 maps them onto full-height
+       stripes and every TopMetal2 strap crosses them in both rows
+       (section 10.7 says so).
+     - sign-off grid and IR checks: IR drop 0.129%
+   * - D5
+     - The scan hops run about 950 um along the row channel between
+       partitions and about 840 um from ``u_band1`` to ``u_band2``. Shift
+       hold rests on the tree's skew alone.
+     - minor
+     - None needed. The chains are timed in the shift mode at both
+       corners and flushed.
+     - flat timing in shift, scan shift on all four chains, the chain
+       order in the floorplan check
+   * - D6
+     - Section 10.4 derived 3.75 ns for the ``det_*`` paths without the
+       launching register's clock latency, and ``det_ready`` runs through
+       the queue's pop logic to about 50 enables.
+     - major
+     - The budgets count from the registers' mean clock arrival, set by
+       the constraints from the built tree, so the latency cancels. The
+       ``det_*`` ports are timed endpoints of sign-off and flat timing in
+       both modes.
+     - sign-off timing (every endpoint, the ports included, +0.3 ns setup
+       and +0.1 ns hold or better), flat timing
+   * - D7
+     - Spare flops in the east strip and at the crossing have no other flop
+       near them, and the chain stitched by location takes their scan path
+       back to the west strip. The 1% count is not defined.
+     - minor
+     - Section 10.8 counts 238 functional spares (0.9% of the row top's
+       25,574 cells) and 323 cells with ties. Their shift paths are timed
+       like every chain link.
+     - flat timing in shift, scan shift, the floorplan check's spare
+       rules
+   * - D8
+     - The stacked state SRAMs spread the spectral unit's reads over
+       1,574 um of pin edge.
+     - minor
+     - The read registers stand at the pins as in the row top. The tree
+       builder hung ``u_state1`` on two buffers that drive nothing else,
+       0.38 ns after its read registers; the flow now keeps only the last
+       buffer before each SRAM clock pin.
+     - runs 1 to 3: setup +0.291 ns at sign-off before, then the figure of
+       run 3
+   * - D9
+     - ``u_bpw`` faces south while section 10.2 places the spectral unit
+       above it, which breaks the rule that SRAM pin edges face their
+       logic.
+     - major
+     - The read registers are fixed in front of ``u_bpw``'s pins, and the
+       placer puts the band-power scorer beside and below it (median
+       279, 1,334 um) and the receiver by the acquisition pins (median
+       y 1,104 um). Section 10.2 gives the places that run 3 reached.
+     - flat timing, the floorplan check's keep-out rule
+   * - D10
+     - The column beside the SRAMs holds the receiver, configuration and
+       transmitter besides the spectral unit, and the strip below the
+       combiner has no unit assigned.
+     - minor
+     - The placer spreads the strip's units over its whole height once the
+       guide ends. The floorplan check reports the strip's density.
+     - floorplan check: 41.4% placed, 44.2% final
+   * - D11
+     - The column channel hops of both rows need hold cells within a
+       470.9 x 29.8 um span that also holds diodes and the entry buffers.
+     - minor
+     - None needed. The span keeps a partial blockage until placement
+       ends.
+     - hop timing: hold +0.75 ns on both, floorplan check channel density
+   * - D12
+     - The crossing of the channels lies under the column channel's hard
+       blockage, yet the tree branches there and a spare group is fixed
+       there.
+     - minor
+     - The spare group is fixed before the blockages are made, and the
+       hard blockage keeps only placed cells out; clock buffers legalize
+       into the row channel beside it.
+     - placement check of the flow, sign-off placement check
+   * - D13
+     - The row channel carries the clock trunk, scan hops, ``scan_en`` and
+       the band numbers, and its Metal1 rails are fed only about every
+       950 um.
+     - minor
+     - TopMetal2 straps cross the whole die every 75.6 um and reach the
+       channel's rails through the TopMetal1 sets and vias of the grid.
+     - sign-off IR check over every rail
+   * - D14
+     - The entry buffers of the four partitions see different input slews,
+       and the partition's insertion delay holds only for its sign-off
+       slew.
+     - minor
+     - The clock figures measure each partition's insertion from its clk
+       pin.
+     - clock figures: 1.48 ns inside every partition at slow
+   * - D15
+     - The sign-off constraints take the port budgets from the register
+       nearest the mean clock arrival, which on this layout is a spare flop
+       (``spare_g00_12``).
+     - minor
+     - None needed: a metal change that uses a spare flop keeps its clock
+       pin, and any register at the mean arrival serves.
+     - sign-off timing

@@ -427,7 +427,159 @@ with every goal: setup +0.412 ns, hold +0.137 ns, 212.31 mW on the
 sign-off workload against the goal of 221.0 mW, IR drop 0.129%, no DRC or
 LVS error (ECO run 4 in the run records).
 
-11. Rebuilding and signing off
+11. 2x2 derivative top
+======================
+
+11.1 Design
+-----------
+
+The 2x2 derivative places the four partitions in two rows of two, on a die
+closer to square than the row top's. Its sign-off name is ``szd_top_2x2``
+and its design is the onset ECO top ``szd_top`` (section 10) around release
+1.2's partition. Integration sees the row top's ports, port budgets and
+constraints (section 6), and the ECO's function. The outline, the pin
+places, the partitions' places and orientations and the spare cells are
+its own, and are described below.
+
+The derivative is delivered as a set of its own, ``szd_top_2x2/`` in the
+package, beside the row top's and the ECO's. Its files are listed below.
+
+========================================  ======================================
+File                                      Content
+========================================  ======================================
+``szd_top_2x2/szd_top.gds``               assembled layout with the four
+                                          partitions
+``szd_top_2x2/szd_top.v``                 netlist of both levels, the
+                                          partition's module first
+``szd_top_2x2/szd_top_CORNER.spef``       parasitics of the top's own nets at
+                                          the slow, typical and fast corner
+``szd_top_2x2/szd_top_func.sdc``          constraints of the functional mode,
+                                          the row top's file
+``szd_top_2x2/szd_top_shift.sdc``         constraints of the scan shift mode,
+                                          the row top's file
+``szd_top_2x2/reports/flat_timing.txt``   flat timing of both levels on
+                                          extracted parasitics, both modes
+``szd_top_2x2/reports/spare_cells.txt``   every spare cell with its master,
+                                          place, orientation and group
+========================================  ======================================
+
+The flat timing report is the summary of the derivative's own flat timing
+run, which ``make handoff`` reads from ``FLAT_2X2_REPORT`` (by default
+``build/verif_2x2/verif/flat/summary.txt``). The package is not made while
+that file is missing, or while either mode fails or is timed on estimated
+parasitics. ``make handoff-check`` fails when a file of the set is
+missing or differs from the manifest.
+
+11.2 Outline and pins
+---------------------
+
+The die is 2,330.88 x 2,963.52 um (6.9076 mm2), 1.271 times taller than
+wide. Every port lies on the west edge on Metal3, the bits of a bus at a
+pitch of 4.2 um. The pins are listed below from south to north, with their
+span in um from the die's south edge.
+
+=================  ====  ====================
+Pins               Dir   Span
+=================  ====  ====================
+``scan_out``       out   759.78 to 772.38
+``scan_in``        in    776.58 to 789.18
+``scan_en``        in    793.38
+``det_data``       out   810.18 to 1,007.58
+``det_ready``      in    1,011.78
+``det_valid``      out   1,015.98
+``clk``            in    1,052.52
+``rst_n``          in    1,070.58
+``acq_valid``      in    1,108.38
+``acq_ready``      out   1,112.58
+``acq_data``       in    1,116.78 to 1,246.98
+=================  ====  ====================
+
+The supply pins are TopMetal2 straps over the whole die, 2.2 um wide at a
+pitch of 75.6 um, as at the row top.
+
+11.3 Partitions
+---------------
+
+The partitions are placed as below, with the lower-left corner of each
+in um. The north row stands in R0 and the south row is turned by 180
+degrees, so the chain runs east through ``u_band0`` and ``u_band1``,
+crosses the east strip into ``u_band2`` and returns west through
+``u_band3`` to the combiner in the west strip.
+
+===========  ==========  ==========  ==========  ===========
+Instance     Place       x (um)      y (um)      Orientation
+===========  ==========  ==========  ==========  ===========
+``u_band0``  north-west  403.68      1,496.46    R0 (N)
+``u_band1``  north-east  1,350.24    1,496.46    R0 (N)
+``u_band2``  south-east  1,350.24    7.56        R180 (S)
+``u_band3``  south-west  403.68      7.56        R180 (S)
+===========  ==========  ==========  ==========  ===========
+
+The columns are 29.76 um apart and the rows 29.82 um. The west strip,
+403.68 um wide up to the partitions, holds every top unit and the three
+SRAMs. The east strip, 63.84 um wide, holds the hop from ``u_band1`` to
+``u_band2``. In the south row the partitions' scan pins face north, into
+the channel between the rows. One set of partition views serves both
+orientations.
+
+11.4 Spare cells
+----------------
+
+The layout contains 323 spare cells for later metal-only changes, in 17
+groups named ``spare_g00_*`` to ``spare_g16_*``. Fourteen groups lie on a
+grid of two columns and seven rows over the west strip, two lie in the east
+strip level with the hop pins, and one lies where the channels cross. Each
+group holds the cells below. Its tie cells hold the gate inputs low and the
+flip-flop resets high, and none drives more than 7 inputs.
+
+===================  =========  ======
+Master               Per group  In all
+===================  =========  ======
+``sg13g2_inv_2``     2          34
+``sg13g2_nand2_2``   2          34
+``sg13g2_nor2_2``    2          34
+``sg13g2_a21oi_2``   1          17
+``sg13g2_o21ai_1``   1          17
+``sg13g2_mux2_2``    1          17
+``sg13g2_xor2_1``    1          17
+``sg13g2_buf_4``     2          34
+``sg13g2_sdfrbp_1``  2          34
+``sg13g2_tielo``     4          68
+``sg13g2_tiehi``     1          17
+all                  19         323
+===================  =========  ======
+
+The spare flip-flops take ``clk`` and ``scan_en`` like every other
+flip-flop, and the clock tree and the scan chains include them.
+``reports/spare_cells.txt`` lists each spare cell with its master, the
+lower-left corner in um, its orientation and its group, followed by the
+counts by master and by group.
+
+11.5 Timing and power
+---------------------
+
+The derivative is signed off with the row top's limits and its own goals.
+The figures below are those of derivative run 3 (runs/szd_top_2x2_03.rst),
+in the functional mode on the sign-off workload at 8.0 ns.
+
+===============================  ==========  ===============
+Figure                           2x2         Goal or limit
+===============================  ==========  ===============
+setup slack, slow corner         +0.309 ns   at least 0.3 ns
+hold slack, fast corner          +0.128 ns   at least 0.1 ns
+power, typical corner            212.37 mW   at most 221.0 mW
+static IR drop, worst            0.129%      1.5%
+skew over every flop, slow       0.545 ns    0.6 ns
+partition clk pins apart, slow   0.049 ns    0.2 ns
+DRC and LVS errors               0           0
+===============================  ==========  ===============
+
+The outline is 1.271 times taller than wide, within the goal of 1.4 either
+way. Flat timing of both levels is in ``reports/flat_timing.txt`` of the
+set, with every hop at the slow and fast corners. The spare cells take
+0.183 mW of the power.
+
+12. Rebuilding and signing off
 ==============================
 
 Each level is rebuilt and signed off by the commands below, from the
@@ -440,8 +592,11 @@ Command                   Result
 ``make szd_band-all``     partition from RTL to GDS and views, about two
                           minutes
 ``make szd_top-all``      top around the current views, about one minute
-``make signoff``          both levels rebuilt and signed off, and the
-                          project's own checks, about 30 minutes from a
+``make szd_top_2x2-all``  the 2x2 derivative around the same views, about
+                          one minute after the onset ECO's synthesis
+``make signoff``          both levels, the onset ECO and the 2x2
+                          derivative rebuilt and signed off, and the
+                          project's own checks, about 75 minutes from a
                           clean checkout on 15 cores
 ``make handoff``          the package, from the sign-off runs of the same
                           layouts
@@ -455,7 +610,7 @@ to either level needs ``make signoff`` first. After a change to the
 partition, ``make handoff-views`` brings the committed views up to date,
 and the partition's next sign-off holds them to the build.
 
-12. Known weaknesses and open items
+13. Known weaknesses and open items
 ===================================
 
 The items below are open. Each figure is that of this package unless a

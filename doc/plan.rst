@@ -435,3 +435,217 @@ cover what the sign-off command does not measure: a scan shift simulation
 through every chain, a short four-state simulation in which no control output
 is unknown after reset, flat timing across both levels, insertion delay and
 skew from flat timing, utilization and outline, and hop latency.
+
+10. 2x2 derivative
+==================
+
+10.1 Outline and partitions
+---------------------------
+
+The derivative places the released partition as two rows of two in an
+outline no more than 1.4 times as long as it is wide, under the same 7 mm2.
+Its function, netlist, ports, budgets and constraints are those of the onset
+ECO top. The partition keeps release 1.2's layout, GDS and views.
+
+The table gives the partitions' places. The north row stands in R0 and the
+south row in R180, so that the chain still runs from band 0 to band 3 and
+snakes through the die.
+
+===========  ===========  ===========  ======  =====================================
+Instance     x (um)       y (um)       Orient  Chain neighbours
+===========  ===========  ===========  ======  =====================================
+``u_band0``  403.68       1,496.46     R0      west strip to ``u_band1``
+``u_band1``  1,350.24     1,496.46     R0      ``u_band0`` to ``u_band2``, east strip
+``u_band2``  1,350.24     7.56         R180    east strip to ``u_band3``
+``u_band3``  403.68       7.56         R180    ``u_band2`` to the west strip
+===========  ===========  ===========  ======  =====================================
+
+The partition's chain and score pins lie on its west and east edges from
+215.88 to 646.80 um above its south edge (pin centres in its abstract). In
+R180 they lie 812.28 to 1,243.20 um above the south edge, on the other side.
+The 113 wires of the hop from ``u_band1`` to ``u_band2`` then run 461.6 to
+1,323.4 um down the east strip, 892.6 um on average. A mirrored south row
+(MY) would keep the pins at their own height and make every one of those
+wires 1,488.9 um long, so R180 is taken. R180 also puts the clock pins of
+``u_band2`` and ``u_band3`` on their east edges and their scan pins on their
+north edges, so that all four partitions' scan pins face the row channel.
+
+The column channel is 29.76 um (the partition pitch rounded down to the
+0.48 um site grid) and the row channel 29.82 um (0.42 um track grid). Each
+row's origin is set so that its side pins lie on the top's Metal3 tracks
+and its scan pins on the Metal2 and Metal4 tracks, in either orientation.
+
+10.2 West strip
+---------------
+
+The west strip holds every top unit and the three SRAMs. Release 1.2's row
+top placed 0.287 mm2 of cells in its west strip, 54% of the strip's free
+rows, and 0.367 mm2 in all. At 54% the whole of the top's logic needs
+0.680 mm2 of rows, and the SRAMs with their keep-outs take 0.336 mm2, so
+over the core height of 2,955.96 um the strip needs 344 um, or 374 um with
+the 30 um channel to ``u_band0`` and ``u_band3``. The state SRAMs stand one
+above the other, so the spectral unit (about 0.19 mm2) lies in the column
+beside them, 1,698 um tall. At 374 um that column is 150 um wide and would
+be 75% full, so the strip is widened to 400 um, which leaves 176 um (64%).
+
+The table gives the strip's objects. SRAM places are their lower-left
+corners, and the units' places are the medians of their cells in the first
+layout that met every goal (derivative run 3).
+
+==========================  ===========  ===================  ==========================
+Object                      x (um)       y (um)               Notes
+==========================  ===========  ===================  ==========================
+``u_state0``                3.84         2,175.26             turned (R90), pins east
+``u_state1``                3.84         1,385.78             turned (R90), pins east
+``u_bpw``                   3.84         1,262.00             flat (R0), pins south
+spectral datapath           308          2,113                beside the state SRAMs
+phasor stage                163          499                  below the strip's middle
+band-power scorer           279          1,334                beside ``u_bpw``
+receiver                    24           1,104                at the ``acq_*`` pins
+configuration               159          1,032                between the pins
+chain transmitter           306          1,024                between the pins
+combiner                    230          677                  by the ``det_*`` pins
+==========================  ===========  ===================  ==========================
+
+The first placement keeps every unit inside the strip but leaves their
+places to the placer. It drew the configuration and the chain transmitter
+to the middle of the strip, about 700 um below ``u_band0``'s west pins, and
+the combiner about 150 um below ``u_band3``'s chain outputs. Both hops keep
+several ns of setup slack, so the places are kept.
+
+The SRAMs' pin edges face the logic, with a 2.5 um keep-out along each and
+the read registers fixed in front of the ``A_DOUT`` pins, as in the row top.
+The combiner lies level with ``u_band3``'s chain outputs, which R180 puts
+on that partition's west edge. The frame-done, credit and clearing signals
+between the combiner and the transmitter now run about 900 um inside the
+strip, through the same four-stage pipelines as in the row top, where they
+ran 4.5 mm along the south margin. The guide that keeps the units in the
+strip ends with the first global placement, as in the row top.
+
+10.3 East strip and channels
+----------------------------
+
+The east strip is 60 um wide. It carries the 113 hop wires from ``u_band1``
+to ``u_band2``, the clock to ``u_band2``'s entry buffer, and the hop's hold
+buffers and diodes. With the global router's adjustments Metal2 and Metal4
+give 3.2 vertical tracks per um, so the wires need about 36 um, and the rest
+holds a row of buffers and a TopMetal1 strap set.
+
+The column channel is closed by hard blockages except the spans of the side
+pins (20 um beyond them), where the hops of ``u_band0`` to ``u_band1`` and of
+``u_band2`` to ``u_band3``, their buffers and diodes, and the clock entries
+of ``u_band1`` and ``u_band3`` lie. The row channel carries the scan hops,
+the scan enable, the partitions' band numbers and the clock trunk, and keeps
+a partial blockage until placement ends.
+
+10.4 Pins
+---------
+
+Every port lies on the west edge, below the SRAMs, so that no port wire
+crosses an SRAM. The spans count from the south row's south edge
+(7.56 um).
+
+==================================  =====================  ==================================
+Ports                               Span (um)              Reason
+==================================  =====================  ==================================
+``scan_en``, ``scan_in``,           600 to 790             shift paths only, 12.0 ns budget
+``scan_out``
+``det_*``                           800 to 1,030           level with the combiner
+``clk``                             1,045                  highest point below the SRAMs
+``rst_n``                           within 20 of ``clk``   beside the clock
+``acq_*``                           1,070 to 1,240         below ``u_bpw``, at the receiver
+==================================  =====================  ==================================
+
+The ``det_*`` pins move from the east edge to the west edge because the
+combiner, which drives and takes them from registers, now lies in the west
+strip. The budgets count from the registers' mean clock arrival, so the
+4.0 ns budget leaves 8.0 - 4.0 - 0.25 = 3.75 ns for the register, the wire
+and the port buffer, and sign-off times every ``det_*`` port at both
+corners (runs/szd_top_2x2_03.rst).
+
+10.5 Clock tree
+---------------
+
+``clk`` enters on the west edge at 1,052.52 um, the highest point below the
+SRAMs, since they cover the west edge from 1,262 um up. The tree builder
+takes the root up the strip to the row channel and east along it to its
+crossing with the column channel, the middle of the die. From there one branch returns west along
+the row channel to the west strip's flops and ``u_band0``'s clock pin, and
+one runs east, which turns north up the column channel to ``u_band1``, south
+down it to ``u_band3`` and on east along the row channel and down the east
+strip to ``u_band2``. The tree builder reached ``u_state1``'s clock pin through two buffers
+that drive nothing else, which clocked it 0.38 ns after its read
+registers, so after the tree only the last buffer before each SRAM clock
+pin is kept. One buffer stands before each partition's ``clk`` pin,
+outside the edge that carries it (west in R0, east in R180), which delays the
+four partitions alike. The tree is built with the row top's settings (leaf
+clusters of 8, 0.10 ns target skew for the top's part) and must keep these
+figures, at both corners, in flat timing with both levels' parasitics:
+
+=============================================  ========
+Figure                                         Limit
+=============================================  ========
+between the partitions' clock pins             0.2 ns
+between the port registers of each hop         0.3 ns
+skew over every flip-flop                      0.6 ns
+insertion delay inside a partition             2.7 ns
+insertion delay from the root to any flop      5.1 ns
+=============================================  ========
+
+10.6 Scan
+---------
+
+The chains keep their order through partitions 0 to 3. Each chain enters
+through a top flip-flop beside ``u_band0``'s scan pins and a select on
+``scan_en``, crosses the row channel from ``u_band0`` to ``u_band1``, from
+``u_band1`` to ``u_band2`` (about 840 um, since R180 puts ``u_band2``'s scan
+pins at its east end) and from ``u_band2`` to ``u_band3``, and ends in the
+top's own segment in the west strip. Spare flip-flops are stitched with the
+other top flip-flops by location.
+
+10.7 Power grid
+---------------
+
+The grid is the row top's. TopMetal2 straps cross the whole die and join each
+partition's TopMetal1 supply pins through a via array in either orientation.
+Those pins are 19 stripes a net, each from 3.56 to 1,455.52 um above the
+partition's south edge, so R180 maps them onto stripes of the same length.
+TopMetal1 sets stand in the strips and in the middle of the column channel,
+at the row top's pitch and offset from the channel, and a routing blockage
+keeps the top's TopMetal1 off the partitions. The IR drop analysis takes its
+sources as for the row top.
+
+10.8 Spare cells
+----------------
+
+The derivative carries spare cells, so that a later change can be made in
+metal only. A group holds the cells below, with every gate input tied low
+and each flop's reset tied high, and no tie cell drives more than 7 inputs
+(the kit's fanout limit of 8 less one). Spare flops take the clock before
+the tree is built and the scan enable, so that the tree and the chains take
+them with the other flops.
+
+===================  =====  ============================
+Master               Count  Function
+===================  =====  ============================
+``sg13g2_inv_2``     2      inverter
+``sg13g2_nand2_2``   2      NAND2
+``sg13g2_nor2_2``    2      NOR2
+``sg13g2_a21oi_2``   1      AOI21
+``sg13g2_o21ai_1``   1      OAI21
+``sg13g2_mux2_2``    1      MUX2
+``sg13g2_xor2_1``    1      XOR2
+``sg13g2_buf_4``     2      buffer
+``sg13g2_sdfrbp_1``  2      scan flip-flop with reset
+``sg13g2_tielo``     4      ties for 25 inputs
+``sg13g2_tiehi``     1      ties for 2 resets
+===================  =====  ============================
+
+The row top's final layout holds 25,574 top cells, and 1% of that is 256.
+A group has 14 functional spares and 5 ties, so 17 groups give 238
+functional spares (0.9%) and 323 cells in all. Fourteen groups stand on a grid of 2 columns by 7 rows
+over the west strip's cells (185 x 422 um), so that every cell of the strip
+lies within about 230 um of a group. Groups whose centre falls on an SRAM
+move east into the column beside it. Two groups stand in the east strip,
+level with each row's side pins, and one at the crossing of the channels.
+Every group is fixed before global placement and named ``spare_gNN_*``.

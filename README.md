@@ -12,11 +12,60 @@ spectral unit, configuration, combiner), with 23 SRAMs in all.
 The design is signed off as release 1.3: one `make signoff` run from a
 clean checkout gave SIGNOFF PASS for the partition, release 1.2's top and
 the onset ECO's top `szd_top_onset`, with every goal, and the project's
-own scripts passed. No sign-off item is open; `signoff/pending` lists the
-project's own open items and weaknesses, which are also given under
-Status. The hand-off package and its notes (`doc/handoff.rst`) are built
-by `make handoff`. The tools that the project needs, the sign-off command
-`signoff` among them, are listed in `tools/README.rst`.
+own scripts passed. The 2x2 derivative `szd_top_2x2` (below) passes
+sign-off with every goal in derivative run 3 and is not yet released. No
+sign-off item is open; `signoff/pending` lists the project's own open
+items and weaknesses, which are also given under Status. The hand-off
+package and its notes (`doc/handoff.rst`) are built by `make handoff`. The
+tools that the project needs, the sign-off command `signoff` among them,
+are listed in `tools/README.rst`.
+
+## 2x2 derivative
+
+The derivative places release 1.2's hardened partition as two rows of two
+in a 2,330.88 x 2,963.52 um die (6.908 mm2, 1.271 times taller than wide),
+with the onset ECO's function, netlist, ports, budgets and constraints.
+The north row (`u_band0`, `u_band1`) stands in R0 and the south row
+(`u_band2` east, `u_band3` west) in R180, so that the chain snakes from the
+west strip through the four partitions and back. The west strip holds every
+top unit and the three SRAMs, every port lies on the west edge, and 17
+groups of spare cells (238 functional spares and 85 ties, named
+`spare_gNN_*`) are placed for later metal-only changes. The plan is
+section 10 of `doc/plan.rst`, its review section 7 of
+`doc/design_review.rst`, the flow `flow/szd_top_2x2/` and `mk/top_2x2.mk`
+(the row top's stage scripts with the derivative's settings), and the
+sign-off configuration `signoff/szd_top_2x2.toml`.
+
+![2x2 derivative](doc/szd_top_2x2_layout.png)
+
+| Figure | Row top (release 1.2) | 2x2 derivative (run 3) | Goal or limit |
+|---|---|---|---|
+| Die, aspect | 6.790 mm2, 3.00 wide | 6.908 mm2, 1.271 tall | <= 7 mm2, <= 1.4 either way |
+| Setup WNS, sign-off / flat | +0.477 / +0.370 ns | +0.309 / +0.329 ns | >= +0.3 ns |
+| Hold WNS, sign-off / flat | +0.136 / +0.136 ns | +0.128 / +0.089 ns | >= +0.1 ns |
+| Power, typical, sign-off workload | 212.20 mW | 212.37 mW (spares 0.183 mW) | <= 221.0 mW |
+| IR drop, worst rail | 0.129% | 0.129% | <= 1.5% |
+| Wire length | 1,355,609 um | 1,532,111 um (+13.0%) | recorded |
+| Top placed cells | 25,574 | 25,994, of which 323 spare | recorded |
+| Skew every flop, slow / fast | 0.528 / 0.234 ns | 0.545 / 0.208 ns | <= 0.6 ns |
+| Partition clk pins apart, slow / fast | not judged | 0.049 / 0.024 ns | <= 0.2 ns |
+| Hop port register skew, worst | 0.237 ns | 0.205 ns | <= 0.3 ns |
+| Insertion, root / in partition | 2.594 / 1.480 ns | 2.779 / 1.481 ns | <= 5.1 / 2.7 ns |
+| Hops, setup slow / hold fast, worst | +3.670 / +0.239 ns | +2.318 / +0.368 ns | >= 0 |
+| Scan chains | 4,522 to 4,526 flops | 4,534 to 4,539 flops | every flop |
+
+The derivative's figures are those of derivative run 3 (commit `6190b43`,
+`runs/szd_top_2x2_03.rst`, sign-off excerpt
+`runs/szd_top_2x2_signoff_full_1.json`); the row top's are release 1.2's.
+The extra wire is mostly the east hop (113 nets of about 890 um) and the
+taller west strip. Closed for the derivative: sign-off with its goals and
+the aspect goals, equivalence with the spare cells tied off, scan shift,
+flat and hop timing, the clock figures of plan 10.5, the four-state run,
+power by unit beside the ECO top, the floorplan and scan check with its
+fault layout, and its hand-off set. Open: `derivative_setup_margin` (9 ps
+over the goal), `derivative_flat_hold` and `derivative_unit_places` in
+`signoff/pending`. The first two runs are recorded in
+`runs/szd_top_2x2_01.rst` and `runs/szd_top_2x2_02.rst`.
 
 ## Release 1.3: onset ECO
 
@@ -244,7 +293,8 @@ corners.
 | `make sim-band-gates`, `make sim-top-gates`, `make mutants-rtl` | the benches with their clock-gate checks, and directed mutants |
 | `make szd_top_onset-all` | the onset ECO on release 1.2's routed top, to its GDS |
 | `make sim-top-onset`, `make verif-onset` | the patched bench, and the own checks on the ECO layout |
-| `make release-1-2-gds` | compares release 1.2's rebuilt GDS files with that release's hashes |
+| `make release-1-2-gds` | compares release 1.2's and the ECO's rebuilt GDS files with their release runs' hashes |
+| `make szd_top_2x2-all`, `make verif-2x2` | the 2x2 derivative to its GDS, and the own checks on it |
 
 The test command is `make ci`. It needs the installed `signoff` command, the
 IHP SG13G2 PDK in `$PDK_ROOT`, the tools named in `tools/README.rst`, `z3`
