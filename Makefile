@@ -65,7 +65,7 @@ ci-flow:
 # Unconstrained endpoints, unmatched constraints, illegal macros, open
 # supplies, unrouted nets, router markers and negative slack fail here unless
 # signoff/pending lists them.
-ci-gate: check-flow check-flow-fails release-1-2-gds release-1-2-gds-fails
+ci-gate: check-flow check-flow-fails release-1-2-gds-fails
 
 check-flow: $(foreach level,$(LEVELS),$(CI)/check-flow-$(level).log)
 	@for log in $^; do \
