@@ -790,3 +790,23 @@ and the run that covers it. The figures are those of derivative run 3
      - None needed: a metal change that uses a spare flop keeps its clock
        pin, and any register at the mean arrival serves.
      - sign-off timing
+   * - D16
+     - The east hop's nets, the scan hops and ``scan_en`` end on partition
+       input pins after up to 1.4 mm of wire. If the abstract had no gate
+       area on those pins, the router's antenna check would pass them
+       unseen.
+     - minor
+     - The partition's abstract gives ``ANTENNAGATEAREA`` on its input
+       pins, and the flow puts a diode beside every partition input before
+       global routing, as in the row top.
+     - sign-off antenna check, the flow's final antenna count (0)
+   * - D17
+     - The pin table listed ``scan_en`` under shift paths only, but it is
+       timed over five 8 ns periods and sets the capture edge. The reset
+       copies for the partitions are not placed by the plan.
+     - minor
+     - Section 10.4 gives ``scan_en`` its five-period timing. The reset
+       copies are registers of ``u_reset`` in the west strip, timed like
+       every path to the partitions' ``rst_n`` pins.
+     - ``make scan-enable-arrival`` on the derivative (+25.230 ns), sign-off
+       timing

@@ -643,6 +643,17 @@ TopMetal1 over the partitions      The abstract blocks TopMetal1 over the
 mean clock arrival in the SDC      The SDC files of both levels need
                                    ``at_mean_arrival`` from
                                    ``/opt/signoff/sdc.tcl``.
+2x2 derivative's setup margin      The derivative meets its +0.3 ns setup
+                                   goal by 9 ps (+0.309 ns) on
+                                   ``u_state0``'s read path, and flat
+                                   timing reads its fast hold at +0.089 ns
+                                   where sign-off reads +0.128 ns.
+2x2 budget reference               The sign-off constraints take the port
+                                   budgets from the register nearest the
+                                   mean clock arrival, which in the
+                                   derivative is the spare flop
+                                   ``spare_g00_12``. A metal change that
+                                   uses it keeps its clock pin.
 ``scan_en`` exception              The flow times ``scan_en``'s own paths
                                    over five periods, because it changes
                                    only between shift cycles. Sign-off holds

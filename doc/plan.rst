@@ -548,8 +548,8 @@ crosses an SRAM. The spans count from the south row's south edge
 ==================================  =====================  ==================================
 Ports                               Span (um)              Reason
 ==================================  =====================  ==================================
-``scan_en``, ``scan_in``,           600 to 790             shift paths only, 12.0 ns budget
-``scan_out``
+``scan_en``, ``scan_in``,           600 to 790             12.0 ns budget, ``scan_en``
+``scan_out``                                               over five periods
 ``det_*``                           800 to 1,030           level with the combiner
 ``clk``                             1,045                  highest point below the SRAMs
 ``rst_n``                           within 20 of ``clk``   beside the clock

@@ -370,3 +370,24 @@ run 32. Both passed every check and their power goals, and the project's
 own scripts passed in the same run (``szd_band_signoff_full_9.json``,
 ``szd_top_signoff_full_10.json``). ``make handoff`` then built the package
 in that build and passed its manifest check (27 files).
+
+3. 2x2 derivative runs
+======================
+
+The derivative's runs are recorded one a file. Each ran the flow from the
+stage that its change touched to GDS, and a whole sign-off of the result.
+
+====  ====================================  ============  ===========  ==============
+Run   Change                                Setup, s-o    Hold, s-o    Result
+====  ====================================  ============  ===========  ==============
+1     first layout (``20380fe``)            +0.291 ns     +0.133 ns    setup goal
+                                                                       missed
+2     SRAM clock strings removed            +0.437 ns     +0.133 ns    skew 0.626 ns
+      (``1d66012``)                                                    over 0.6 ns
+3     last SRAM clock buffer kept           +0.309 ns     +0.128 ns    SIGNOFF PASS,
+      (``6190b43``)                                                    own checks pass
+====  ====================================  ============  ===========  ==============
+
+The records are ``szd_top_2x2_01.rst`` to ``szd_top_2x2_03.rst``. Run 3's
+layout is the one that release 1.4 rebuilt, byte for byte
+(``release_1_4.rst``).

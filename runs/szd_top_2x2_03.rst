@@ -35,7 +35,7 @@ hold WNS, sign-off / flat        +0.136 / 0.136  +0.137 / 0.136  +0.128 / 0.089
 power, typical                   212.20 mW       212.31 mW       212.37 mW
 IR drop, worst rail              0.129%          0.129%          0.129%
 wire length                      1,355,609 um    not recorded    1,532,111 um
-top placed cells                 25,574          25,692          25,994
+top placed cells                 25,574          25,692          26,012
 skew every flop, slow / fast     0.528 / 0.234   0.528 / 0.236   0.545 / 0.208
 partition clk pins apart         not judged      not judged      0.049 / 0.024
 hop port register skew, worst    0.237 ns        0.236 ns        0.205 ns

@@ -9,18 +9,49 @@ spectral unit, configuration, combiner), with 23 SRAMs in all.
 
 ![Top level with its four partitions](doc/szd_top_layout.png)
 
-The design is signed off as release 1.3: one `make signoff` run from a
-clean checkout gave SIGNOFF PASS for the partition, release 1.2's top and
-the onset ECO's top `szd_top_onset`, with every goal, and the project's
-own scripts passed. The 2x2 derivative `szd_top_2x2` (below) passes
-sign-off with every goal in derivative run 3 and is not yet released. No
-sign-off item is open; `signoff/pending` lists the project's own open
-items and weaknesses, which are also given under Status. The hand-off
-package and its notes (`doc/handoff.rst`) are built by `make handoff`. The
-tools that the project needs, the sign-off command `signoff` among them,
-are listed in `tools/README.rst`.
+The design is signed off as release 1.4: one `make signoff` run from a
+clean checkout gave SIGNOFF PASS for the partition, release 1.2's top, the
+onset ECO's top `szd_top_onset` and the 2x2 derivative `szd_top_2x2`, with
+every goal, and the project's own scripts passed. No sign-off item is
+open; `signoff/pending` lists the project's own open items and weaknesses,
+which are also given under Status. The hand-off package and its notes
+(`doc/handoff.rst`) are built by `make handoff`. The tools that the project
+needs, the sign-off command `signoff` among them, are listed in
+`tools/README.rst`.
 
-## 2x2 derivative
+## Release 1.4: 2x2 derivative
+
+Release 1.4 is commit `7cf9216`. From one clean checkout of it, with
+`build/` linked to an empty folder, `make signoff SIGNOFF_FLAGS=--record`
+rebuilt every level, the ECO and the derivative and gave SIGNOFF PASS for
+`szd_band`, `szd_top`, `szd_top_onset` and `szd_top_2x2`, with every goal
+and every own script passing (4,650 s), and left `runs/signoff.csv` as
+committed; release 1.2's and the ECO's rebuilt GDS files are
+byte-identical to release 1.3's run (`make release-1-2-gds`); `make
+handoff` built the package and its manifest check passed (47 files); and
+`signoff run ... --release` on the four configurations, each with its own
+`--out`, gave SIGNOFF PASS against `runs/signoff.csv` (1,439 s, 1,512 s, 2,038 s and 2,116 s, side
+by side). The record is `runs/release_1_4.rst`, with the excerpts
+`runs/*_signoff_release_1_4.json` and
+`runs/*_signoff_full_{12,13,3,2}.json`.
+
+To reproduce the release, from a clean checkout of `7cf9216` with
+`build/` linked to an empty folder:
+
+    make signoff SIGNOFF_FLAGS=--record && make handoff && make handoff-check
+    for name in szd_band szd_top szd_top_onset szd_top_2x2; do
+      signoff run signoff/$name.toml -j 3 --release --out build/so/rel_$name
+    done
+
+CI (`.ci/run`, which calls `make ci`) on a clean clone of `7cf9216` with
+an empty HOME passed in 1,576 s, with the release's `make signoff` running
+beside it. For the derivative it runs sign-off's lock, design and bench
+checks, the whole flow to GDS, sign-off's early check of the placement, the
+floorplan check with its fault layout, equivalence, scan shift, flat and
+hop timing, the clock figures and `scan_en` arrival, and the fault cases of
+the equivalence and clock figures. `make signoff` adds the derivative's
+whole sign-off (DRC, LVS, IR drop, power, timing at every corner, gate and
+mutant simulation, the goals), the four-state run and power by unit.
 
 The derivative places release 1.2's hardened partition as two rows of two
 in a 2,330.88 x 2,963.52 um die (6.908 mm2, 1.271 times taller than wide),
@@ -38,7 +69,7 @@ sign-off configuration `signoff/szd_top_2x2.toml`.
 
 ![2x2 derivative](doc/szd_top_2x2_layout.png)
 
-| Figure | Row top (release 1.2) | 2x2 derivative (run 3) | Goal or limit |
+| Figure | Row top (release 1.2) | 2x2 derivative (release 1.4) | Goal or limit |
 |---|---|---|---|
 | Die, aspect | 6.790 mm2, 3.00 wide | 6.908 mm2, 1.271 tall | <= 7 mm2, <= 1.4 either way |
 | Setup WNS, sign-off / flat | +0.477 / +0.370 ns | +0.309 / +0.329 ns | >= +0.3 ns |
@@ -46,7 +77,7 @@ sign-off configuration `signoff/szd_top_2x2.toml`.
 | Power, typical, sign-off workload | 212.20 mW | 212.37 mW (spares 0.183 mW) | <= 221.0 mW |
 | IR drop, worst rail | 0.129% | 0.129% | <= 1.5% |
 | Wire length | 1,355,609 um | 1,532,111 um (+13.0%) | recorded |
-| Top placed cells | 25,574 | 25,994, of which 323 spare | recorded |
+| Top placed cells | 25,574 | 26,012, of which 323 spare | recorded |
 | Skew every flop, slow / fast | 0.528 / 0.234 ns | 0.545 / 0.208 ns | <= 0.6 ns |
 | Partition clk pins apart, slow / fast | not judged | 0.049 / 0.024 ns | <= 0.2 ns |
 | Hop port register skew, worst | 0.237 ns | 0.205 ns | <= 0.3 ns |
@@ -54,9 +85,10 @@ sign-off configuration `signoff/szd_top_2x2.toml`.
 | Hops, setup slow / hold fast, worst | +3.670 / +0.239 ns | +2.318 / +0.368 ns | >= 0 |
 | Scan chains | 4,522 to 4,526 flops | 4,534 to 4,539 flops | every flop |
 
-The derivative's figures are those of derivative run 3 (commit `6190b43`,
-`runs/szd_top_2x2_03.rst`, sign-off excerpt
-`runs/szd_top_2x2_signoff_full_1.json`); the row top's are release 1.2's.
+The derivative's figures are those of the release run of `7cf9216`, whose
+layout is byte-identical to derivative run 3's (commit `6190b43`,
+`runs/szd_top_2x2_03.rst`); the row top's are release 1.2's, which the
+release run rebuilt byte for byte.
 The extra wire is mostly the east hop (113 nets of about 890 um) and the
 taller west strip. Closed for the derivative: sign-off with its goals and
 the aspect goals, equivalence with the spare cells tied off, scan shift,
@@ -335,3 +367,6 @@ and `signoff/pending` lists them under the keys given.
 | Flow-only exception (`scan_en_exception`) | the flow times `scan_en`'s own paths over five periods, because it changes only between shift cycles (interface specification, section 4). Sign-off holds `scan_en` by case analysis in both modes; the scan testbench asserts the protocol and `make scan-enable-arrival` times it. |
 | ECO method (`onset_rectification`, `onset_max_equivalent`) | the release nets to rectify are chosen on random patterns, and only the whole ECO netlist's equivalence proof checks that choice; the mutant that drops `max(ONSET, 1)` is equivalent by the rule. |
 | Partial proofs (`rtl_partial_proofs`) | sign-off's RTL check rests 594 of 13,426 compare points of the partition and 129 of 7,796 of the top on random cycles; the project's own equivalence run proves both netlists, and leaves the top's glitch rule off (`tools/README.rst`). |
+| Derivative's setup margin (`derivative_setup_margin`) | the 2x2 derivative meets its +0.3 ns setup goal by 9 ps (+0.309 ns) on `u_spectral.u_state0`'s read path, which the tree clocks one buffer after its read registers; removing that buffer too put the skew over every flop past 0.6 ns (`runs/szd_top_2x2_02.rst`). |
+| Derivative's flat hold (`derivative_flat_hold`) | flat timing reads the derivative's worst fast hold at +0.089 ns where sign-off reads +0.128 ns, the same kind of gap as `flat_vs_signoff`, not traced further. |
+| Derivative's unit places (`derivative_unit_places`) | the configuration and chain transmitter lie about 700 um below `u_band0`'s west pins and the combiner about 150 um below `u_band3`'s chain outputs, not level with them as planned; both hops keep several ns of setup slack (plan, section 10.2). |
