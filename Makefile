@@ -65,7 +65,7 @@ ci-flow:
 # Unconstrained endpoints, unmatched constraints, illegal macros, open
 # supplies, unrouted nets, router markers and negative slack fail here unless
 # signoff/pending lists them.
-ci-gate: check-flow check-flow-fails release-1-2-gds-fails
+ci-gate: check-flow check-flow-fails released-gds-fails
 
 check-flow: $(foreach level,$(LEVELS),$(CI)/check-flow-$(level).log)
 	@for log in $^; do \
@@ -112,21 +112,24 @@ ci-verif: equiv-band equiv-top equiv-band-fails equiv-x-fails sim-band-4state si
           worst-paths-fails signoff-excerpts-fails handoff-check-fails mutants-rtl-fails \
           power-units-fails
 
-# Release 1.2's layouts and the onset ECO must come out of the committed
-# scripts byte for byte as in the release runs. runs/release_1_2_gds.sha256
-# holds the two GDS hashes from the hand-off manifest of release 1.2's run
-# (clean clone of 09c254b) and the ECO GDS's hash from release 1.3's run
-# (clean clone of 55dafbb), in the form that sha256sum -c reads, with paths
-# under the build folder.
-release-1-2-gds:
-	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_2_gds.sha256
+# The released layouts must come out of the committed scripts byte for
+# byte as in their release runs. runs/released_gds.sha256 holds, in the form
+# that sha256sum -c reads with paths under the build folder, release 1.2's
+# partition and top from the hand-off manifest of release 1.2's run (clean
+# clone of 09c254b), the onset ECO's top from release 1.3's run (clean clone
+# of 55dafbb) and the 2x2 derivative's top from release 1.4's run (clean
+# clone of 7cf9216). release-1-2-gds is the target's earlier name.
+released-gds:
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/released_gds.sha256
+
+release-1-2-gds: released-gds
 
 # The comparison must fail on a top GDS that differs by one byte.
-release-1-2-gds-fails:
+released-gds-fails:
 	@rm -rf $(CI)/gds_fault && mkdir -p $(CI)/gds_fault/szd_top
 	@ln -s $(abspath $(BUILD))/szd_band $(CI)/gds_fault/szd_band
 	@head -c -1 $(BUILD)/szd_top/final.gds > $(CI)/gds_fault/szd_top/final.gds
-	@if $(MAKE) --no-print-directory release-1-2-gds BUILD=$(CI)/gds_fault \
+	@if $(MAKE) --no-print-directory released-gds BUILD=$(CI)/gds_fault \
 	    > $(CI)/gds_fault.txt 2>&1; then \
 	  echo "the comparison passed a top GDS one byte short"; exit 1; \
 	fi
@@ -135,7 +138,9 @@ release-1-2-gds-fails:
 	@rm -rf $(CI)/gds_fault
 	@echo "the comparison rejected the changed top GDS, as it must"
 
-.PHONY: release-1-2-gds release-1-2-gds-fails
+release-1-2-gds-fails: released-gds-fails
+
+.PHONY: released-gds released-gds-fails release-1-2-gds release-1-2-gds-fails
 
 FORCE:
 
@@ -149,7 +154,7 @@ FORCE:
 # exist when make starts, so they run in a second make once both levels are
 # built. Otherwise a clean build times placement estimates.
 signoff: signoff-band signoff-top signoff-onset signoff-2x2
-	$(MAKE) release-1-2-gds verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
+	$(MAKE) released-gds verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
 	  sim-band-4state sim-band-gates sim-top-gates mutants-rtl
 	$(MAKE) verif-onset sim-top-onset sim-top-onset-4state
 	$(MAKE) verif-2x2 sim-top-2x2-4state check-floorplan-2x2 check-floorplan-2x2-final power-units-2x2

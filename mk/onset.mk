@@ -229,8 +229,7 @@ ci-onset: $(ONSET)/src.done
 	signoff run signoff/szd_top_onset.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(CI)/szd_top_onset-function
 	$(MAKE) szd_top_onset-all
-	$(MAKE) onset-frozen-list-check onset-frozen-list-check-fails equiv-onset check-floorplan-onset \
-	  release-1-2-gds
+	$(MAKE) onset-frozen-list-check onset-frozen-list-check-fails equiv-onset check-floorplan-onset
 
 signoff-onset: szd_top_onset-all signoff-top
 	$(MAKE) onset-frozen-list-check
