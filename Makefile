@@ -21,6 +21,9 @@ include mk/onset.mk
 include mk/top_2x2.mk
 include mk/floorplan_2x2.mk
 include mk/verif_2x2.mk
+include mk/offset.mk
+-include mk/offset_sim.mk
+include mk/verif_offset.mk
 include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
