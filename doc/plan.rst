@@ -649,3 +649,97 @@ lies within about 230 um of a group. Groups whose centre falls on an SRAM
 move east into the column beside it. Two groups stand in the east strip,
 level with each row's side pins, and one at the crossing of the channels.
 Every group is fixed before global placement and named ``spare_gNN_*``.
+
+11. Offset ECO on the 2x2 derivative
+====================================
+
+Offset persistence (HOLD, ONSET bit 4) is made in metal only on the 2x2
+derivative's routed layout of release 1.4. Its function is given in the
+offset section of the interface specification and in
+``eco/offset/01-rtl.patch``. No cell is added, removed, moved or resized.
+The new logic takes spare cells of section 10.8, and every other wire stays
+as released.
+
+11.1 Logic by unit
+------------------
+
+The new logic is mapped by hand onto nets of the derivative's routed
+netlist in ``eco/offset/cones.txt``, and the equivalence proof of the ECO
+netlist against the patched RTL checks the mapping. The table below gives
+the new logic of each unit and the spares that it takes.
+
+===================  =============================================  ==============================
+Unit                 New logic                                      Spares
+===================  =============================================  ==============================
+Configuration        HOLD flop, loaded on an ONSET write and        3 NAND2, 1 inverter, 1 AOI21,
+                     cleared by reset through its data, and the     1 scan flop
+                     bit 4 read-back term
+Chain transmitter    HOLD in address bit 5 of the thresholds beat   2 NOR2, 1 inverter
+Combiner, HOLD       beat register of bit 5 and the frame's HOLD,   1 MUX2, 2 scan flops
+                     loaded with ONSET
+Combiner, alarm      an unfinished offset run keeps the alarm       2 NAND2
+Combiner, run count  the offset run takes the onset run's place     3 NOR2, 1 NAND2, 1 MUX2
+                     while the alarm is high
+===================  =============================================  ==============================
+
+Every term is added where the onset design's matching term already meets
+its neighbours, so that the old gates stay and only their inputs move. The
+configuration's write and keep selects (write, not reset and no write, not
+reset) feed the HOLD flop exactly as they feed ONSET bits [3:0], so the
+synchronous reset lies in the flop's data and its asynchronous reset stays
+tied off. The alarm's term enters the gate that passes the alarm's low state
+to the THR_OFF comparison, which keeps the comparators' paths unchanged. The
+run count's term enters after the onset condition, through a multiplexer
+that its select, an early signal, sets for the offset run.
+
+11.2 Spare groups
+-----------------
+
+``scripts/offset_changes.py`` takes, in the file's order, the free spare of
+the right master nearest to the pins that a cell connects to, and then moves
+or swaps spares while that shortens the sum of the distances. The cells on
+the run count's late path come first in the file, so they take group 3,
+about 160 um below the combiner. A spare is not taken if one of its pins
+lies under another net's Metal2, where the via to the pin cannot land: the
+trial routes in runs 2 and 3 left a short at the AOI21's inner input pin
+in groups 3 and 2. ``spare_g00_12``, the budget reference of the sign-off
+constraints, is left as it is. The table below gives the generator's
+choice.
+
+===========  ======================  ==========================================
+Group        Spares used             Cells
+===========  ======================  ==========================================
+g02          2 of 14                 run count's offset select
+g03          5 of 14                 run count, alarm, the frame's HOLD
+g04          5 of 14                 HOLD flop, its write and keep, read-back
+g05          7 of 14                 HOLD flop's next state, transmitter, beat
+                                     register and HOLD load
+===========  ======================  ==========================================
+
+The reach from a spare to the farthest pin that it connects to is 100 to
+460 um, the longest on the HOLD load and the alarm's early terms.
+
+11.3 Nets
+---------
+
+The change list moves 60 pins: 36 spare inputs leave their tie nets, 17
+spare outputs (one of them a flop's inverted output) drive new nets, and 7
+pins of existing gates move to new nets (the four loads of the onset
+condition, the alarm gate, the read-back NAND4 and the transmitter's bit 5
+gate). 50 nets are touched, and all of them are routed again: the 17 new
+nets, 13 tie nets that lose inputs, and 20 existing nets that gain a load,
+4 of which also lose one. The estimate of nets rerouted is therefore 50.
+
+11.4 Routing
+------------
+
+The touched nets are routed on Metal1 to Metal4, with every other net's
+wiring held as fixed shapes, so that no other wire can move. The net to
+``u_band3``'s chain address bit 5 must reach a pin that lies only on
+Metal5, so it is routed in a pass of its own on Metal1 to Metal5 with the
+first pass's wires held too. TopMetal1 and TopMetal2 do not change.
+
+New paths between flops are short where a spare flop feeds a gate of its
+own group. Each such path has a gate and at least 100 um of wire, and the
+derivative's fast-corner hold slack is 0.128 ns, so no delay is planned.
+If one misses hold, a spare buffer goes into it.

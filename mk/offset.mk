@@ -110,3 +110,23 @@ $(eval $(call flow_stage,szd_top_2x2_offset,route_upper,routed.def,routed_upper.
 $(eval $(call flow_stage,szd_top_2x2_offset,final,routed_upper.def,final.odb))
 
 $(OFFSET_SYNTH)/final.def $(OFFSET_SYNTH)/final.v: $(OFFSET_SYNTH)/final.odb
+
+# ------------------------------------------------------------------------------
+# Assembled GDS and picture
+# ------------------------------------------------------------------------------
+
+$(OFFSET_SYNTH)/final.gds: $(OFFSET_SYNTH)/final.odb $(BUILD)/szd_top/band_gds.sum flow/szd_top/merge_gds.py
+	@echo "szd_top_2x2_offset: gds"
+	@mkdir -p $(OFFSET_SYNTH)/gds_scratch
+	@start=$$(date +%s); \
+	$(TOP_GDS_MERGE) flow/szd_top/merge_gds.py --def $(OFFSET_SYNTH)/final.def --top szd_top --out $@ \
+	  --map $(TOP_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS_szd_top)) \
+	  $(addprefix --gds ,$(GDS_CELLS_szd_top)) --partition szd_band=$(BAND_GDS) \
+	  --scratch $(OFFSET_SYNTH)/gds_scratch \
+	  > $(OFFSET_SYNTH)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(OFFSET_SYNTH)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(OFFSET_SYNTH)/logs/gds.time
+
+szd_top_2x2_offset-gds: $(OFFSET_SYNTH)/final.gds
+szd_top_2x2_offset-all: szd_top_2x2_offset-gds
+.PHONY: szd_top_2x2_offset-gds szd_top_2x2_offset-all

@@ -32,6 +32,8 @@ MASTERS = {
 SPARE = re.compile(r"^spare_g(\d+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_g\d+_tie(lo|hi)\d+_net$")
 ORIENTS = {}
+MACRO_SIZES = {}
+PIN_CENTRES = {}
 
 
 class ChangeError(Exception):
@@ -215,7 +217,7 @@ def free_spares(netlist, places, reserved, access=None):
                 raise ChangeError(f"{name} has no place in the DEF")
             if access and master in access["sizes"]:
                 own = set(pins.values())
-                used = set(data_pins) | {MASTERS[kinds[0]][2]}
+                used = set(data_pins) | {MASTERS[kinds[0]][2]} | ({"Q_N"} if kinds[0] == "sdff" else set())
                 blocked = blocked_pins(name, master, access["orients"][name], places, access["rects"],
                                        access["sizes"], access["buckets"], own, used)
                 if blocked:
@@ -225,17 +227,58 @@ def free_spares(netlist, places, reserved, access=None):
     return free
 
 
+def read_pin_centres(paths):
+    """Size of every LEF macro and the centre of each pin's first shape."""
+    sizes, centres = {}, {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "RECT" and (macro, pin) not in centres:
+                x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                centres[(macro, pin)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif macro and pin and words[:2] == ["END", pin]:
+                pin = None
+    return sizes, centres
+
+
+def pin_place(netlist, places, name, pin):
+    """Place of an instance's pin, from its origin, orientation and LEF."""
+    x, y, _ = places[name]
+    master = netlist.cells[name][0]
+    centre = PIN_CENTRES.get((master, pin))
+    size = MACRO_SIZES.get(master)
+    orient = ORIENTS.get(name, "N")
+    if not centre or not size or orient not in ("N", "S", "FN", "FS"):
+        return (x, y)
+    px, py = centre
+    width, height = size
+    if orient in ("S", "FN"):
+        px = width - px
+    if orient in ("S", "FS"):
+        py = height - py
+    return (x + px, y + py)
+
+
 def pin_places(netlist, places, net, skip):
-    """Places of the cells on a net, other than those in skip."""
+    """Places of the pins on a net, other than those of cells in skip."""
     points = []
     driver = netlist.driver.get(net)
     members = list(netlist.loads.get(net, []))
     if driver and driver[0] != "<port>":
         members.append(driver)
-    for name, _ in members:
+    for name, pin in members:
         if name in skip or name not in places:
             continue
-        points.append(places[name][:2])
+        points.append(pin_place(netlist, places, name, pin))
     return points
 
 
@@ -244,7 +287,7 @@ def choose(cells, rewires, netlist, places, free):
     chosen = {}
 
     def output_names(cell):
-        return {cell["output"], "@" + cell["name"]}
+        return {cell["output"], "@" + cell["name"], "@" + cell["name"] + "_n"}
 
     def neighbours(cell):
         """Cells that drive this cell's inputs, and cells that it drives."""
@@ -266,7 +309,7 @@ def choose(cells, rewires, netlist, places, free):
                 points += pin_places(netlist, places, net, spares)
         for rewire in rewires:
             if rewire["net"] in output_names(cell):
-                points.append(places[rewire["instance"]][:2])
+                points.append(pin_place(netlist, places, rewire["instance"], rewire["pin"]))
         return points
 
     def target(cell, depth=3):
@@ -298,6 +341,35 @@ def choose(cells, rewires, netlist, places, free):
             taken.add(best)
             picks[cell["name"]] = best
         chosen = picks
+
+    # Then moves and swaps between spares of one master, while they shorten
+    # the sum of each cell's distances to the cells and spares it connects to.
+    def cost(assignment):
+        total = 0.0
+        for cell in cells:
+            x, y = places[assignment[cell["name"]]][:2]
+            points = anchors(cell)
+            for other in neighbours(cell):
+                points.append(places[assignment[other["name"]]][:2])
+            total += sum(abs(x - px) + abs(y - py) for px, py in points)
+        return total
+
+    best_cost = cost(chosen)
+    improved = True
+    while improved:
+        improved = False
+        for cell in cells:
+            master = MASTERS[cell["kind"]][0]
+            used = {spare: name for name, spare in chosen.items()}
+            for option in free.get(master, []):
+                trial = dict(chosen)
+                if option in used:
+                    trial[used[option]] = chosen[cell["name"]]
+                trial[cell["name"]] = option
+                trial_cost = cost(trial)
+                if trial_cost < best_cost - 1e-6:
+                    chosen, best_cost, improved = trial, trial_cost, True
+                    used = {spare: name for name, spare in chosen.items()}
     del by_name
     return chosen
 
@@ -318,6 +390,13 @@ def changes(cells, rewires, netlist, chosen):
             if not net:
                 raise ChangeError(f"{spare}: spare flop has no Q net")
             outputs["@" + cell["name"]] = net
+            inverted = "@" + cell["name"] + "_n"
+            if any(inverted in other["inputs"].values() for other in cells):
+                if pins.get("Q_N"):
+                    raise ChangeError(f"{spare}: spare output Q_N is already on {pins['Q_N']}")
+                name = "eco_" + cell["name"] + "_n"
+                outputs[inverted] = name
+                rows.append((spare, "Q_N", "-", name))
         else:
             if pins.get(output_pin):
                 raise ChangeError(f"{spare}: spare output is already on {pins[output_pin]}")
@@ -356,6 +435,24 @@ def changes(cells, rewires, netlist, chosen):
     return rows
 
 
+def spare_reach(cells, rewires, netlist, places, chosen, rows):
+    """Longest Manhattan distance from each spare to a pin it connects to."""
+    at = {}
+    for instance, pin, _, net in rows:
+        if instance in netlist.cells and instance in places:
+            at.setdefault(net, []).append(pin_place(netlist, places, instance, pin))
+    reach = {}
+    for cell in cells:
+        spare = chosen[cell["name"]]
+        x, y, _ = places[spare]
+        nets = {net for instance, _, _, net in rows if instance == spare}
+        points = []
+        for net in nets:
+            points += pin_places(netlist, places, net, {spare}) + at.get(net, [])
+        reach[cell["name"]] = max((abs(x - px) + abs(y - py) for px, py in points), default=0.0)
+    return reach
+
+
 def touched_nets(rows):
     nets = set()
     for _, _, old, new in rows:
@@ -386,6 +483,9 @@ def main():
         cells, rewires, avoided = read_cones(args.cones)
         netlist = Netlist(args.netlist, lef_directions(args.lef))
         places = read_places(args.def_path)
+        sizes_all, centres = read_pin_centres(args.lef)
+        MACRO_SIZES.update(sizes_all)
+        PIN_CENTRES.update(centres)
         rects, sizes = read_pin_rects(args.lef, {entry[0] for entry in MASTERS.values()})
         access = {"rects": rects, "sizes": sizes, "orients": ORIENTS, "blocked": {},
                   "buckets": segment_buckets(read_metal2(args.def_path))}
@@ -397,6 +497,7 @@ def main():
         return 1
 
     nets = touched_nets(rows)
+    reach = spare_reach(cells, rewires, netlist, places, chosen, rows)
     new_nets = sorted({new for _, _, old, new in rows if new not in netlist.driver and new not in netlist.loads})
     registers = {chosen[cell["name"]]: cell["output"] for cell in cells if cell["flop"]}
 
@@ -414,11 +515,12 @@ def main():
                 free_left[int(SPARE.match(name).group(1))] += 1
     with open(args.report, "w") as out:
         out.write("# Generated by scripts/offset_changes.py\n")
-        out.write(f"{'cell':<14} {'kind':<6} {'spare':<16} {'x um':>9} {'y um':>9}\n")
+        out.write(f"{'cell':<14} {'kind':<6} {'spare':<16} {'x um':>9} {'y um':>9} {'reach um':>9}\n")
         for cell in cells:
             spare = chosen[cell["name"]]
             x, y, _ = places[spare]
-            out.write(f"{cell['name']:<14} {cell['kind']:<6} {spare:<16} {x:9.2f} {y:9.2f}\n")
+            out.write(f"{cell['name']:<14} {cell['kind']:<6} {spare:<16} {x:9.2f} {y:9.2f} "
+                      f"{reach[cell['name']]:9.1f}\n")
         out.write("\nspares not taken, a pin under another net's Metal2\n")
         for name, pins in sorted(access["blocked"].items()):
             out.write(f"  {name:<16} {' '.join(pins)}\n")

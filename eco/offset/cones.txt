@@ -34,10 +34,11 @@ cell    run_offset_n nand2   eco_run_offset_n A=eco_run_offset B=eco_run_valid
 # Combiner: the frame's HOLD
 # ------------------------------------------------------------------------------
 
-# _0637_ is u_band3's chain address bit 5, unread until now. net2008 loads
-# the frame's ONSET from the thresholds beat.
+# _0637_ is u_band3's chain address bit 5, unread until now. net2006 loads
+# the frame's ONSET from the thresholds beat, through two inverters to
+# net2008, which has no fanout left.
 flop    cmb_beat     sdff    u_combiner.beat_hold   D=_0637_
-cell    cmb_load     mux2    eco_cmb_load     A0=@cmb_hold A1=@cmb_beat S=net2008
+cell    cmb_load     mux2    eco_cmb_load     A0=@cmb_hold A1=@cmb_beat S=net2006
 flop    cmb_hold     sdff    u_combiner.hold  D=eco_cmb_load
 
 # ------------------------------------------------------------------------------
@@ -73,8 +74,11 @@ rewire  u_config._0968_      D                eco_cfg_term
 # Chain transmitter: HOLD in address bit 5 of the thresholds beat
 # ------------------------------------------------------------------------------
 
-# net2227 selects the thresholds beat, as it does for ONSET in bit 1. Bit 5
-# of that beat was 0, so the term is added to u_chain_tx._0533_.
+# u_chain_tx._0023_ is low for the thresholds beat (net2227, its inverse,
+# selects ONSET for bit 1 but has no fanout left). Bit 5 of that beat was 0,
+# so the term is added to u_chain_tx._0533_. @cfg_hold_n is the HOLD flop's
+# inverted output.
+cell    tx_select    nor2    eco_tx_select    A=u_chain_tx._0023_ B=@cfg_hold_n
 cell    tx_term_n    inv     eco_tx_term_n    A=u_chain_tx._0255_
-cell    tx_term      a21oi   eco_tx_term      A1=net2227 A2=@cfg_hold B1=eco_tx_term_n
+cell    tx_term      nor2    eco_tx_term      A=eco_tx_select B=eco_tx_term_n
 rewire  u_chain_tx._0533_    B1               eco_tx_term
