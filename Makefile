@@ -24,6 +24,7 @@ include mk/verif_2x2.mk
 include mk/offset.mk
 -include mk/offset_sim.mk
 include mk/verif_offset.mk
+include mk/mask_xor.mk
 include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \
@@ -47,7 +48,7 @@ help:
 
 CI := $(BUILD)/ci
 
-ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif ci-onset ci-2x2
+ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif ci-onset ci-2x2 ci-offset
 	@echo "CI PASS"
 
 lock:
@@ -156,11 +157,13 @@ FORCE:
 # The own scripts find their netlists and parasitics among the files that
 # exist when make starts, so they run in a second make once both levels are
 # built. Otherwise a clean build times placement estimates.
-signoff: signoff-band signoff-top signoff-onset signoff-2x2
+signoff: signoff-band signoff-top signoff-onset signoff-2x2 signoff-offset
 	$(MAKE) released-gds verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
 	  sim-band-4state sim-band-gates sim-top-gates mutants-rtl
 	$(MAKE) verif-onset sim-top-onset sim-top-onset-4state
 	$(MAKE) verif-2x2 sim-top-2x2-4state check-floorplan-2x2 check-floorplan-2x2-final power-units-2x2
+	$(MAKE) verif-offset sim-top-offset sim-top-offset-4state sim-top-offset-equal-onset mutants-rtl-offset \
+	  check-floorplan-offset mask-xor-offset power-units-offset
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.

@@ -20,7 +20,7 @@ SCAN_PROTOCOL := the SZD interface specification, section 4 (Scan)
 # views of the earlier layout, and the top follows them.
 HANDOFF_LAYOUTS := $(foreach corner,slow typ fast,$(BUILD)/szd_band/views/szd_band_$(corner).lib) \
                    $(BUILD)/szd_band/final.gds $(BUILD)/szd_top/final.gds $(BUILD)/szd_top_onset/final.gds \
-                   $(TOP_2X2)/final.gds
+                   $(TOP_2X2)/final.gds $(OFFSET_SYNTH)/final.gds
 
 handoff:
 	$(MAKE) $(HANDOFF_LAYOUTS)
@@ -294,6 +294,61 @@ HANDOFF_2X2_FILES := $(addprefix $(HANDOFF_2X2)/,szd_top.gds szd_top.v szd_top_f
                      $(addprefix $(HANDOFF_2X2)/reports/,flat_timing.txt spare_cells.txt)
 
 # ------------------------------------------------------------------------------
+# Offset ECO on the 2x2 derivative
+# ------------------------------------------------------------------------------
+
+# The ECO keeps the derivative's ports, budgets, outline and constraints. Its
+# set brings the GDS, netlist, parasitics and flat timing of the changed
+# layout, the change list, the spares used and left, and the changed masks.
+HANDOFF_OFFSET := $(HANDOFF)/szd_top_2x2_offset
+
+$(HANDOFF_OFFSET)/szd_top.gds: $(OFFSET_SYNTH)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,slow typ fast,$(HANDOFF_OFFSET)/szd_top_$(corner).spef): $(OFFSET_SYNTH)/final.odb
+	@mkdir -p $(@D)
+	cp $(OFFSET_SYNTH)/views/$(@F) $@
+
+$(HANDOFF_OFFSET)/szd_top.v: $(BUILD)/szd_band/final.odb $(OFFSET_SYNTH)/final.odb
+	@mkdir -p $(@D)
+	cat $(HANDOFF_VIEW)/szd_band.v $(OFFSET_SYNTH)/final.v > $@
+
+$(HANDOFF_OFFSET)/szd_top_%.sdc: constraints/szd_top_%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+FLAT_OFFSET_REPORT ?= $(BUILD)/verif_offset/verif/flat/summary.txt
+
+$(HANDOFF_OFFSET)/reports/flat_timing.txt: $(FLAT_OFFSET_REPORT)
+	@mkdir -p $(@D)
+	@for mode in func shift; do \
+	  grep -qx "Flat timing of szd_top, $$mode mode" $< || { echo "$<: no flat timing in $$mode mode"; exit 1; }; \
+	done
+	@test "$$(grep -cx '$(FLAT_2X2_PARASITICS)' $<)" = 2 \
+	  || { echo "flat timing of the ECO is not on extracted parasitics in both modes"; grep '^Parasitics' $<; exit 1; }
+	@test "$$(grep -cx 'FLAT TIMING PASS' $<)" = 2 \
+	  || { echo "flat timing of the ECO does not pass in both modes"; grep '^FLAT TIMING' $<; exit 1; }
+	cp $< $@
+
+$(HANDOFF_OFFSET)/reports/change_list.txt: $(OFFSET_CHANGES)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_OFFSET)/reports/spare_cells.txt: $(OFFSET_SYNTH)/final.def $(OFFSET_CHANGES) scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py $< --changes $(OFFSET_SYNTH)/changes.json > $@ || { rm -f $@; exit 1; }
+
+$(HANDOFF_OFFSET)/reports/masks.txt: $(OFFSET_MASKS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_OFFSET_FILES := $(addprefix $(HANDOFF_OFFSET)/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc \
+                          $(foreach corner,slow typ fast,szd_top_$(corner).spef)) \
+                        $(addprefix $(HANDOFF_OFFSET)/reports/,flat_timing.txt change_list.txt spare_cells.txt \
+                          masks.txt)
+
+# ------------------------------------------------------------------------------
 # Manifest
 # ------------------------------------------------------------------------------
 
@@ -302,7 +357,7 @@ HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF)/szd_band/szd_band.v $(call CORNER_S
                  $(addprefix $(HANDOFF)/szd_top/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc) \
                  $(addprefix $(HANDOFF)/reports/,outline.txt flat_func.txt flat_shift.txt clock_figures.txt \
                    budget.txt budget_pins.txt model_vs_flat.txt power_ir.txt scan_chains.txt) \
-                 $(HANDOFF)/handoff.rst $(HANDOFF_ONSET_FILES) $(HANDOFF_2X2_FILES)
+                 $(HANDOFF)/handoff.rst $(HANDOFF_ONSET_FILES) $(HANDOFF_2X2_FILES) $(HANDOFF_OFFSET_FILES)
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@python3 scripts/handoff_manifest.py write $(HANDOFF)

@@ -128,5 +128,63 @@ $(OFFSET_SYNTH)/final.gds: $(OFFSET_SYNTH)/final.odb $(BUILD)/szd_top/band_gds.s
 	echo "gds $$(( $$(date +%s) - start )) s" > $(OFFSET_SYNTH)/logs/gds.time
 
 szd_top_2x2_offset-gds: $(OFFSET_SYNTH)/final.gds
-szd_top_2x2_offset-all: szd_top_2x2_offset-gds
+szd_top_2x2_offset-all: szd_top_2x2_offset-gds szd_top_2x2_offset-image
 .PHONY: szd_top_2x2_offset-gds szd_top_2x2_offset-all
+
+# The west strip from the south row's SRAM column to the north row's lower
+# half, which holds every used spare and the units that they join
+OFFSET_IMAGE := doc/szd_top_2x2_offset_west.png
+
+$(OFFSET_IMAGE): $(OFFSET_SYNTH)/final.odb flow/szd_top_2x2_offset/image.tcl
+	DEF=$(OFFSET_SYNTH)/final.def CHANGES=$(OFFSET_CHANGES) NETS=$(OFFSET_SYNTH)/patch_nets.txt \
+	IMAGE=$@ IMAGE_AREA="0 150 420 1350" IMAGE_WIDTH=500 \
+	  $(LAYOUT_IMAGE) flow/szd_top_2x2_offset/image.tcl > $(OFFSET_SYNTH)/logs/image.log 2>&1 \
+	  || { tail -20 $(OFFSET_SYNTH)/logs/image.log; exit 1; }
+
+szd_top_2x2_offset-image: $(OFFSET_IMAGE)
+.PHONY: szd_top_2x2_offset-image
+
+# ------------------------------------------------------------------------------
+# Masks
+# ------------------------------------------------------------------------------
+
+# The ECO's GDS against the derivative's released GDS, layer by layer. Only
+# the routing layers up to Metal5 and their vias may change.
+OFFSET_MASKS := $(OFFSET_SYNTH)/reports/mask_xor.txt
+
+$(OFFSET_MASKS): $(OFFSET_SYNTH)/final.gds $(TOP_2X2)/final.gds scripts/mask_xor.py
+	@mkdir -p $(@D)
+	@$(MASK_XOR) --allowed Metal1..Metal5,Via1..Via4 --report $@.new --json $(OFFSET_SYNTH)/reports/mask_xor.json \
+	  $(TOP_2X2)/final.gds $(OFFSET_SYNTH)/final.gds > $(OFFSET_SYNTH)/logs/mask_xor.log 2>&1 \
+	  || { tail -5 $(OFFSET_SYNTH)/logs/mask_xor.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@sed -n '/^Changed masks/,$$p' $@
+
+mask-xor-offset: $(OFFSET_MASKS)
+.PHONY: mask-xor-offset
+
+# ------------------------------------------------------------------------------
+# Landing checks and sign-off
+# ------------------------------------------------------------------------------
+
+# The offset design's function and bench from the sources, the ECO on the
+# derivative that ci-2x2 built, sign-off's frozen check, the equivalence,
+# the spare and mask checks, each with its fault case
+ci-offset: $(OFFSET)/src.done
+	signoff run signoff/szd_top_2x2_offset.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI)/szd_top_2x2_offset-function
+	$(MAKE) szd_top_2x2_offset-all
+	signoff run signoff/szd_top_2x2_offset.toml --only frozen -j $(THREADS) \
+	  --out $(CI)/szd_top_2x2_offset-frozen
+	$(MAKE) equiv-offset equiv-offset-fails check-floorplan-offset check-floorplan-offset-fails \
+	  mask-xor-offset mask-xor-fails
+
+signoff-offset: szd_top_2x2_offset-all signoff-band
+	signoff run signoff/szd_top_2x2_offset.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top_2x2_offset
+
+# The ECO beside the derivative, from the last whole sign-off runs
+power-units-offset:
+	python3 scripts/power_units.py --level szd_top_2x2=$(BUILD)/signoff/szd_top_2x2 \
+	  --level szd_top_2x2_offset=$(BUILD)/signoff/szd_top_2x2_offset --block szd_band=$(BUILD)/signoff/szd_band
+
+.PHONY: ci-offset signoff-offset power-units-offset

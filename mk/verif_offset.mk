@@ -94,3 +94,32 @@ equiv-top-offset-fails: $(OFFSET_EQUIV_NETLIST) $(VERIF)/szd_top/synth/szd_top_e
 	fi
 
 .PHONY: equiv-top-offset equiv-top-offset-fails
+
+# ------------------------------------------------------------------------------
+# Floorplan and spare cells
+# ------------------------------------------------------------------------------
+
+# The 2x2 check on the ECO's final layout, with the spares that the change
+# list uses listed by group
+check-floorplan-offset:
+	$(CHECK_2X2) --def $(OFFSET_SYNTH)/final.def --final --changes $(OFFSET_SYNTH)/changes.json
+
+# A change list that names an unused spare in place of a used one must fail
+# on both.
+check-floorplan-offset-fails:
+	@mkdir -p $(OFFSET)
+	@python3 -c "import json; d = json.load(open('$(OFFSET_SYNTH)/changes.json')); \
+	  s = d['spares']; used = s.pop('run_next'); s['fault'] = 'spare_g00_0'; \
+	  json.dump(d, open('$(OFFSET)/changes_fault.json', 'w')); print(used)" > $(OFFSET)/changes_fault.txt
+	@if $(CHECK_2X2) --def $(OFFSET_SYNTH)/final.def --final --changes $(OFFSET)/changes_fault.json \
+	    > $(OFFSET)/floorplan_fault.txt 2>&1; then \
+	  echo "check_floorplan_2x2 passed a change list with a wrong spare"; exit 1; \
+	fi
+	@grep "^FAIL" $(OFFSET)/floorplan_fault.txt
+	@grep -q "spare_g00_0 is in the change list, but .* still on a tie" $(OFFSET)/floorplan_fault.txt \
+	  && grep -q "$$(cat $(OFFSET)/changes_fault.txt) is not in the change list, but .* left its tie" \
+	       $(OFFSET)/floorplan_fault.txt \
+	  || { echo "check_floorplan_2x2 missed a wrong spare"; exit 1; }
+	@echo "check_floorplan_2x2 rejected the change list with a wrong spare, as it must"
+
+.PHONY: check-floorplan-offset check-floorplan-offset-fails

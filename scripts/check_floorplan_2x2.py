@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import math
 import os
 import re
@@ -50,6 +51,9 @@ SPARE_NAME = re.compile(r"^spare_g(\d+)_")
 SPARE_FLOP = re.compile(r"^sg13g2_sdfrbp")
 CLOCK_GATE = re.compile(r"^sg13g2_slgcp")
 TIE_PINS = ("L_LO", "L_HI")
+# A spare flop's clock, scan pins and reset stay as placed; data inputs are the rest.
+SPARE_KEPT_PINS = ("CLK", "SCD", "SCE", "RESET_B")
+SPARE_INPUT = re.compile(r"^(A|A0|A1|A2|B|B1|C|D|S)$")
 
 # Cell classes that hold no logic of the top
 NOT_LOGIC = {"BLOCK", "SPACER", "WELLTAP"}
@@ -402,7 +406,7 @@ def on_chain(components, net_of, loads, flop):
     return bool(driven), bool(reached)
 
 
-def check_spares(check, layout, masters, settings, status, west, reaches):
+def check_spares(check, layout, masters, settings, status, west, reaches, used=None):
     components = layout["components"]
     mix = dict(zip(settings["spare_group"][::2], (int(count) for count in settings["spare_group"][1::2])))
     ties = (settings["spare_tie_low"][0], settings["spare_tie_high"][0])
@@ -481,6 +485,31 @@ def check_spares(check, layout, masters, settings, status, west, reaches):
                      (name, "driven" if driven else "undriven", "joined" if reached else "reaches no chain pin"))
     check.figure("spare flops on clk and a chain", "%d" % len(flops), "all")
 
+    # Spares that a metal-only change uses leave their ties, and the others
+    # keep every input tied.
+    if used is None:
+        return
+    inputs = {}
+    for (inst, pin), net in net_of.items():
+        if inst in components and components[inst]["master"] not in ties and pin not in SPARE_KEPT_PINS:
+            inputs.setdefault(inst, []).append((pin, net))
+    for name in sorted(set(used) - set(components)):
+        check.failures.append("%s of the change list is not in the layout" % name)
+    for group, members in sorted(groups.items()):
+        functional = [name for name in members if components[name]["master"] not in ties]
+        taken = [name for name in functional if name in used]
+        check.figure("spares used and left, g%s" % group, "%d used, %d left" % (len(taken), len(functional) - len(taken)),
+                     " ".join(sorted(taken, key=lambda name: int(name.rsplit("_", 1)[1]))) or "none")
+        for name in functional:
+            pins = [(pin, net) for pin, net in inputs.get(name, []) if SPARE_INPUT.match(pin)]
+            on_ties = [pin for pin, net in pins if net in tied]
+            if name in used:
+                check.expect(not on_ties, "%s is in the change list, but %s still on a tie" %
+                             (name, " ".join(sorted(on_ties))))
+            else:
+                check.expect(len(on_ties) == len(pins), "%s is not in the change list, but %s left its tie" %
+                             (name, " ".join(sorted(pin for pin, net in pins if net not in tied))))
+
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -546,6 +575,7 @@ def main():
                         help="distance in um from a west strip cell to the nearest spare group")
     parser.add_argument("--spare-reach-other", type=float, default=SPARE_REACH_OTHER,
                         help="distance in um from a channel or east strip cell to the nearest spare group")
+    parser.add_argument("--changes", help="JSON of a metal-only change list, whose spares must be used")
     parser.add_argument("--final", action="store_true",
                         help="the layout has its clock tree and repairs, so the density bounds are only reported")
     parser.add_argument("--kit", default=os.path.join(
@@ -591,7 +621,10 @@ def main():
         boxes = steps.run("SRAMs", check_macros, layout, masters, settings, status, core, west)
         steps.run("keep-outs", row_top.check_keepouts, layout, masters, boxes, settings)
         steps.run("pins", check_pins, layout, layers, settings, bands, boxes, core)
-        steps.run("spare cells", check_spares, layout, masters, settings, status, west, reaches)
+        used = None
+        if arguments.changes:
+            used = set(json.load(open(arguments.changes))["spares"].values())
+        steps.run("spare cells", check_spares, layout, masters, settings, status, west, reaches, used)
         steps.run("density", check_density, layout, masters, settings, bands, boxes, west, east, arguments.final)
     else:
         check.failures.append("strips, SRAMs, pins, spares and density not checked: no core or partitions")

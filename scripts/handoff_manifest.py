@@ -62,6 +62,17 @@ GENERATORS = {
     "szd_top_2x2/szd_top_shift.sdc": "constraints/szd_top_shift.sdc, copied",
     "szd_top_2x2/reports/flat_timing.txt": "scripts/flat_timing.tcl on the 2x2 top, func and shift modes",
     "szd_top_2x2/reports/spare_cells.txt": "scripts/spare_list.py on the 2x2 top's final DEF",
+    "szd_top_2x2_offset/szd_top.gds": "flow/szd_top/merge_gds.py on the offset ECO's final DEF and the szd_band GDS",
+    "szd_top_2x2_offset/szd_top.v": "final netlists of szd_band and the offset ECO top, joined",
+    "szd_top_2x2_offset/szd_top_slow.spef": "final stage of the offset ECO, scripts/spef_corner.py at slow",
+    "szd_top_2x2_offset/szd_top_typ.spef": "final stage of the offset ECO, scripts/spef_corner.py at typ",
+    "szd_top_2x2_offset/szd_top_fast.spef": "final stage of the offset ECO, scripts/spef_corner.py at fast",
+    "szd_top_2x2_offset/szd_top_func.sdc": "constraints/szd_top_func.sdc, copied",
+    "szd_top_2x2_offset/szd_top_shift.sdc": "constraints/szd_top_shift.sdc, copied",
+    "szd_top_2x2_offset/reports/flat_timing.txt": "scripts/flat_timing.tcl on the offset ECO top, func and shift modes",
+    "szd_top_2x2_offset/reports/change_list.txt": "scripts/offset_changes.py from eco/offset/cones.txt",
+    "szd_top_2x2_offset/reports/spare_cells.txt": "scripts/spare_list.py on the offset ECO's final DEF, used and left",
+    "szd_top_2x2_offset/reports/masks.txt": "scripts/mask_xor.py, the ECO's GDS against the 2x2 top's",
 }
 
 ENTRY = re.compile(r"^([0-9a-f]{64})  (\S+)  (.+)$")

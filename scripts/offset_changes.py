@@ -32,6 +32,7 @@ MASTERS = {
 SPARE = re.compile(r"^spare_g(\d+)_(\d+)$")
 TIE_NET = re.compile(r"^spare_g\d+_tie(lo|hi)\d+_net$")
 ORIENTS = {}
+LATE_WEIGHT = 4.0
 MACRO_SIZES = {}
 PIN_CENTRES = {}
 
@@ -55,11 +56,14 @@ def read_cones(path):
             kind = words[2]
             if kind not in MASTERS or (words[0] == "flop") != (kind == "sdff"):
                 raise ChangeError(f"{where}: unknown kind {kind}")
+            late = words[-1] == "late"
+            if late:
+                words = words[:-1]
             pins = dict(word.split("=", 1) for word in words[4:])
             if sorted(pins) != sorted(MASTERS[kind][1]):
                 raise ChangeError(f"{where}: {kind} takes {MASTERS[kind][1]}, not {sorted(pins)}")
             cells.append({"name": words[1], "kind": kind, "output": words[3], "inputs": pins,
-                          "flop": words[0] == "flop"})
+                          "flop": words[0] == "flop", "late": late})
         elif words[0] == "rewire" and len(words) == 4:
             rewires.append({"instance": words[1], "pin": words[2], "net": words[3]})
         elif words[0] == "avoid" and len(words) == 2:
@@ -343,7 +347,8 @@ def choose(cells, rewires, netlist, places, free):
         chosen = picks
 
     # Then moves and swaps between spares of one master, while they shorten
-    # the sum of each cell's distances to the cells and spares it connects to.
+    # the sum of each cell's distances to the cells and spares it connects
+    # to. A cell on a late path counts LATE_WEIGHT times.
     def cost(assignment):
         total = 0.0
         for cell in cells:
@@ -351,7 +356,8 @@ def choose(cells, rewires, netlist, places, free):
             points = anchors(cell)
             for other in neighbours(cell):
                 points.append(places[assignment[other["name"]]][:2])
-            total += sum(abs(x - px) + abs(y - py) for px, py in points)
+            weight = LATE_WEIGHT if cell["late"] else 1.0
+            total += weight * sum(abs(x - px) + abs(y - py) for px, py in points)
         return total
 
     best_cost = cost(chosen)

@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -88,15 +89,22 @@ def read_spares(path):
 # List and summary
 # ------------------------------------------------------------------------------
 
-def report(spares, source):
+def report(spares, source, used=None):
     name_width = max(len("Instance"), *(len(spare[0]) for spare in spares))
     master_width = max(len("Master"), *(len(spare[1]) for spare in spares))
     lines = [f"# Spare cells from {source}, written by scripts/spare_list.py",
              "# x and y are the lower-left corner of each placed cell, in um",
-             "",
-             f"{'Instance':{name_width}}  {'Master':{master_width}}  {'x':>10}  {'y':>10}  Orient  Group"]
+             ""]
+    heading = f"{'Instance':{name_width}}  {'Master':{master_width}}  {'x':>10}  {'y':>10}  Orient  Group"
+    if used is not None:
+        lines.insert(2, "# Use is the cell of the change list that a spare implements, or free")
+        heading += "  Use"
+    lines.append(heading)
     for name, master, x, y, orient, group in spares:
-        lines.append(f"{name:{name_width}}  {master:{master_width}}  {x:10.2f}  {y:10.2f}  {orient:6}  {group}")
+        line = f"{name:{name_width}}  {master:{master_width}}  {x:10.2f}  {y:10.2f}  {orient:6}  {group:5}"
+        if used is not None:
+            line += "  " + used.get(name, "free")
+        lines.append(line.rstrip())
 
     masters = Counter(spare[1] for spare in spares)
     lines += ["", f"{'Master':{master_width}}  {'Cells':>5}"]
@@ -105,16 +113,25 @@ def report(spares, source):
     lines.append(f"{'all':{master_width}}  {len(spares):5d}")
 
     groups = Counter(spare[5] for spare in spares)
-    lines += ["", f"Group  {'Cells':>5}"]
-    for group in sorted(groups, key=int):
-        lines.append(f"{group:5}  {groups[group]:5d}")
+    if used is None:
+        lines += ["", f"Group  {'Cells':>5}"]
+        for group in sorted(groups, key=int):
+            lines.append(f"{group:5}  {groups[group]:5d}")
+    else:
+        taken = Counter(spare[5] for spare in spares if spare[0] in used)
+        lines += ["", f"Group  {'Cells':>5}  {'Used':>5}  {'Left':>5}"]
+        for group in sorted(groups, key=int):
+            lines.append(f"{group:5}  {groups[group]:5d}  {taken[group]:5d}  {groups[group] - taken[group]:5d}")
     lines += ["", f"{len(spares)} spare cells of {len(masters)} masters in {len(groups)} groups"]
+    if used is not None:
+        lines.append(f"{len(used)} of them used by the change list")
     return "\n".join(lines) + "\n"
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--changes", help="JSON of a change list, whose spares are marked used")
     arguments = parser.parse_args()
 
     # The source is named as seen from the working folder, so that a build
@@ -124,10 +141,16 @@ def main():
         source = arguments.def_file
     try:
         spares = read_spares(arguments.def_file)
-    except (OSError, ReadError) as error:
+        used = None
+        if arguments.changes:
+            used = {spare: cell for cell, spare in json.load(open(arguments.changes))["spares"].items()}
+            missing = sorted(set(used) - {spare[0] for spare in spares})
+            if missing:
+                raise ReadError(f"{arguments.changes}: spares not in the layout: {' '.join(missing)}")
+    except (OSError, ReadError, ValueError, KeyError) as error:
         print(f"spare_list: {error}", file=sys.stderr)
         return 1
-    sys.stdout.write(report(spares, source))
+    sys.stdout.write(report(spares, source, used))
     return 0
 
 

@@ -8,7 +8,8 @@
 # which other lines name as @CELL. scripts/offset_changes.py picks a spare for
 # each cell and writes the change list. The proof of the whole is the
 # equivalence of the ECO netlist with the patched RTL. Cells take their
-# spares in the order of this file, so the cells on late paths come first.
+# spares in the order of this file, so the cells on late paths come first,
+# and a cell marked late weighs more when the spares are swapped.
 
 # ------------------------------------------------------------------------------
 # Combiner: run count
@@ -19,16 +20,18 @@
 # chained score in, the offset run takes its place: the frame counts if its
 # total is below THR_OFF. u_combiner._0333_ and _0399_ together are total >=
 # THR_OFF while the alarm is high. net1409 is the chained score's valid
-# inverted and net4706 the combiner's reset.
-cell    run_low      nor2    eco_run_low      A=u_combiner._0333_ B=u_combiner._0399_
-cell    run_next     mux2    eco_run_next     A0=eco_run_low A1=u_combiner._0267_ S=eco_run_offset_n
+# inverted. net4705 is the combiner's reset one buffer ahead of net4706,
+# which the onset condition reads, because the reset port's budget leaves
+# that buffer's 0.4 ns short.
+cell    run_low      nor2    eco_run_low      A=u_combiner._0333_ B=u_combiner._0399_ late
+cell    run_next     mux2    eco_run_next     A0=eco_run_low A1=u_combiner._0267_ S=eco_run_offset_n late
 rewire  u_combiner._2859_    B2               eco_run_next
 rewire  u_combiner._2860_    B_N              eco_run_next
 rewire  u_combiner._5150_    B2               eco_run_next
 rewire  u_combiner._5152_    B2               eco_run_next
-cell    run_valid    nor2    eco_run_valid    A=net1409 B=net4706
+cell    run_valid    nor2    eco_run_valid    A=net1409 B=net4705 late
 cell    run_offset   nor2    eco_run_offset   A=eco_alarm_run B=u_combiner._0265_
-cell    run_offset_n nand2   eco_run_offset_n A=eco_run_offset B=eco_run_valid
+cell    run_offset_n nand2   eco_run_offset_n A=eco_run_offset B=eco_run_valid late
 
 # ------------------------------------------------------------------------------
 # Combiner: the frame's HOLD
