@@ -22,7 +22,7 @@ include mk/top_2x2.mk
 include mk/floorplan_2x2.mk
 include mk/verif_2x2.mk
 include mk/offset.mk
--include mk/offset_sim.mk
+include mk/offset_sim.mk
 include mk/verif_offset.mk
 include mk/mask_xor.mk
 include mk/handoff.mk
@@ -159,10 +159,10 @@ FORCE:
 # built. Otherwise a clean build times placement estimates.
 signoff: signoff-band signoff-top signoff-onset signoff-2x2 signoff-offset
 	$(MAKE) released-gds verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
-	  sim-band-4state sim-band-gates sim-top-gates mutants-rtl
+	  sim-band-4state sim-band-gates sim-top-gates
 	$(MAKE) verif-onset sim-top-onset sim-top-onset-4state
 	$(MAKE) verif-2x2 sim-top-2x2-4state check-floorplan-2x2 check-floorplan-2x2-final power-units-2x2
-	$(MAKE) verif-offset sim-top-offset sim-top-offset-4state sim-top-offset-equal-onset mutants-rtl-offset \
+	$(MAKE) -j 4 verif-offset sim-top-offset sim-top-offset-4state sim-top-offset-equal-onset mutants-rtl \
 	  check-floorplan-offset mask-xor-offset power-units-offset
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves

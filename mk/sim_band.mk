@@ -173,7 +173,8 @@ sim-band-4state: $(BAND_4STATE_FILES)
 # Directed RTL mutants
 # ----------------------------------------------------------------------------
 
-# Mutants that sign-off's draw leaves alive, built with the clock-gate checks.
+# Mutants that sign-off's draw leaves alive, built with the clock-gate checks,
+# and then those of the offset design's patched configuration and combiner.
 # Every one must be caught, and a case that changes nothing must fail.
 RTL_MUTANTS       := tests/cases/rtl_mutants.txt
 RTL_MUTANTS_NOOP  := tests/cases/rtl_mutants_noop.txt
@@ -187,6 +188,7 @@ mutants-rtl: $(RTL_MUTANTS) scripts/rtl_mutants.py
 	$(PYTHON) scripts/rtl_mutants.py --cases $< --out $(RTL_MUTANTS_DIR)/top --verilator "$(VERILATOR)" \
 	  --level top --bench-top szd_top_tb --flags "$(TOP_VERILATOR_FLAGS) -DSZD_GATE_CHECKS" --jobs 3 \
 	  --files "$(TOP_PKG) $(TOP_COMMON) $(TOP_RTL) $(TOP_KIT) $(TOP_MODEL) $(TOP_BENCH)"
+	$(MAKE) mutants-rtl-offset
 
 mutants-rtl-fails: $(RTL_MUTANTS_NOOP) scripts/rtl_mutants.py
 	@if $(PYTHON) scripts/rtl_mutants.py --cases $< --out $(RTL_MUTANTS_DIR)/noop --verilator "$(VERILATOR)" \
