@@ -810,3 +810,184 @@ and the run that covers it. The figures are those of derivative run 3
        every path to the partitions' ``rst_n`` pins.
      - ``make scan-enable-arrival`` on the derivative (+25.230 ns), sign-off
        timing
+
+8. Offset ECO review
+====================
+
+The offset ECO was reviewed from the interface specification's offset
+section (1.11) and the plan's section 11 alone, after the first ECO runs
+(runs/offset_eco_01 to 05) and before the release run. The cases worked
+were HOLD set during an onset run and cleared during an offset run, ONSET
+lowered during an offset run, R at 14 both ways, an ONSET write right after
+a frame's last sample beat, chain address bit 5 on every beat kind, the new
+flops' reset and scan, hold of the new short paths, antennas on the
+rerouted nets and the budget reference flop, with setup, Metal5, the net
+count, the group table, the spare choice, pin access and the equivalence's
+scope besides. Each finding is listed with its case, the fix and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - HOLD toggled during an onset run must leave the onset run as it is,
+       since neither rule term reads HOLD while the alarm is low. The table
+       row holds.
+     - remark
+     - None needed.
+     - bench run ``offset_hold_set``
+   * - O2
+     - After HOLD is cleared during an offset run and set again, the frames
+       counted before the cleared frame are lost, which the table did not
+       say.
+     - remark
+     - Section 1.11's row says that R is 0 after the cleared frame, so a
+       new offset run starts from the next frame.
+     - bench run ``offset_hold_cleared``
+   * - O3
+     - The row for HOLD set while the alarm is high read as unconditional,
+       but with ONSET at 0 or 1 that frame lowers the alarm if it is below
+       THR_OFF and no run starts.
+     - gap
+     - The row is qualified for ONSET at 2 or more.
+     - bench runs ``offset_hold_set``, ``offset_no_effect``
+   * - O4
+     - "R is kept" for ONSET lowered during an offset run is true of the
+       write only. R is 0 after the first frame that carries the new value
+       in both outcomes. A value lowered but still above R + 1 shortens
+       the run.
+     - gap
+     - The row is reworded: the write leaves R, the first carrying frame
+       lowers the alarm if below THR_OFF and keeps it otherwise, R is 0
+       after it, and a value above R + 1 ends the run when R + 1 reaches
+       it.
+     - bench run ``offset_lowered``
+   * - O5
+     - The prose defined R as the frames below THR_OFF ending with the
+       previous frame, which would count the rising frame itself when
+       THR_ON lies below THR_OFF.
+     - gap
+     - R is defined as counted from the frame after the alarm's last
+       change, as the rule gives.
+     - the rule in the model; bench run ``offset_run``
+   * - O6
+     - R at 14: ONSET 15 raises the alarm on the 15th frame of an onset
+       run and lowers it on the 15th of an offset run, and a frame at
+       THR_OFF within the offset run restarts it.
+     - remark
+     - None needed.
+     - bench run ``offset_limits``
+   * - O7
+     - "Right after a frame's last sample beat" needs the whole window up
+       to the thresholds beat, since the transmitter takes HOLD in the
+       same cycle as ONSET bits [4:1].
+     - gap
+     - The transmitter's term reads the HOLD flop in the cycle that loads
+       the thresholds beat, beside ONSET, and the receiver holds the write
+       as for ONSET.
+     - bench run ``offset_write_last``; equivalence of the ECO netlist
+   * - O8
+     - Bit 5 on every beat kind rests on the released partitions passing
+       it on, and the combiner must load HOLD on the thresholds beat only,
+       not from a neighbouring phasor or frame-end beat.
+     - gap
+     - The combiner's HOLD loads with ONSET's select, and the bench drives
+       frame numbers in both halves of 64 with HOLD opposite to bit 5.
+     - bench run ``offset_chain``; equivalence of the ECO netlist
+   * - O9
+     - The configuration's HOLD flop clears only on a clock edge in reset,
+       through its data, and the bit 4 read-back had no case.
+     - remark
+     - As for ONSET bits [3:0], whose flops also have their asynchronous
+       reset tied off.
+     - bench runs ``offset_reset``, ``offset_readback``
+   * - O10
+     - The combiner's two new flops have no reset, which the plan did not
+       say.
+     - gap
+     - Section 11.1 states it, with the reason: no frame is judged before
+       its thresholds beat loads them, as for the combiner's ONSET copy.
+     - four-state run (``make sim-top-offset-4state``); gate-level runs
+       of sign-off
+   * - O11
+     - The spare flops' clock, scan and output nets were not named, and
+       their Q nets gain loads.
+     - gap
+     - Section 11.1 states that Q stays on the scan nets; the floorplan
+       check lists the flops on the clock tree and a chain.
+     - ``make check-floorplan-offset``; scan shift on every chain
+       (``make verif-offset``)
+   * - O12
+     - The plan's hold argument rested on the derivative's slack, which
+       says nothing about new paths.
+     - gap
+     - Section 11.4 judges hold on the ECO's extracted layout at the fast
+       corner, with a free buffer as the fallback.
+     - sign-off hold; worst through each spare in runs/offset_eco_06.rst
+   * - O13
+     - No setup argument for the late run count path.
+     - gap
+     - Setup is judged on the ECO's extracted layout; runs 3 and 5 led to
+       the mapping now in use.
+     - sign-off setup; runs/offset_eco_06.rst
+   * - O14
+     - Antenna rules on the rerouted nets were not mentioned; no diode can
+       be added.
+     - gap
+     - Section 11.4 states it. The stricter copy of the kit's antenna deck
+       was run on the ECO's GDS as well.
+     - sign-off antenna check; runs/offset_eco_06.rst
+   * - O15
+     - The Metal5 net and its driver were not identified.
+     - gap
+     - Section 11.4 names ``_0637_``, ``u_band3``'s chain address bit 5,
+       unrouted in the release.
+     - mask comparison (``make mask-xor-offset``); sign-off frozen check
+   * - O16
+     - The net counts should come from the change list, and the fill's
+       treatment was not stated.
+     - gap
+     - The generator counts the nets; the layout has no metal fill, and
+       the filler cells stay.
+     - ``reports/changes.txt``; sign-off ``nets_rerouted``
+   * - O17
+     - The group table did not reconcile with the unit table by one cell.
+     - error
+     - Section 11.2's table is the generator's choice, one row a cell.
+     - ``reports/changes.txt``
+   * - O18
+     - The swaps weighed every wire alike and could move late cells away
+       from group 3; the distance measure was not defined.
+     - gap
+     - Manhattan distance to pin centres, late cells weighing four times.
+     - runs/offset_eco_05.rst
+   * - O19
+     - The pin-access rule should apply to connected pins only.
+     - remark
+     - It does; the text says so.
+     - the route's router markers (0)
+   * - O20
+     - The budget reference flop's exclusion must be explicit.
+     - gap
+     - The generator reserves ``spare_g00_12`` by name, and its group's
+       tie nets are untouched.
+     - ``reports/changes.txt``; sign-off timing
+   * - O21
+     - The equivalence proof does not show the layout's connectivity, the
+       flops' clocks or the records with HOLD at 0.
+     - gap
+     - Sign-off's LVS and clock checks judge the layout. The bench compares
+       the offset design's records with HOLD at 0 against the onset
+       design's, on the onset bench's streams.
+     - sign-off lvs and clocks; ``make sim-top-offset-equal-onset``
+   * - O22
+     - Metal1 routing over the rows can block other spares' pins.
+     - remark
+     - None needed; sign-off's DRC and LVS judge the result.
+     - sign-off drc and lvs

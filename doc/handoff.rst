@@ -579,38 +579,126 @@ way. Flat timing of both levels is in ``reports/flat_timing.txt`` of the
 set, with every hop at the slow and fast corners. The spare cells take
 0.183 mW of the power.
 
-12. Rebuilding and signing off
+12. Offset ECO on the 2x2 derivative
+====================================
+
+12.1 Design
+-----------
+
+The offset ECO adds offset persistence (``HOLD``, bit 4 of ``ONSET``, in
+section 1.11 of the interface specification) to the 2x2 derivative of
+section 11 in metal only. Its sign-off name is ``szd_top_2x2_offset``. No
+cell is added, removed, moved or resized: the new logic takes 19 of the
+derivative's spare cells, and every other wire stays as in release 1.4.
+Integration sees the derivative's ports, port budgets, outline, pins and
+constraints unchanged, and the offset design's function. The mask shop
+sees nine changed masks and every other mask as released.
+
+The ECO is delivered as a set of its own, ``szd_top_2x2_offset/``, beside
+the derivative's. Its files are listed below.
+
+=================================================  ====================================
+File                                               Content
+=================================================  ====================================
+``szd_top_2x2_offset/szd_top.gds``                 assembled layout with the four
+                                                   partitions
+``szd_top_2x2_offset/szd_top.v``                   netlist of both levels, the
+                                                   partition's module first
+``szd_top_2x2_offset/szd_top_CORNER.spef``         parasitics of the top's own nets at
+                                                   the slow, typical and fast corner
+``szd_top_2x2_offset/szd_top_func.sdc``            constraints of the functional mode,
+                                                   the row top's file
+``szd_top_2x2_offset/szd_top_shift.sdc``           constraints of the scan shift mode,
+                                                   the row top's file
+``szd_top_2x2_offset/reports/flat_timing.txt``     flat timing of both levels on
+                                                   extracted parasitics, both modes
+``szd_top_2x2_offset/reports/change_list.txt``     every moved pin, with its instance,
+                                                   its old net and its new net
+``szd_top_2x2_offset/reports/spare_cells.txt``     every spare cell, the cell of the
+                                                   change that it implements or free,
+                                                   and the spares used and left by group
+``szd_top_2x2_offset/reports/masks.txt``           every GDS layer of the ECO against
+                                                   the derivative's, and the changed
+                                                   masks
+=================================================  ====================================
+
+``make handoff`` reads the flat timing from ``FLAT_OFFSET_REPORT`` (by
+default ``build/verif_offset/verif/flat/summary.txt``) and refuses it as
+for the derivative.
+
+12.2 Masks
+----------
+
+The masks below change. Every layer below Metal1, Cont, TopVia1,
+TopMetal1, TopMetal2 and every marker layer is unchanged, which
+``reports/masks.txt`` shows layer by layer. Metal5 and Via4 change on one
+net only, the combiner's new read of ``u_band3``'s chain address bit 5,
+whose pin lies on Metal5.
+
+==========  ===========
+Mask        GDS layer
+==========  ===========
+Metal1      8/0
+Via1        19/0
+Metal2      10/0
+Via2        29/0
+Metal3      30/0
+Via3        49/0
+Metal4      50/0
+Via4        66/0
+Metal5      67/0
+==========  ===========
+
+12.3 Spare cells
+----------------
+
+The change takes 19 spares in groups 2 to 5 of the west strip: 16 gates
+and 3 flip-flops. The flip-flops keep their clock leaves, scan inputs and
+scan enables, and their outputs stay on the scan chains, whose lengths are
+unchanged. ``spare_g00_12``, the budget reference of the sign-off
+constraints, is not used. 304 spares are left, 219 of them functional, for
+a later change.
+
+12.4 Timing and power
+---------------------
+
+The ECO keeps the derivative's goals. The figures of the release run are
+given in the README and in ``runs/release_1_5.rst``.
+
+13. Rebuilding and signing off
 ==============================
 
 Each level is rebuilt and signed off by the commands below, from the
 project's root. ``BUILD`` can name another build folder, but sign-off always
 judges the layouts under ``build/``.
 
-========================  ====================================================
-Command                   Result
-========================  ====================================================
-``make szd_band-all``     partition from RTL to GDS and views, about two
-                          minutes
-``make szd_top-all``      top around the current views, about one minute
-``make szd_top_2x2-all``  the 2x2 derivative around the same views, about
-                          one minute after the onset ECO's synthesis
-``make signoff``          both levels, the onset ECO and the 2x2
-                          derivative rebuilt and signed off, and the
-                          project's own checks, about 75 minutes from a
-                          clean checkout on 15 cores
-``make handoff``          the package, from the sign-off runs of the same
-                          layouts
-``make handoff-check``    the package against its manifest
-``make handoff-views``    the small views copied into ``handoff/`` for a
-                          commit
-========================  ====================================================
+================================  ====================================================
+Command                           Result
+================================  ====================================================
+``make szd_band-all``             partition from RTL to GDS and views, about two
+                                  minutes
+``make szd_top-all``              top around the current views, about one minute
+``make szd_top_2x2-all``          the 2x2 derivative around the same views, about
+                                  one minute after the onset ECO's synthesis
+``make szd_top_2x2_offset-all``   the offset ECO on the derivative's routed layout,
+                                  about one minute
+``make signoff``                  both levels, the onset ECO, the 2x2 derivative
+                                  and the offset ECO rebuilt and signed off, and
+                                  the project's own checks, from a clean
+                                  checkout on 15 cores
+``make handoff``                  the package, from the sign-off runs of the same
+                                  layouts
+``make handoff-check``            the package against its manifest
+``make handoff-views``            the small views copied into ``handoff/`` for a
+                                  commit
+================================  ====================================================
 
 ``make handoff`` refuses a sign-off report of another layout, so a change
 to either level needs ``make signoff`` first. After a change to the
 partition, ``make handoff-views`` brings the committed views up to date,
 and the partition's next sign-off holds them to the build.
 
-13. Known weaknesses and open items
+14. Known weaknesses and open items
 ===================================
 
 The items below are open. Each figure is that of this package unless a

@@ -383,6 +383,117 @@ address (section 2.2), which the partitions pass on unchanged, so the
 partitions' design is that of release 1.2. The record format, the queue,
 frame-done and the detection latency are unchanged.
 
+1.11 Offset persistence (offset design)
+---------------------------------------
+
+This section holds for the offset design only. The offset design is the onset
+design with offset persistence, built as a further functional ECO on the top.
+The partition is unchanged. With ``HOLD`` set, the alarm also falls only after
+``ONSET`` consecutive frames whose totals are below ``THR_OFF``.
+
+``ONSET`` (0x000B) holds ``HOLD`` in bit 4 beside the frame count. Its fields
+are given below.
+
+========  =========  =====  ================================================
+Bits      Name       Reset  Contents
+========  =========  =====  ================================================
+[3:0]     ``ONSET``  1      frame count of both runs, 0 acting as 1
+[4]       ``HOLD``   0      offset persistence when 1
+[31:5]    none       0      read as 0, writes to them are dropped
+========  =========  =====  ================================================
+
+A read returns bits [4:0] as last written, with the error flag clear. A write
+to 0x000B is not counted in ``ADDR_COUNT``.
+
+The run ``R`` of section 1.10 (0 to 14, 0 after reset) also counts the frames
+of an offset run. With the alarm high and ``HOLD`` set, it is the number of
+frames in a row since the alarm last changed, ending with the previous frame,
+whose total was below ``THR_OFF``. For each frame, with ``total``, ``THR_ON``, ``THR_OFF``, ``ONSET``
+and ``HOLD`` the frame's values:
+
+.. code-block:: text
+
+   alarm' = alarm ? (total >= THR_OFF or (HOLD and R + 1 < max(ONSET, 1)))
+                  : (total >= THR_ON and R + 1 >= max(ONSET, 1))
+   R'     = (R + 1 < max(ONSET, 1) and
+             (alarm ? (HOLD and total < THR_OFF) : total >= THR_ON)) ? R + 1 : 0
+
+A score record carries ``alarm'``. Consequences of the rule:
+
+* With ``HOLD`` at 0 the rule is that of section 1.10 exactly. For every stream
+  that never writes 1 to bit 4 of ``ONSET``, the offset design gives the onset
+  design's records.
+* With ``ONSET`` at 0 or 1, ``HOLD`` has no effect.
+* With ``ONSET`` at N and ``HOLD`` set, the alarm falls on the N-th of N
+  consecutive frames whose totals are below ``THR_OFF``. A frame at or above
+  ``THR_OFF`` while the alarm is high sets ``R`` to 0.
+* ``R`` is 0 after every frame on which the alarm rises or falls, so that frame
+  never counts towards the next run, and ``R`` never exceeds 14.
+
+``HOLD`` travels with the frame like ``ONSET``. A frame uses the value in force
+when its last sample beat was accepted (stream order). It rides in bit 5 of
+the thresholds beat's address, above ``ONSET`` in bits [4:1], and bits [11:6]
+of that address are 0. The partitions pass bit 5 of every beat on unchanged,
+and the combiner takes ``HOLD`` from thresholds beats only.
+
+The outcomes of changes during a run and of the rule's limits are listed
+below. A frame carries the values in force when its last sample beat was
+accepted.
+
+===================================  ========================================
+Case                                 Outcome
+===================================  ========================================
+``HOLD`` set or cleared during an    ``R`` is kept and the run ends as in the
+onset run                            onset design, because ``HOLD`` acts only
+                                     while the alarm is high. The offset run
+                                     that follows uses the ``HOLD`` of each
+                                     of its frames.
+``HOLD`` set while the alarm is      With ``ONSET`` at 2 or more, the first
+high                                 frame that carries it starts an offset
+                                     run if its total is below ``THR_OFF``.
+                                     With ``ONSET`` at 0 or 1 that frame
+                                     lowers the alarm if it is below.
+``HOLD`` cleared during an offset    The first frame that carries ``HOLD`` at
+run                                  0 lowers the alarm if its total is below
+                                     ``THR_OFF`` and keeps it otherwise.
+                                     ``R`` is 0 after that frame, so a later
+                                     offset run starts again from 0.
+``ONSET`` lowered during an offset   The write leaves ``R`` as it is. The
+run to ``R + 1`` or below            first frame that carries the new value
+                                     lowers the alarm if its total is below
+                                     ``THR_OFF`` and keeps it otherwise, and
+                                     ``R`` is 0 after that frame either way.
+                                     A value of 0 acts as 1. A value lowered
+                                     but above ``R + 1`` ends the run when
+                                     ``R + 1`` reaches it, and a raised value
+                                     lengthens the run.
+reset during a run                   ``R``, the alarm, ``ONSET`` and ``HOLD``
+                                     restart at 0, 0, 1 and 0, and ``ONSET``
+                                     reads 0x00000001. Frames before the
+                                     reset do not count towards a run.
+``CTRL.enable`` at 0                 ``R`` and the alarm are updated as with
+                                     ``CTRL.enable`` at 1. Only the record is
+                                     not sent, so a fall on such a frame
+                                     shows in the next record.
+``R`` at 14 (``ONSET`` at 15)        The 15th frame of an onset run raises
+                                     the alarm and the 15th frame of an
+                                     offset run lowers it. ``R`` is 0 after
+                                     either.
+``ONSET`` write right after a        The frame uses the ``ONSET`` and
+frame's last sample beat             ``HOLD`` in force when its last sample
+                                     beat was accepted, and the next frame
+                                     uses the new values. The receiver holds
+                                     the write's header until the frame's
+                                     thresholds and frame-end beats have
+                                     left the top.
+chain address bit 5                  ``HOLD`` on a thresholds beat, channel
+                                     bit 5 on a phasor beat, frame number bit
+                                     5 on a frame-end beat, address bit 5 on
+                                     a configuration beat and 0 on a
+                                     read-data beat. Only the thresholds
+                                     beat's bit 5 sets the frame's ``HOLD``.
+===================================  ========================================
+
 2. Partition (szd_band)
 =======================
 

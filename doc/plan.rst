@@ -685,39 +685,65 @@ Combiner, run count  the offset run takes the onset run's place     3 NOR2, 1 NA
 Every term is added where the onset design's matching term already meets
 its neighbours, so that the old gates stay and only their inputs move. The
 configuration's write and keep selects (write, not reset and no write, not
-reset) feed the HOLD flop exactly as they feed ONSET bits [3:0], so the
-synchronous reset lies in the flop's data and its asynchronous reset stays
-tied off. The alarm's term enters the gate that passes the alarm's low state
-to the THR_OFF comparison, which keeps the comparators' paths unchanged. The
-run count's term enters after the onset condition, through a multiplexer
-that its select, an early signal, sets for the offset run.
+reset) feed the HOLD flop exactly as they feed ONSET bits [3:0], whose
+flops also have their asynchronous reset tied off, so the synchronous reset
+lies in the flop's data. The combiner's two flops have no reset, as the
+combiner's ONSET copy has none, because no frame is judged before its
+thresholds beat loads them. The alarm's term enters the gate that passes
+the alarm's low state to the THR_OFF comparison, which keeps the
+comparators' paths unchanged. The run count's term enters after the onset
+condition, through a MUX2 whose select is low for a frame with the alarm
+high, HOLD set, the run short of ONSET, a chained score in and no reset.
+That select comes from flops and the reset, and takes two gates (a NOR2
+for the alarm, HOLD and run, a NAND2 with the chained score and reset).
+
+The spare flops keep their clock leaves, scan inputs and scan enables, and
+their Q outputs stay on their scan nets, which gain the new loads. The
+transmitter also takes the HOLD flop's inverted output, which was free.
 
 11.2 Spare groups
 -----------------
 
 ``scripts/offset_changes.py`` takes, in the file's order, the free spare of
-the right master nearest to the pins that a cell connects to, and then moves
-or swaps spares while that shortens the sum of the distances. The cells on
-the run count's late path come first in the file, so they take group 3,
-about 160 um below the combiner. A spare is not taken if one of its pins
-lies under another net's Metal2, where the via to the pin cannot land: the
-trial routes in runs 2 and 3 left a short at the AOI21's inner input pin
-in groups 3 and 2. ``spare_g00_12``, the budget reference of the sign-off
-constraints, is left as it is. The table below gives the generator's
-choice.
+the right master nearest to the pins that a cell connects to, by Manhattan
+distance to the pins' centres. It then moves or swaps spares of one master
+while the sum of those distances falls, a cell on a late path counting four
+times. A spare is not taken if one of the pins that it would use has every
+Metal1 rectangle under another net's Metal2, where no via can land: trial
+routes (run 2) left a short at the AOI21's inner input pin in groups 3
+and 2. On the released layout the rule leaves out 55 spares.
+``spare_g00_12``, the budget reference of the sign-off constraints, is
+reserved by name and keeps every pin and net. The generator's choice is
+below, with the longest distance from each spare to a pin that it
+connects to.
 
-===========  ======================  ==========================================
-Group        Spares used             Cells
-===========  ======================  ==========================================
-g02          2 of 14                 run count's offset select
-g03          5 of 14                 run count, alarm, the frame's HOLD
-g04          5 of 14                 HOLD flop, its write and keep, read-back
-g05          7 of 14                 HOLD flop's next state, transmitter, beat
-                                     register and HOLD load
-===========  ======================  ==========================================
+==============  ======  ================  =====  ========
+Cell            Master  Spare             Group  Reach um
+==============  ======  ================  =====  ========
+run_low         NOR2    ``spare_g03_5``   g03    214
+run_next        MUX2    ``spare_g03_8``   g03    217
+run_valid       NOR2    ``spare_g03_4``   g03    255
+run_offset      NOR2    ``spare_g02_5``   g02    395
+run_offset_n    NAND2   ``spare_g03_3``   g03    176
+cmb_beat        flop    ``spare_g05_12``  g05    276
+cmb_load        MUX2    ``spare_g05_8``   g05    626
+cmb_hold        flop    ``spare_g04_13``  g04    152
+alarm_run       NAND2   ``spare_g02_2``   g02    634
+alarm_keep      NAND2   ``spare_g03_2``   g03    221
+cfg_write       NAND2   ``spare_g05_2``   g05    208
+cfg_keep        NAND2   ``spare_g04_3``   g04    59
+cfg_next        NAND2   ``spare_g04_2``   g04    188
+cfg_hold        flop    ``spare_g04_12``  g04    154
+cfg_term_n      INV     ``spare_g04_1``   g04    172
+cfg_term        AOI21   ``spare_g04_6``   g04    126
+tx_select       NOR2    ``spare_g05_4``   g05    137
+tx_term_n       INV     ``spare_g05_0``   g05    131
+tx_term         NOR2    ``spare_g05_5``   g05    100
+==============  ======  ================  =====  ========
 
-The reach from a spare to the farthest pin that it connects to is 100 to
-460 um, the longest on the HOLD load and the alarm's early terms.
+Groups 2 to 5 give 2, 5, 6 and 6 spares and keep 12, 9, 8 and 8
+functional spares. The long reaches are on early paths, the HOLD load and
+the alarm's terms.
 
 11.3 Nets
 ---------
@@ -726,20 +752,26 @@ The change list moves 60 pins: 36 spare inputs leave their tie nets, 17
 spare outputs (one of them a flop's inverted output) drive new nets, and 7
 pins of existing gates move to new nets (the four loads of the onset
 condition, the alarm gate, the read-back NAND4 and the transmitter's bit 5
-gate). 50 nets are touched, and all of them are routed again: the 17 new
-nets, 13 tie nets that lose inputs, and 20 existing nets that gain a load,
-4 of which also lose one. The estimate of nets rerouted is therefore 50.
+gate). The generator counts 50 touched nets, and all of them are routed
+again: the 17 new nets, 13 tie nets that lose inputs, and 20 existing nets
+that gain a load, 4 of which also lose one. The estimate of nets rerouted
+is therefore 50. The layout has no metal fill, and the filler cells stay.
 
 11.4 Routing
 ------------
 
 The touched nets are routed on Metal1 to Metal4, with every other net's
-wiring held as fixed shapes, so that no other wire can move. The net to
-``u_band3``'s chain address bit 5 must reach a pin that lies only on
-Metal5, so it is routed in a pass of its own on Metal1 to Metal5 with the
-first pass's wires held too. TopMetal1 and TopMetal2 do not change.
+wiring held as fixed shapes, so that no other wire can move. The combiner's
+beat register reads ``u_band3``'s chain address bit 5 (net ``_0637_``),
+an output with no load and no wire in the release, whose only pin shape
+lies on Metal5. That net is routed in a pass of its own on Metal1 to
+Metal5, with the first pass's wires held too, so Metal5 and Via4 change on
+it alone. TopMetal1 and TopMetal2 do not change.
 
-New paths between flops are short where a spare flop feeds a gate of its
-own group. Each such path has a gate and at least 100 um of wire, and the
-derivative's fast-corner hold slack is 0.128 ns, so no delay is planned.
-If one misses hold, a spare buffer goes into it.
+No diode can be added, so the antenna check of the flow and of sign-off
+judges the rerouted nets as routed. The Metal5 net's driver pin carries
+diffusion on Metal5, the layer on which the wire reaches it.
+
+Hold is judged at the fast corner on the ECO's extracted layout. Every new
+path through a spare must keep sign-off's hold goal of 0.1 ns. If one
+misses it, a free buffer of the nearest group goes into it.
