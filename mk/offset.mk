@@ -68,6 +68,8 @@ $(OFFSET_SYNTH)/start.ok: $(TOP_2X2)/final.gds runs/released_gds.sha256
 	  || { echo "the derivative's GDS is not release 1.4's"; exit 1; }
 	@touch $@
 
+$(TOP_2X2)/final.v: $(TOP_2X2)/final.odb
+
 OFFSET_CHANGES_INPUTS := eco/offset/cones.txt scripts/offset_changes.py scripts/eco_cones.py \
                          $(TOP_2X2)/final.v $(TOP_2X2)/final.def
 
@@ -76,6 +78,7 @@ $(eval $(call input_sum,$(OFFSET_SYNTH)/changes.sum,offset_changes,$(OFFSET_CHAN
 # spare_g00_12 is the budget reference of the sign-off constraints, so it
 # stays as it is.
 $(OFFSET_CHANGES): $(OFFSET_SYNTH)/changes.sum $(OFFSET_SYNTH)/start.ok
+	@mkdir -p $(OFFSET_SYNTH)/logs $(OFFSET_SYNTH)/reports
 	@echo "szd_top_2x2_offset: change list"
 	@python3 scripts/offset_changes.py --cones eco/offset/cones.txt --netlist $(TOP_2X2)/final.v \
 	  --def $(TOP_2X2)/final.def $(addprefix --lef ,$(ECO_LEFS)) --reserve spare_g00_12 \
@@ -128,7 +131,9 @@ $(OFFSET_SYNTH)/final.gds: $(OFFSET_SYNTH)/final.odb $(BUILD)/szd_top/band_gds.s
 	echo "gds $$(( $$(date +%s) - start )) s" > $(OFFSET_SYNTH)/logs/gds.time
 
 szd_top_2x2_offset-gds: $(OFFSET_SYNTH)/final.gds
-szd_top_2x2_offset-all: szd_top_2x2_offset-gds szd_top_2x2_offset-image
+# The patched synthesis is the reference of sign-off and of the equivalence,
+# so it is built with the layout.
+szd_top_2x2_offset-all: szd_top_2x2_offset-gds szd_top_2x2_offset-image szd_top_2x2_offset-synth
 .PHONY: szd_top_2x2_offset-gds szd_top_2x2_offset-all
 
 # The west strip from the south row's SRAM column to the north row's lower

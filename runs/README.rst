@@ -391,3 +391,30 @@ Run   Change                                Setup, s-o    Hold, s-o    Result
 The records are ``szd_top_2x2_01.rst`` to ``szd_top_2x2_03.rst``. Run 3's
 layout is the one that release 1.4 rebuilt, byte for byte
 (``release_1_4.rst``).
+
+4. Offset ECO runs
+==================
+
+The offset ECO's runs are recorded one a file. Each rebuilt the ECO from the
+change list to GDS on the derivative's released layout. Setup and hold are
+the flow's own report unless a sign-off run is named.
+
+====  ====================================  ============  ===========  ==============
+Run   Change                                Setup         Hold         Result
+====  ====================================  ============  ===========  ==============
+1     touched nets routed on Metal1 to      none          none         stopped at a
+      Metal4                                                           Metal5 pin
+2     routed on Metal1 to Metal5, two       none          none         one short at
+      tries                                                            an AOI21 pin
+3     pin-access rule, first whole layout   -0.243 ns     +0.128 ns    run count
+                                                                       setup missed
+4     run count remapped (``ca31254``)      +0.329 ns     +0.128 ns    fanout 9 in
+                                                                       sign-off
+5     fanout fix, pin places, swaps         +0.235 ns     +0.128 ns    reset term
+                                                                       setup missed
+6     late cells weighted, reset one        +0.309 ns     +0.128 ns    within every
+      buffer earlier (``29e9144``)          sign-off      sign-off     goal
+====  ====================================  ============  ===========  ==============
+
+The records are ``offset_eco_01.rst`` to ``offset_eco_06.rst``. Runs 1 to 3
+ran before the plan section and its review were committed.

@@ -325,8 +325,11 @@ corners.
 | `make sim-band-gates`, `make sim-top-gates`, `make mutants-rtl` | the benches with their clock-gate checks, and directed mutants |
 | `make szd_top_onset-all` | the onset ECO on release 1.2's routed top, to its GDS |
 | `make sim-top-onset`, `make verif-onset` | the patched bench, and the own checks on the ECO layout |
-| `make release-1-2-gds` | compares release 1.2's and the ECO's rebuilt GDS files with their release runs' hashes |
+| `make released-gds` | compares the rebuilt GDS files of release 1.2, the onset ECO and the 2x2 derivative with their release runs' hashes (`make release-1-2-gds` is its old name) |
 | `make szd_top_2x2-all`, `make verif-2x2` | the 2x2 derivative to its GDS, and the own checks on it |
+| `make szd_top_2x2_offset-all`, `make verif-offset` | the offset ECO on the derivative's routed layout to its GDS and picture, and the own checks on it |
+| `make sim-top-offset`, `make sim-top-offset-equal-onset` | the offset bench on the patched copy, and the record equality with the onset design at HOLD 0 |
+| `make check-floorplan-offset`, `make mask-xor-offset` | the spares used and left by group, and the ECO's masks against the derivative's |
 
 The test command is `make ci`. It needs the installed `signoff` command, the
 IHP SG13G2 PDK in `$PDK_ROOT`, the tools named in `tools/README.rst`, `z3`
