@@ -78,6 +78,7 @@ UNITS["szd_top_onset"] = UNITS["szd_top"]
 
 # The 2x2 derivative has the onset ECO's units and its spare cell groups.
 UNITS["szd_top_2x2"] = UNITS["szd_top"] + (("spare cells", ("spare_",)),)
+UNITS["szd_top_2x2_offset"] = UNITS["szd_top_2x2"]
 
 FLOW_ROWS = ("clock tree buffers", "hold buffers", "repair buffers", "other top-level cells", "fill and taps")
 
