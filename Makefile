@@ -162,7 +162,7 @@ signoff: signoff-band signoff-top signoff-onset signoff-2x2 signoff-offset
 	  sim-band-4state sim-band-gates sim-top-gates
 	$(MAKE) verif-onset sim-top-onset sim-top-onset-4state
 	$(MAKE) verif-2x2 sim-top-2x2-4state check-floorplan-2x2 check-floorplan-2x2-final power-units-2x2
-	$(MAKE) -j 4 verif-offset sim-top-offset sim-top-offset-4state sim-top-offset-equal-onset mutants-rtl \
+	$(MAKE) verif-offset sim-top-offset sim-top-offset-4state sim-top-offset-equal-onset mutants-rtl \
 	  check-floorplan-offset mask-xor-offset power-units-offset
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
