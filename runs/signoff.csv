@@ -43,6 +43,22 @@ szd_top_2x2,setup_slack_ns,0.308909
 szd_top_2x2,synth_cells,20936
 szd_top_2x2,timed_endpoints,10370
 szd_top_2x2,wire_length_um,1.53211e+06
+szd_top_2x2_offset,aspect_height_width,1.27142
+szd_top_2x2_offset,aspect_width_height,0.786524
+szd_top_2x2_offset,bench_cycles,1.032e+06
+szd_top_2x2_offset,bench_detect_latency,27928
+szd_top_2x2_offset,cell_area_um2,371714
+szd_top_2x2_offset,core_area_um2,6.86729e+06
+szd_top_2x2_offset,die_area_um2,6.90761e+06
+szd_top_2x2_offset,excepted_endpoints,0
+szd_top_2x2_offset,exceptions,2
+szd_top_2x2_offset,hold_slack_ns,0.128054
+szd_top_2x2_offset,period_ns,8
+szd_top_2x2_offset,power_mw,212.371
+szd_top_2x2_offset,setup_slack_ns,0.308897
+szd_top_2x2_offset,synth_cells,21054
+szd_top_2x2_offset,timed_endpoints,10376
+szd_top_2x2_offset,wire_length_um,1.53728e+06
 szd_top_onset,bench_cycles,1.032e+06
 szd_top_onset,bench_detect_latency,27928
 szd_top_onset,cell_area_um2,368976

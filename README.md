@@ -9,6 +9,8 @@ spectral unit, configuration, combiner), with 23 SRAMs in all.
 
 ![Top level with its four partitions](doc/szd_top_layout.png)
 
+Release 1.5 (offset ECO on the 2x2 derivative) has SIGNOFF PASS for all
+five configurations, but its release run is not complete (see below).
 The design is signed off as release 1.4: one `make signoff` run from a
 clean checkout gave SIGNOFF PASS for the partition, release 1.2's top, the
 onset ECO's top `szd_top_onset` and the 2x2 derivative `szd_top_2x2`, with
@@ -18,6 +20,96 @@ which are also given under Status. The hand-off package and its notes
 (`doc/handoff.rst`) are built by `make handoff`. The tools that the project
 needs, the sign-off command `signoff` among them, are listed in
 `tools/README.rst`.
+
+## Release 1.5: offset ECO on the 2x2 derivative
+
+Release 1.5 is to be commit `cd5c127`; its release run is not complete
+(`runs/release_1_5.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of `2f6406a`, with `build/` linked to an empty folder, gave
+SIGNOFF PASS for `szd_band`, `szd_top`, `szd_top_onset`, `szd_top_2x2` and
+`szd_top_2x2_offset` with every goal (10,694 s), and the four released GDS
+files byte-identical (`make released-gds`), but stopped in its last line:
+`make power-units-offset` did not know the ECO's level name, which
+`cd5c127` fixes. In that checkout, at `cd5c127`, the rest of that line
+passed (the four-state run, the record equality on 18 streams, the mask
+comparison, power by unit), after a `-j 4` race on the patched sources that
+`5efad28` removes. `signoff run ... --release` on the five configurations,
+each with its own `--out`, gave SIGNOFF PASS against `runs/signoff.csv`
+rerecorded in that checkout (1,881 s, 2,114 s, 2,802 s, 2,664 s, 2,043 s).
+`make handoff` and `make handoff-check` were not run in the release
+checkout, and no single `make signoff` has passed every own script.
+
+To repeat the release, from a clean checkout of `5efad28` with
+`build/` linked to an empty folder:
+
+    make signoff SIGNOFF_FLAGS=--record && make handoff && make handoff-check
+    for name in szd_band szd_top szd_top_onset szd_top_2x2 szd_top_2x2_offset; do
+      signoff run signoff/$name.toml -j 3 --release --out build/so/rel_$name
+    done
+
+CI (`.ci/run`, which calls `make ci`) on clean clones with an empty HOME
+passed on `2f6406a` in 2,646 s and on `cd5c127` in 2,500 s, with the
+release's runs beside it. For the offset ECO it runs sign-off's lock, design and bench
+checks on the offset design, the ECO's stages on the derivative that CI
+builds, sign-off's frozen check, the equivalence of the ECO netlist with
+its fault case, the spare check with its fault case and the mask
+comparison with its fault case. `make signoff` adds the ECO's whole
+sign-off, the patched bench, the record equality with the onset design,
+the offset mutants, scan shift, flat timing, the clock figures, `scan_en`
+arrival and power by unit beside the derivative.
+
+The offset design adds offset persistence: with `HOLD` (bit 4 of `ONSET`)
+set, the alarm falls only after `ONSET` consecutive frames below `THR_OFF`
+(interface specification, section 1.11). It is built in metal only on the
+2x2 derivative's routed layout of release 1.4, whose GDS the ECO stage
+first compares with release 1.4's. No cell is added, removed, moved or
+resized: 19 spare cells (16 gates and 3 flip-flops in groups 2 to 5 of the
+west strip) take the new logic, and 60 pins move. The RTL, model and
+testbench change is in `eco/offset/`, applied after `eco/onset/` to a copy
+under `build/offset`. The mapping onto the spares is `eco/offset/cones.txt`,
+from which `scripts/offset_changes.py` writes the change list; the stages
+(`flow/szd_top_2x2_offset/`, `mk/offset.mk`) wire a copy of the released
+database, route the touched nets with every other net held as fixed
+shapes, and splice the new wires into the DEF. The plan is section 11 of
+`doc/plan.rst`, its review section 8 of `doc/design_review.rst`, the
+sign-off configuration `signoff/szd_top_2x2_offset.toml` and the records
+`runs/offset_eco_01.rst` to `runs/offset_eco_06.rst`.
+
+![Offset ECO, west strip, used spares and rerouted nets marked](doc/szd_top_2x2_offset_west.png)
+
+| Figure | 2x2 derivative (release 1.4) | Offset ECO (release 1.5 run) | Goal or limit |
+|---|---|---|---|
+| Setup / hold WNS, sign-off | +0.309 / +0.128 ns | +0.309 / +0.128 ns | >= +0.3 / +0.1 ns |
+| Cells added, removed, moved, resized | - | 0, 0, 0, 0 | 0 each |
+| Nets rerouted | - | 49 (estimate 50) | recorded |
+| Power, typical, sign-off workload | 212.370 mW | 212.371 mW | <= 221.0 mW |
+| IR drop, worst rail | 0.129% | 0.129% | <= 1.5% |
+| Wire length | 1,532,111 um | 1,537,277 um | recorded |
+| Flat setup / hold WNS | +0.329 / +0.089 ns | +0.246 / +0.089 ns | >= 0 |
+| Skew every flop, slow / fast | 0.545 / 0.208 ns | 0.545 / 0.208 ns | <= 0.6 ns |
+| Scan chains | 4,534 to 4,539 flops | 4,534 to 4,539 flops | unchanged |
+| Spares used / left | 0 / 323 | 19 / 304 | recorded |
+
+The ECO's figures are those of the release run of `2f6406a`, whose ECO
+layout is byte-identical to ECO run 6's (`runs/offset_eco_06.rst`).
+
+Nine masks change: Metal1 to Metal5 and Via1 to Via4 (`make
+mask-xor-offset`); every layer below Metal1, Cont, TopVia1, TopMetal1 and
+TopMetal2 is unchanged. Metal5 and Via4 change on one net only, because the
+combiner's new read of `u_band3`'s chain address bit 5 reaches a pin that
+lies only on Metal5 (`offset_metal5`). Closed for the ECO: its whole
+sign-off with the goals (cells added, removed, moved and resized 0, power,
+setup and hold margins), the frozen check on the derivative's routed DEF
+(ports, pins, pin order, outline, base layers, clock tree, TopMetal1 and
+TopMetal2), the equivalence of the ECO netlist with the unused spares tied,
+scan shift through every chain at unchanged lengths, flat and hop timing,
+the clock figures, `scan_en` arrival, the four-state run, the patched bench
+(30 runs) and the record equality with the onset design at `HOLD` 0, the
+offset mutants, the spare check by group, the mask comparison, power by
+unit beside the derivative and the ECO's hand-off set. Open: the items
+`offset_metal5`, `offset_flat_setup`, `offset_equal_streams`,
+`offset_antenna_by_hand` and `offset_order` in `signoff/pending`, and the
+derivative's own.
 
 ## Release 1.4: 2x2 derivative
 
