@@ -418,3 +418,5 @@ Run   Change                                Setup         Hold         Result
 
 The records are ``offset_eco_01.rst`` to ``offset_eco_06.rst``. Runs 1 to 3
 ran before the plan section and its review were committed.
+Run 6's layout is the one that release 1.5 rebuilt, byte for byte
+(``release_1_5.rst``).

@@ -11,79 +11,85 @@ SZD release 1.5 record
 1. Release commit
 =================
 
-Release 1.5 is to be commit ``cd5c127`` ("Give power by unit the offset
-ECO's units, those of the 2x2 derivative"). Its release run is not
-complete: section 2 lists what ran and what did not. It adds the offset ECO
+Release 1.5 is commit ``27381cf`` ("Record release 1.5's runs: five
+sign-offs pass, the release run incomplete"). It adds the offset ECO
 ``szd_top_2x2_offset``: offset persistence built in metal only on the 2x2
 derivative's routed layout of release 1.4, signed off beside the partition,
 release 1.2's top, the onset ECO and the derivative, which it leaves as
 they are. The ECO's runs are recorded in ``offset_eco_01.rst`` to
-``offset_eco_06.rst``.
+``offset_eco_06.rst``. The commits after ``27381cf`` change this record,
+the run excerpts, the README and ``signoff/pending`` only.
 
-The whole run was made from one clean clone of commit ``2f6406a``, with
+The release run was made from one clean clone of ``27381cf``, with
 ``build/`` a link to a new, empty folder outside the checkout, on 15 cores.
-Its ``make signoff`` stopped in its last line, because ``make
-power-units-offset`` did not know the ECO's level name. ``cd5c127`` fixes
-that script and changes nothing else. In the same checkout, moved to
-``cd5c127``, the own scripts of that last line that had not run were run
-again with ``-j 4``, and two sub-makes then raced on the patched copy's
-source sum, which stopped the four-state run and the record equality.
-``5efad28`` runs that line in turn. Run again one after the other in the
-same checkout (1,331 s), the four-state run passed, the record equality
-found every stream's records the same, and the mask comparison passed with
-nine masks changed (Metal1 to Metal5, Via1 to Via4) and no other layer; 19
-spares are used and 304 left. The hand-off was not built in this
-checkout. The commits after ``cd5c127`` add that fix, this record, the run
-excerpts, ``runs/signoff.csv``'s ECO rows and the README's release
-section.
+An earlier release run, from a clean clone of ``2f6406a``, gave the same
+sign-off verdicts and figures but stopped in its last line, at ``make
+power-units-offset``, which did not know the ECO's level name; ``cd5c127``
+fixed that script and ``5efad28`` made that line's own scripts run one
+after the other, after a ``-j 4`` race on the patched copy's source sum.
+That run is superseded by the one below.
 
 2. Runs
 =======
 
-The runs below were made in that checkout. The five ``--release`` runs
-(``-j 2``, the ECO's ``-j 4``, each with its own ``--out build/so/rel_NAME``)
-ran beside the last part of ``make signoff``, each once its configuration's
-recorded run had ended. CI (``.ci/run`` on clean clones with an empty HOME)
-passed on ``2f6406a`` in 2,646 s and on ``cd5c127`` in 2,500 s, beside
-these runs. Times are wall-clock seconds.
+The runs below were made in the checkout of ``27381cf``. The five
+``--release`` runs (``-j 2``, the ECO's ``-j 4``, each with its own ``--out
+build/so/rel_NAME``) ran beside the last part of ``make signoff``, each
+once its configuration's recorded run had ended; they read
+``runs/signoff.csv`` as that run had rewritten it, which is byte-identical
+to the committed file. ``signoff lock`` and ``--only lock,design`` ran in a
+checkout of the same commit beside the locked copy. CI (``.ci/run`` on a
+clean clone with an empty HOME) passed on ``27381cf`` in 3,027 s. Times are
+wall-clock seconds.
 
 ==============================================  ======  ==================================
 Command                                         Time    Result
 ==============================================  ======  ==================================
-``make signoff SIGNOFF_FLAGS=--record``         10,694  SIGNOFF PASS for all five
-(``2f6406a``)                                           configurations with every goal;
-                                                        own scripts passed up to its last
-                                                        line, where
-                                                        ``power-units-offset`` failed
-``signoff run signoff/szd_band.toml``           1,881   SIGNOFF PASS szd_band: 30 passed
-``signoff run signoff/szd_top.toml``            2,114   SIGNOFF PASS szd_top: 30 passed
-``signoff run signoff/szd_top_onset.toml``      2,802   SIGNOFF PASS szd_top_onset: 31
+``make signoff SIGNOFF_FLAGS=--record``         12,502  SIGNOFF PASS for all five
+                                                        configurations with every goal;
+                                                        every own script passed (exit 0)
+``signoff run signoff/szd_band.toml``           1,569   SIGNOFF PASS szd_band: 30 passed
+``signoff run signoff/szd_top.toml``            1,796   SIGNOFF PASS szd_top: 30 passed
+``signoff run signoff/szd_top_onset.toml``      2,418   SIGNOFF PASS szd_top_onset: 31
                                                         passed
-``signoff run signoff/szd_top_2x2.toml``        2,664   SIGNOFF PASS szd_top_2x2: 30
+``signoff run signoff/szd_top_2x2.toml``        2,899   SIGNOFF PASS szd_top_2x2: 30
                                                         passed
-``signoff run ... szd_top_2x2_offset.toml``     2,043   SIGNOFF PASS szd_top_2x2_offset:
+``signoff run ... szd_top_2x2_offset.toml``     2,423   SIGNOFF PASS szd_top_2x2_offset:
                                                         31 passed
-``make -j 4 sim-top-offset ...`` (``cd5c127``)  1,068   sim-top-offset 30 of 30 runs
-                                                        pass, power-units-offset pass;
-                                                        four-state run stopped by the race
+``make handoff && make handoff-check``          19      HANDOFF CHECK PASS, 58 files
+``signoff lock``                                1       LOCK PASS, 39 locked files
+``signoff run ... --only lock,design`` (x5)     9       lock and design PASS on every
+                                                        configuration
 ==============================================  ======  ==================================
 
-In ``make signoff`` the own scripts of every earlier level passed, and of
-the ECO: ``verif-offset`` (equivalence PASS, scan shift PASS on four chains
-of 4,534 to 4,539 flops, flat timing PASS in both modes, clock figures
-PASS, ``scan_en`` arrival PASS), ``check-floorplan-offset`` (FLOORPLAN 2X2
-PASS) and ``mutants-rtl`` (every release mutant and all 12 offset mutants
-killed).
+The ``signoff run`` rows above, except the last two, are ``--release`` runs.
 
-``make signoff`` compared the rebuilt GDS files with the release runs'
-hashes (``make released-gds``): the partition, the row top, the onset ECO
-and the 2x2 derivative are byte-identical to their releases
-(``szd_band/final.gds: OK``, ``szd_top/final.gds: OK``,
-``szd_top_onset/final.gds: OK``, ``szd_top_2x2/final.gds: OK``). The
-ECO's GDS is byte-identical to that of ECO run 6 (sha256 ``10ee8965...``).
-The recorded run left the four earlier configurations' rows in
-``runs/signoff.csv`` as committed and added the ECO's rows, which the
-``--release`` runs read and which are committed after the release commit.
+In ``make signoff`` the released GDS comparison (``make released-gds``)
+found the partition, the row top, the onset ECO and the 2x2 derivative
+byte-identical to their releases (``szd_band/final.gds: OK``,
+``szd_top/final.gds: OK``, ``szd_top_onset/final.gds: OK``,
+``szd_top_2x2/final.gds: OK``), and the ECO's GDS is byte-identical to that
+of ECO run 6 (sha256 ``10ee8965...``). The own scripts of the earlier
+levels passed as in release 1.4. Those of the ECO gave:
+
+- ``verif-offset``: equivalence of the ECO netlist, unused spares tied,
+  with the patched RTL PASS; scan shift PASS on four chains of 4,534,
+  4,535, 4,534 and 4,539 flops, as in the derivative; flat timing PASS in
+  both modes (func setup +0.246 ns slow, hold +0.089 ns fast; every hop at
+  least +2.318 ns setup slow and +0.337 ns hold fast); clock figures PASS
+  (skew over every flop 0.545 ns slow, 0.208 ns fast); ``scan_en`` arrival
+  PASS, least slack +25.239 ns;
+- ``sim-top-offset``: 30 of 30 runs pass (186 s); ``sim-top-offset-4state``
+  PASS; ``sim-top-offset-equal-onset``: the records of all 18 streams are
+  the same as the onset design's;
+- ``mutants-rtl``: 1 of 1 partition, 4 of 4 top and 12 of 12 offset mutants
+  caught;
+- ``check-floorplan-offset``: FLOORPLAN 2X2 PASS, 19 spares used (groups 2
+  to 5) and 304 left;
+- ``mask-xor-offset``: MASK XOR PASS, nine masks changed (Metal1 to
+  Metal5, Via1 to Via4), no other layer;
+- ``power-units-offset``: the ECO's units beside the derivative's, 212.371
+  mW in all.
 
 3. Figures
 ==========
@@ -111,16 +117,17 @@ Scan chains, flops                    4,534 to 4,539  4,534 to 4,539   unchanged
 
 Excerpts of the sign-off runs are ``*_signoff_release_1_5.json`` (the five
 ``--release`` runs) and ``szd_top_2x2_offset_signoff_full_1.json`` (the
-ECO's recorded run).
+ECO's run in ``make signoff``), all from the checkout of ``27381cf``.
 
 4. Not run
 ==========
 
 - No gate-level simulation with timing annotation was run; sign-off's
   gatesim check runs the netlists without delays.
-- ``make handoff`` and ``make handoff-check`` were not run, and
-  ``signoff lock`` beside the locked copy was not run. The same targets
-  were run on the identical ECO layout only in CI and ECO run 6's build.
+- ``make handoff`` ran after ``make signoff`` in the same checkout and
+  took 19 s, since ``make signoff`` had built the views and reports it
+  copies; its manifest check covered the 58 files, the ECO's set among
+  them. No integrator read the package.
 - The stricter antenna deck was run by hand on the ECO's GDS (ECO run 6),
   not in this run.
 - The hand-off package was not read by any integrator's tools other than

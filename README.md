@@ -9,12 +9,11 @@ spectral unit, configuration, combiner), with 23 SRAMs in all.
 
 ![Top level with its four partitions](doc/szd_top_layout.png)
 
-Release 1.5 (offset ECO on the 2x2 derivative) has SIGNOFF PASS for all
-five configurations, but its release run is not complete (see below).
-The design is signed off as release 1.4: one `make signoff` run from a
-clean checkout gave SIGNOFF PASS for the partition, release 1.2's top, the
-onset ECO's top `szd_top_onset` and the 2x2 derivative `szd_top_2x2`, with
-every goal, and the project's own scripts passed. No sign-off item is
+The design is signed off as release 1.5 (commit `27381cf`): one `make
+signoff` run from a clean checkout gave SIGNOFF PASS for the partition,
+release 1.2's top, the onset ECO's top `szd_top_onset`, the 2x2 derivative
+`szd_top_2x2` and the offset ECO on it, `szd_top_2x2_offset`, with every
+goal, and the project's own scripts passed. No sign-off item is
 open; `signoff/pending` lists the project's own open items and weaknesses,
 which are also given under Status. The hand-off package and its notes
 (`doc/handoff.rst`) are built by `make handoff`. The tools that the project
@@ -23,23 +22,22 @@ needs, the sign-off command `signoff` among them, are listed in
 
 ## Release 1.5: offset ECO on the 2x2 derivative
 
-Release 1.5 is to be commit `cd5c127`; its release run is not complete
-(`runs/release_1_5.rst`). One `make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of `2f6406a`, with `build/` linked to an empty folder, gave
-SIGNOFF PASS for `szd_band`, `szd_top`, `szd_top_onset`, `szd_top_2x2` and
-`szd_top_2x2_offset` with every goal (10,694 s), and the four released GDS
-files byte-identical (`make released-gds`), but stopped in its last line:
-`make power-units-offset` did not know the ECO's level name, which
-`cd5c127` fixes. In that checkout, at `cd5c127`, the rest of that line
-passed (the four-state run, the record equality on 18 streams, the mask
-comparison, power by unit), after a `-j 4` race on the patched sources that
-`5efad28` removes. `signoff run ... --release` on the five configurations,
-each with its own `--out`, gave SIGNOFF PASS against `runs/signoff.csv`
-rerecorded in that checkout (1,881 s, 2,114 s, 2,802 s, 2,664 s, 2,043 s).
-`make handoff` and `make handoff-check` were not run in the release
-checkout, and no single `make signoff` has passed every own script.
+Release 1.5 is commit `27381cf` (`runs/release_1_5.rst`). From one clean
+checkout of it, with `build/` linked to an empty folder, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt every level, both ECOs and the derivative
+and gave SIGNOFF PASS for `szd_band`, `szd_top`, `szd_top_onset`,
+`szd_top_2x2` and `szd_top_2x2_offset`, with every goal and every own
+script passing (12,502 s). It left `runs/signoff.csv` byte-identical to the
+committed file, and the four released GDS files byte-identical to their
+releases (`make released-gds`). `make handoff` and `make handoff-check`
+then passed on 58 files. `signoff run ... --release` on the five
+configurations, each with its own `--out`, gave SIGNOFF PASS (1,569 s,
+1,796 s, 2,418 s, 2,899 s, 2,423 s), and `signoff lock` gave LOCK PASS on
+39 files. CI on `27381cf` passed in 3,027 s. An earlier release run, from
+`2f6406a`, stopped at its last line on a script fault that `cd5c127` and
+`5efad28` fix; the record says so.
 
-To repeat the release, from a clean checkout of `5efad28` with
+To repeat the release, from a clean checkout of `27381cf` with
 `build/` linked to an empty folder:
 
     make signoff SIGNOFF_FLAGS=--record && make handoff && make handoff-check
@@ -48,8 +46,8 @@ To repeat the release, from a clean checkout of `5efad28` with
     done
 
 CI (`.ci/run`, which calls `make ci`) on clean clones with an empty HOME
-passed on `2f6406a` in 2,646 s and on `cd5c127` in 2,500 s, with the
-release's runs beside it. For the offset ECO it runs sign-off's lock, design and bench
+passed on `2f6406a` in 2,646 s, on `cd5c127` in 2,500 s and on `27381cf`
+in 3,027 s, with runs of the release beside the first two. For the offset ECO it runs sign-off's lock, design and bench
 checks on the offset design, the ECO's stages on the derivative that CI
 builds, sign-off's frozen check, the equivalence of the ECO netlist with
 its fault case, the spare check with its fault case and the mask
@@ -90,7 +88,7 @@ sign-off configuration `signoff/szd_top_2x2_offset.toml` and the records
 | Scan chains | 4,534 to 4,539 flops | 4,534 to 4,539 flops | unchanged |
 | Spares used / left | 0 / 323 | 19 / 304 | recorded |
 
-The ECO's figures are those of the release run of `2f6406a`, whose ECO
+The ECO's figures are those of the release run of `27381cf`, whose ECO
 layout is byte-identical to ECO run 6's (`runs/offset_eco_06.rst`).
 
 Nine masks change: Metal1 to Metal5 and Via1 to Via4 (`make
@@ -357,7 +355,8 @@ All figures come from one `make signoff SIGNOFF_FLAGS=--record` run from a
 clean checkout of commit `4f389da` (partition run 20 and top run 32 of
 `runs/README.rst`), with the project's own scripts in the same run and
 `make handoff` in that build. The release 1.2 run of commit `09c254b`
-rebuilt the same layouts and gave the same figures. Timing is at the slow corner (1.08 V, 125 C) for setup and
+rebuilt the same layouts and gave the same figures, and the release 1.5 run
+of `27381cf` rebuilt the partition and release 1.2's top byte for byte. Timing is at the slow corner (1.08 V, 125 C) for setup and
 the fast corner for hold, with 5% derates, 0.25 ns setup and 0.05 ns hold
 uncertainty, and extracted parasitics, scaled by 1.12 and 0.88 for the
 corners.
@@ -465,3 +464,8 @@ and `signoff/pending` lists them under the keys given.
 | Derivative's setup margin (`derivative_setup_margin`) | the 2x2 derivative meets its +0.3 ns setup goal by 9 ps (+0.309 ns) on `u_spectral.u_state0`'s read path, which the tree clocks one buffer after its read registers; removing that buffer too put the skew over every flop past 0.6 ns (`runs/szd_top_2x2_02.rst`). |
 | Derivative's flat hold (`derivative_flat_hold`) | flat timing reads the derivative's worst fast hold at +0.089 ns where sign-off reads +0.128 ns, the same kind of gap as `flat_vs_signoff`, not traced further. |
 | Derivative's unit places (`derivative_unit_places`) | the configuration and chain transmitter lie about 700 um below `u_band0`'s west pins and the combiner about 150 um below `u_band3`'s chain outputs, not level with them as planned; both hops keep several ns of setup slack (plan, section 10.2). |
+| Offset ECO on Metal5 (`offset_metal5`) | the ECO changes Metal5 and Via4 on one net: the combiner's new read of `u_band3`'s chain address bit 5 reaches a pin that the partition's abstract gives only on Metal5, so no route below Metal5 exists (`runs/offset_eco_01.rst`); [frozen] holds TopMetal1 and TopMetal2 only. |
+| Offset ECO's flat setup (`offset_flat_setup`) | flat timing reads the ECO's worst setup at +0.246 ns on `rst_n` through the run count's MUX2 in spare group 3, 160 um from the combiner, where sign-off reads +0.309 ns; no spare lies nearer the combiner. |
+| Offset record equality (`offset_equal_streams`) | the equality with the onset design at `HOLD` 0 runs every release and onset stream but `onset_limits`, which writes 0xFFFFFFF0 to `ONSET` and so sets `HOLD`; the offset bench's own run covers that stream against the model. |
+| Stricter antenna deck (`offset_antenna_by_hand`) | run by hand on the ECO's and the derivative's GDS with no marker (`runs/offset_eco_06.rst`); it is no make target, and sign-off's antenna check passes. |
+| Offset ECO's order of work (`offset_order`) | ECO runs 1 to 3 ran before the plan section and its review were committed; the findings and their fixes came after them. |
