@@ -45,7 +45,15 @@ if {$::env(SYNTH_APART) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_APART)
 }
 
-read_rtl -top $top {*}$sources
+# SYNTH_DEFINES, where set, names the macros of a speed grade's sources.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # ------------------------------------------------------------------------------

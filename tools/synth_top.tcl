@@ -49,7 +49,15 @@ set_reset_inputs rst_n
 # its module in its name, so that placement can find a module's cells.
 set_keep_hierarchy -all -across
 
-read_rtl -top $top -blackbox $partition {*}$sources
+# SYNTH_DEFINES, where set, names the macros of a speed grade's sources.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+
+read_rtl -top $top -blackbox $partition {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # ------------------------------------------------------------------------------
