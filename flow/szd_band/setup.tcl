@@ -136,3 +136,14 @@ set eco_setup_margin 0.3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules  $kit_platform/rcx_patterns.rules
 
+
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+# A grade of another clock keeps every setting above but those that its own
+# settings file changes, so the stage scripts of this level serve it too.
+set grade_settings flow/$::env(FLOW_LEVEL)/settings.tcl
+if {$::env(FLOW_LEVEL) ne "szd_band" && [file exists $grade_settings]} {
+  source $grade_settings
+}
