@@ -122,8 +122,9 @@ ci-verif: equiv-band equiv-top equiv-band-fails equiv-x-fails sim-band-4state si
 # that sha256sum -c reads with paths under the build folder, release 1.2's
 # partition and top from the hand-off manifest of release 1.2's run (clean
 # clone of 09c254b), the onset ECO's top from release 1.3's run (clean clone
-# of 55dafbb) and the 2x2 derivative's top from release 1.4's run (clean
-# clone of 7cf9216). release-1-2-gds is the target's earlier name.
+# of 55dafbb), the 2x2 derivative's top from release 1.4's run (clean clone
+# of 7cf9216) and the offset ECO's top from release 1.5's run (clean clone of
+# 27381cf). release-1-2-gds is the target's earlier name.
 released-gds:
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/released_gds.sha256
 

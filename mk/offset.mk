@@ -182,7 +182,7 @@ ci-offset: $(OFFSET)/src.done
 	signoff run signoff/szd_top_2x2_offset.toml --only frozen -j $(THREADS) \
 	  --out $(CI)/szd_top_2x2_offset-frozen
 	$(MAKE) equiv-offset equiv-offset-fails check-floorplan-offset check-floorplan-offset-fails \
-	  mask-xor-offset mask-xor-fails
+	  mask-xor-offset mask-xor-fails released-gds
 
 signoff-offset: szd_top_2x2_offset-all signoff-band
 	signoff run signoff/szd_top_2x2_offset.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top_2x2_offset

@@ -92,7 +92,7 @@ ci-2x2: $(ONSET)/src.done
 	signoff run signoff/szd_top_2x2.toml --early $(TOP_2X2)/placed.def -j $(THREADS) \
 	  --out $(CI)/szd_top_2x2-early
 	$(MAKE) check-floorplan-2x2 check-floorplan-2x2-final check-floorplan-2x2-fails \
-	  verif-2x2 equiv-2x2-fails clock-figures-2x2-fails released-gds
+	  verif-2x2 equiv-2x2-fails clock-figures-2x2-fails
 
 signoff-2x2: szd_top_2x2-all signoff-top
 	signoff run signoff/szd_top_2x2.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/szd_top_2x2
