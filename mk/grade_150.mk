@@ -208,14 +208,14 @@ signoff-top-150: szd_top_150-all signoff-band-150
 # clock tree and on the final database, for the plan's timing table
 PATH_CLASS_STAGES := placed cts final
 
-$(BAND_150)/reports/path_classes_%.txt: $(BAND_150)/%.odb flow/common/path_classes.tcl
+$(BAND_150)/reports/path_classes_%.txt: $(BAND_150)/%.odb flow/common/stage_classes.tcl
 	FLOW_LEVEL=szd_band_150 FLOW_RESULTS=$(BAND_150) FLOW_SDC=$(firstword $(SDC_FILES_szd_band_150)) \
-	CLASS_STAGE=$* CLASS_REPORT=$@ $(PNR) flow/common/path_classes.tcl \
+	CLASS_STAGE=$* CLASS_REPORT=$@ $(PNR) flow/common/stage_classes.tcl \
 	  > $(BAND_150)/logs/path_classes_$*.log 2>&1 || { tail -20 $(BAND_150)/logs/path_classes_$*.log; exit 1; }
 
-$(TOP_150)/reports/path_classes_%.txt: $(TOP_150)/%.odb flow/common/path_classes.tcl
+$(TOP_150)/reports/path_classes_%.txt: $(TOP_150)/%.odb flow/common/stage_classes.tcl
 	FLOW_LEVEL=szd_top_150 FLOW_RESULTS=$(TOP_150) FLOW_SDC=$(firstword $(SDC_FILES_szd_top_150)) \
-	CLASS_STAGE=$* CLASS_REPORT=$@ $(PNR) flow/common/path_classes.tcl \
+	CLASS_STAGE=$* CLASS_REPORT=$@ $(PNR) flow/common/stage_classes.tcl \
 	  > $(TOP_150)/logs/path_classes_$*.log 2>&1 || { tail -20 $(TOP_150)/logs/path_classes_$*.log; exit 1; }
 
 path-classes-150: $(foreach stage,$(PATH_CLASS_STAGES),$(BAND_150)/reports/path_classes_$(stage).txt \
@@ -223,3 +223,54 @@ path-classes-150: $(foreach stage,$(PATH_CLASS_STAGES),$(BAND_150)/reports/path_
 	@cat $^
 
 .PHONY: path-classes-150
+
+# ------------------------------------------------------------------------------
+# Outline and pins
+# ------------------------------------------------------------------------------
+
+# The grade's partition must drop into the same top floorplan as release
+# 1.2's, whose abstract the hand-off package holds: same size, pin names,
+# directions, layers and shapes.
+lef-compare-150: $(BAND_150_VIEWS)/szd_band_slow.lib
+	python3 scripts/compare_lef.py --reference handoff/szd_band.lef --candidate $(BAND_150_VIEWS)/szd_band.lef
+
+# The comparison must fail on release 1.2's abstract with one pin moved up
+# by one Metal3 track.
+lef-compare-fails:
+	@mkdir -p $(CI)
+	@awk '/PIN chain_in_addr\[0\]/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42; pin = 0 } { print }' \
+	  handoff/szd_band.lef > $(CI)/lef_moved_pin.lef
+	@if python3 scripts/compare_lef.py --reference handoff/szd_band.lef --candidate $(CI)/lef_moved_pin.lef \
+	      > $(CI)/lef_moved_pin.txt 2>&1; then \
+	  echo "the comparison passed an abstract with a moved pin"; exit 1; \
+	fi
+	@grep -q "pin chain_in_addr\[0\] moved" $(CI)/lef_moved_pin.txt
+	@cat $(CI)/lef_moved_pin.txt
+	@echo "the comparison rejected the moved pin, as it must"
+
+.PHONY: lef-compare-150 lef-compare-fails
+
+# ------------------------------------------------------------------------------
+# Floorplan check
+# ------------------------------------------------------------------------------
+
+check-floorplan-band-150: $(BAND_150)/placed.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/szd_band/setup.tcl --profile grade
+
+check-floorplan-band-150-final: $(BAND_150)/final.odb
+	python3 scripts/check_floorplan.py --def $(BAND_150)/final.def --settings flow/szd_band/setup.tcl \
+	  --profile grade --final
+
+# The grade profile must reject the grade's placement with register column
+# B's cells moved onto column A.
+check-floorplan-grade-fails: $(BAND_150)/placed.def
+	@mkdir -p $(CI)
+	@python3 tests/cases/crowd_column.py $< $(CI)/crowded_column.def
+	@if python3 scripts/check_floorplan.py --def $(CI)/crowded_column.def --settings flow/szd_band/setup.tcl \
+	      --profile grade > $(CI)/crowded_column.txt 2>&1; then \
+	  echo "check_floorplan passed a crowded register column"; exit 1; \
+	fi
+	@grep "FAIL column_a density" $(CI)/crowded_column.txt
+	@echo "check_floorplan rejected the crowded column, as it must"
+
+.PHONY: check-floorplan-band-150 check-floorplan-band-150-final check-floorplan-grade-fails

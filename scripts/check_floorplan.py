@@ -38,6 +38,11 @@ KEEPOUT = 2.0
 UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.0
 CELL_AREA_MAX = 0.50e6
+
+# A speed grade keeps release 1.2's outline and pins, which the abstract
+# comparison holds, so its utilization and cell area are recorded only. The
+# region densities hold as at 125 MHz.
+PROFILES = ("release", "grade")
 DENSITY_MAX = 75.0
 LANE_SHARE_MIN = 0.90
 
@@ -369,7 +374,7 @@ def check_layers(check, layers, settings):
     check.expect(supply == SUPPLY_PIN_LAYER, "supply pins are set on %s" % (supply or "nothing"))
 
 
-def check_density(check, layout, masters, core, boxes, final):
+def check_density(check, layout, masters, core, boxes, final, profile):
     if not core or len(boxes) != len(MACROS):
         check.failures.append("density not measured: outline or macros missing")
         return
@@ -416,13 +421,18 @@ def check_density(check, layout, masters, core, boxes, final):
     sram_area = sum(area(box) for box, _ in boxes.values())
     free = area(core) - sram_area
     utilization = 100.0 * cell_area / free
-    check.figure("cell area", "%.4f mm2" % (cell_area / 1e6), "%.2f mm2" % (CELL_AREA_MAX / 1e6))
-    check.expect(cell_area <= CELL_AREA_MAX, "cell area is %.4f mm2" % (cell_area / 1e6))
     low, high = UTILIZATION - UTILIZATION_TOLERANCE, UTILIZATION + UTILIZATION_TOLERANCE
-    if final:
+    if profile == "grade":
+        check.figure("cell area", "%.4f mm2" % (cell_area / 1e6), "recorded")
+        check.figure("utilization", "%.1f %%" % utilization, "recorded")
+    elif final:
+        check.figure("cell area", "%.4f mm2" % (cell_area / 1e6), "%.2f mm2" % (CELL_AREA_MAX / 1e6))
+        check.expect(cell_area <= CELL_AREA_MAX, "cell area is %.4f mm2" % (cell_area / 1e6))
         check.figure("utilization", "%.1f %%" % utilization, "%.0f to %.0f %%" % (low, high))
         check.expect(low <= utilization <= high, "utilization is %.1f %%" % utilization)
     else:
+        check.figure("cell area", "%.4f mm2" % (cell_area / 1e6), "%.2f mm2" % (CELL_AREA_MAX / 1e6))
+        check.expect(cell_area <= CELL_AREA_MAX, "cell area is %.4f mm2" % (cell_area / 1e6))
         check.figure("utilization", "%.1f %%" % utilization, "%.0f %% at most" % high)
         check.expect(utilization <= high, "utilization is %.1f %%" % utilization)
     for part, limits in parts.items():
@@ -525,6 +535,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--final", action="store_true", help="the layout has its clock tree and repairs")
+    parser.add_argument("--profile", choices=PROFILES, default="release")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2"))
     arguments = parser.parse_args()
@@ -543,7 +554,7 @@ def main():
     check_keepouts(check, layout, masters, boxes, settings)
     check_pins(check, layout, layers, settings)
     check_layers(check, layers, settings)
-    check_density(check, layout, masters, core, boxes, arguments.final)
+    check_density(check, layout, masters, core, boxes, arguments.final, arguments.profile)
     check_scan(check, layout)
 
     width = max(len(name) for name, _, _ in check.figures)
