@@ -6,7 +6,8 @@
 
 # Reads EQUIV_WORK, EQUIV_TOP, EQUIV_SOURCES, EQUIV_LIBERTY, EQUIV_BLACKBOX,
 # EQUIV_SYNTH, EQUIV_STAGES, EQUIV_SYNTH_COPY, EQUIV_NETLIST, EQUIV_CONSTANTS,
-# EQUIV_GLITCH_RULE, EQUIV_THREADS and EQUIV_WALL_S from the environment.
+# EQUIV_GLITCH_RULE, EQUIV_THREADS and EQUIV_WALL_S from the environment, and
+# EQUIV_DEFINES, the macros of a speed grade, where it is set.
 # Exits with 0 when both proofs pass, 1 when one finds a difference and 2 for
 # any other end, an RTL that holds x and an undecided proof included.
 #
@@ -44,6 +45,11 @@ done
 liberty_yaml=$(IFS=,; echo "${liberty_list[*]}")
 liberty_yaml=${liberty_yaml//,/, }
 
+defines=()
+for name in ${EQUIV_DEFINES:-}; do
+  defines+=(-D "$name")
+done
+
 boxes=()
 for module in ${EQUIV_BLACKBOX:-}; do
   boxes+=(--blackbox "$module")
@@ -64,7 +70,7 @@ prove() {
 
 findings="$work/rtl/in/findings.txt"
 if ! gatesyn ref --top "$EQUIV_TOP" "${libraries[@]}" "${boxes[@]}" \
-       --threads "$EQUIV_THREADS" --findings "$findings" \
+       --threads "$EQUIV_THREADS" --findings "$findings" "${defines[@]}" \
        -o "$work/rtl/in/ref.v" $EQUIV_SOURCES > "$work/rtl/ref.log" 2>&1; then
   tail -n 20 "$work/rtl/ref.log"
   echo "equiv: no reference was written"
