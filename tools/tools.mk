@@ -38,5 +38,6 @@ EQUIV          := eqcheck --threads $(THREADS)
 EQUIV_VERSION  := eqcheck 0.14.0
 
 # Four-state simulation of the top bench, from the file list that
-# mk/sim.mk writes
-SIM4 = poppy sim --threads 1 --build-threads 3 -DFUNCTIONAL -f $(SIM4_FILES) --top $(SIM4_TOP)
+# mk/sim.mk writes. SIM4_DEFINES adds the macros of a speed grade.
+SIM4_DEFINES ?=
+SIM4 = poppy sim --threads 1 --build-threads 3 -DFUNCTIONAL $(SIM4_DEFINES) -f $(SIM4_FILES) --top $(SIM4_TOP)
