@@ -26,6 +26,7 @@ include mk/offset_sim.mk
 include mk/verif_offset.mk
 include mk/mask_xor.mk
 include mk/grade_150.mk
+include mk/verif_150.mk
 include mk/handoff.mk
 
 .PHONY: help ci ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif \

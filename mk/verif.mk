@@ -18,6 +18,14 @@ verif: equiv-band equiv-top scan-band scan-top flat-timing clock-figures
 # Kit views
 # ------------------------------------------------------------------------------
 
+# A speed grade runs these targets in a folder of its own with its macros,
+# functional constraints and flat timing constraints named here.
+GRADE_DEFINES      ?=
+FUNC_SDC_szd_band  ?= constraints/szd_band_func.sdc
+FUNC_SDC_szd_top   ?= constraints/szd_top_func.sdc
+FLAT_SDC_func      ?= constraints/szd_top_func.sdc
+FLAT_SDC_shift     ?= constraints/szd_top_shift.sdc
+
 kit_query = $(shell echo 'source flow/common/kit.tcl; puts [$(1)]' | $(KIT_TCL))
 
 LIBERTY_SLOW := $(call kit_query,liberty_files slow)
@@ -52,7 +60,7 @@ define verif_export
 $(VERIF)/$(1)/$(2)/$(1).v: $(BUILD)/$(1)/$(2).$(if $(filter synth,$(2)),v,odb) scripts/export_stage.tcl
 	@mkdir -p $$(@D)
 	@echo "$(1): netlist of $(2)"
-	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
+	@FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_SDC=$(FUNC_SDC_$(1)) \
 	  EXPORT_STAGE=$(2) EXPORT_DIR=$$(@D) EXPORT_ESTIMATE=$(if $(filter placed cts,$(2)),1,0) \
 	  $(PNR) scripts/export_stage.tcl > $$(@D)/export.log 2>&1 \
 	  || { rm -f $$@; tail -20 $$(@D)/export.log; exit 1; }
@@ -84,7 +92,7 @@ $(VERIF)/szd_band/hints/synth.v: $(SOURCES_szd_band) $(SDC_FILES_szd_band) $(FLO
 	@echo "szd_band: synthesis with stages"
 	@SYNTH_TOP=szd_band SYNTH_SOURCES="$(SOURCES_szd_band)" SYNTH_SDC=$(firstword $(SDC_FILES_szd_band)) \
 	SYNTH_APART="$(APART_szd_band)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(@D)/reports \
-	SYNTH_STAGES=$(@D)/stages SYNTH_SCRIPT=tools/synth.tcl \
+	SYNTH_STAGES=$(@D)/stages SYNTH_SCRIPT=tools/synth.tcl SYNTH_DEFINES="$(GRADE_DEFINES)" \
 	  $(SYNTH_WITH_STAGES) > $(@D)/synth.log 2>&1 || { rm -f $@; tail -20 $(@D)/synth.log; exit 1; }
 	@cmp -s $@ $(BUILD)/szd_band/synth.v || echo "szd_band: note: the flow's netlist differs from this synthesis"
 
@@ -95,6 +103,7 @@ $(VERIF)/szd_top/hints/synth.v: $(SOURCES_szd_top) $(SDC_FILES_szd_top) $(BAND_L
 	@SYNTH_TOP=szd_top SYNTH_SOURCES="$(SOURCES_szd_top)" SYNTH_SDC=$(firstword $(SDC_FILES_szd_top)) \
 	SYNTH_PARTITION=szd_band SYNTH_PARTITION_LIB=$(BAND_LIB_SLOW) SYNTH_NETLIST=$@ \
 	SYNTH_REPORTS=$(@D)/reports SYNTH_STAGES=$(@D)/stages SYNTH_SCRIPT=tools/synth_top.tcl \
+	SYNTH_DEFINES="$(GRADE_DEFINES)" \
 	  $(SYNTH_WITH_STAGES) > $(@D)/synth.log 2>&1 || { rm -f $@; tail -20 $(@D)/synth.log; exit 1; }
 	@cmp -s $@ $(BUILD)/szd_top/synth.v || echo "szd_top: note: the flow's netlist differs from this synthesis"
 
@@ -107,6 +116,7 @@ define equiv_run
 	EQUIV_BLACKBOX="$(4)" EQUIV_SYNTH=$(BUILD)/$(1)/synth.v EQUIV_STAGES=$(VERIF)/$(1)/hints/stages \
 	EQUIV_SYNTH_COPY=$(VERIF)/$(1)/synth/$(1)_equiv.v EQUIV_NETLIST=$(3) \
 	EQUIV_CONSTANTS="scan_en: 0" EQUIV_GLITCH_RULE=$(EQUIV_GLITCH_RULE_$(1)) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	EQUIV_DEFINES="$(GRADE_DEFINES)" \
 	  $(EQUIV_LEVEL)
 endef
 
@@ -258,7 +268,7 @@ define flat_run
 	FLAT_MODE=$(1) FLAT_OUT=$(2) FLAT_TOP=szd_top FLAT_PARTITION=szd_band \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS="$(FLAT_KIND)" \
 	FLAT_STAGES="szd_band $(STAGE_szd_band), szd_top $(STAGE_szd_top)" \
-	FLAT_NETLISTS="$(NETLISTS_szd_top)" FLAT_SDC=constraints/szd_top_$(1).sdc \
+	FLAT_NETLISTS="$(NETLISTS_szd_top)" FLAT_SDC=$(FLAT_SDC_$(1)) \
 	FLAT_TOP_SPEF="slow $(call spef,szd_top,slow) fast $(call spef,szd_top,fast)" \
 	FLAT_PARTITION_SPEF="slow $(3) fast $(4)" \
 	  $(PNR) scripts/flat_timing.tcl > $(2)/flat.log 2>&1 \
@@ -266,7 +276,7 @@ define flat_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" > $(2)/time.txt
 endef
 
-$(VERIF)/flat/%/summary.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/szd_top_%.sdc
+$(VERIF)/flat/%/summary.txt: $(FLAT_INPUTS) scripts/flat_timing.tcl $(FLAT_SDC_func) $(FLAT_SDC_shift)
 	$(call flat_run,$*,$(@D),$(call spef,szd_band,slow),$(call spef,szd_band,fast))
 
 flat-timing: $(VERIF)/flat/func/summary.txt $(VERIF)/flat/shift/summary.txt
@@ -361,7 +371,7 @@ define scan_enable_target
 scan-enable-arrival-$(1): scripts/scan_enable_arrival.tcl
 	@mkdir -p $(VERIF)/scan_enable
 	@echo "$(1): scan_en arrival on the final database"
-	@$(call scan_enable_run,$(1),constraints/$(1)_func.sdc,$(VERIF)/scan_enable/$(1).txt)
+	@$(call scan_enable_run,$(1),$(FUNC_SDC_$(1)),$(VERIF)/scan_enable/$(1).txt)
 	@cat $(VERIF)/scan_enable/$(1).txt
 	@tail -n 1 $(VERIF)/scan_enable/$(1).txt | grep -q 'SCAN ENABLE $(1) PASS'
 

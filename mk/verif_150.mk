@@ -1,0 +1,53 @@
+# ==============================================================================
+# verif_150.mk
+# Project checks and figures of the 150 MHz grade
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Checks on the grade's layouts
+# ------------------------------------------------------------------------------
+
+# The 125 MHz checks run on a folder that shows the grade's partition and
+# top as szd_band and szd_top, with the grade's macros, constraints and
+# periods. Its databases are marked as up to date, so that no flow stage
+# runs there.
+VERIF_150_BUILD   := $(BUILD)/verif_150
+VERIF_150_WATCHED  = $(addprefix $(BAND_150)/,final.odb synth.v views) \
+                     $(addprefix $(TOP_150)/,final.odb synth.v final.spef)
+VERIF_150_OLD     := $(foreach file,szd_top/final.odb szd_top/synth.v szd_band/final.odb szd_band/synth.v \
+                       $(foreach corner,slow typ fast,szd_band/views/szd_band_$(corner).lib) szd_band/views/szd_band.lef, \
+                       -o $(VERIF_150_BUILD)/$(file))
+VERIF_150_MAKE     = $(MAKE) BUILD=$(VERIF_150_BUILD) STAGE_szd_top=final STAGE_szd_band=final \
+                       GRADE_DEFINES=$(GRADE_150_DEFINES) SIM4_DEFINES=-D$(GRADE_150_DEFINES) \
+                       SDC_FILES_szd_band="$(SDC_FILES_szd_band_150)" SDC_FILES_szd_top="$(SDC_FILES_szd_top_150)" \
+                       FUNC_SDC_szd_band=constraints/szd_band_150_func.sdc \
+                       FUNC_SDC_szd_top=constraints/szd_top_150_func.sdc \
+                       FLAT_SDC_func=constraints/szd_top_150_flat.sdc \
+                       TOP_VERILATOR_FLAGS="$(TOP_VERILATOR_FLAGS) -D$(GRADE_150_DEFINES)" \
+                       BAND_VERILATOR_FLAGS="$(BAND_VERILATOR_FLAGS) -D$(GRADE_150_DEFINES)" \
+                       TOP_SIM_DIR=$(VERIF_150_BUILD)/sim/top BAND_SIM_DIR=$(VERIF_150_BUILD)/sim/band \
+                       TOP_PERIOD=+period_ns=6.666 BAND_PERIOD=+period_ns=6.666 $(VERIF_150_OLD)
+
+# The layouts are read as they stand and never named as prerequisites, since
+# their rules would start the flow. The folder is made anew when a layout file
+# is newer than it, because the checks there take the databases as old.
+verif-150-build:
+	@for file in $(VERIF_150_WATCHED); do \
+	  [ -e $$file ] || { echo "missing $$file"; exit 1; }; \
+	done
+	@if [ ! -e $(VERIF_150_BUILD)/ready ] || \
+	    [ -n "$$(find -L $(VERIF_150_WATCHED) -newer $(VERIF_150_BUILD)/ready -print -quit)" ]; then \
+	  rm -rf $(VERIF_150_BUILD) && mkdir -p $(VERIF_150_BUILD); \
+	  ln -s $(abspath $(BAND_150)) $(VERIF_150_BUILD)/szd_band; \
+	  ln -s $(abspath $(TOP_150)) $(VERIF_150_BUILD)/szd_top; \
+	  touch $(VERIF_150_BUILD)/ready; \
+	fi
+
+# Equivalence, scan shift, flat timing in both modes, clock figures and
+# scan_en arrival, then the benches' lane counts, four-state and clock-gate
+# runs, as make signoff runs them at 125 MHz
+verif-150: verif-150-build
+	$(VERIF_150_MAKE) equiv-band equiv-top scan-band scan-top flat-timing clock-figures scan-enable-arrival
+	$(VERIF_150_MAKE) sim-top-lanes sim-band-lanes sim-top-4state sim-band-4state sim-band-gates sim-top-gates
+
+.PHONY: verif-150-build verif-150
