@@ -20,10 +20,13 @@ SCAN_PROTOCOL := the SZD interface specification, section 4 (Scan)
 # views of the earlier layout, and the top follows them.
 HANDOFF_LAYOUTS := $(foreach corner,slow typ fast,$(BUILD)/szd_band/views/szd_band_$(corner).lib) \
                    $(BUILD)/szd_band/final.gds $(BUILD)/szd_top/final.gds $(BUILD)/szd_top_onset/final.gds \
-                   $(TOP_2X2)/final.gds $(OFFSET_SYNTH)/final.gds
+                   $(TOP_2X2)/final.gds $(OFFSET_SYNTH)/final.gds \
+                   $(foreach corner,slow typ fast,$(BAND_150)/views/szd_band_$(corner).lib) \
+                   $(BAND_150)/final.gds $(TOP_150)/final.gds
 
 handoff:
 	$(MAKE) $(HANDOFF_LAYOUTS)
+	$(MAKE) verif-150-flat
 	$(MAKE) STAGE_szd_band=final STAGE_szd_top=final $(HANDOFF)/manifest.txt
 	@python3 scripts/handoff_manifest.py check $(HANDOFF)
 	@sed -n '/^Sides past their budget/,$$p' $(HANDOFF)/reports/budget.txt
@@ -349,6 +352,85 @@ HANDOFF_OFFSET_FILES := $(addprefix $(HANDOFF_OFFSET)/,szd_top.gds szd_top.v szd
                           masks.txt)
 
 # ------------------------------------------------------------------------------
+# 150 MHz grade
+# ------------------------------------------------------------------------------
+
+# The grade is a set of its own: the partition's abstract, which equals
+# release 1.2's, its timing views and budget at 150 MHz, and both levels'
+# GDS, netlists, parasitics, constraints and flat timing.
+HANDOFF_150      := $(HANDOFF)/grade_150
+HANDOFF_150_VIEW := $(BAND_150)/views
+BAND_150_LIBS    := $(foreach corner,slow typ fast,$(HANDOFF_150_VIEW)/szd_band_$(corner).lib)
+
+$(HANDOFF_150)/szd_band/szd_band.lef: $(BAND_150_LIBS)
+	@mkdir -p $(@D)
+	sed '/^#/d' $(HANDOFF_150_VIEW)/szd_band.lef > $@
+
+$(HANDOFF_150)/szd_band/szd_band_%.lib: $(HANDOFF_150_VIEW)/szd_band_%.lib
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*\/\*.*\*\/[[:space:]]*$$/d' $< > $@
+
+$(HANDOFF_150)/szd_band/szd_band_ports.sdc: constraints/szd_band_150_ports.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_150)/szd_band/szd_band.v $(foreach corner,slow typ fast,$(HANDOFF_150)/szd_band/szd_band_$(corner).spef): \
+    $(BAND_150)/final.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_150_VIEW)/$(@F) $@
+
+$(HANDOFF_150)/szd_band/szd_band.gds: $(BAND_150)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_150)/szd_top/szd_top.gds: $(TOP_150)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,slow typ fast,$(HANDOFF_150)/szd_top/szd_top_$(corner).spef): $(TOP_150)/final.odb
+	@mkdir -p $(@D)
+	cp $(TOP_150)/views/$(@F) $@
+
+$(HANDOFF_150)/szd_top/szd_top.v: $(BAND_150)/final.odb $(TOP_150)/final.odb
+	@mkdir -p $(@D)
+	cat $(HANDOFF_150_VIEW)/szd_band.v $(TOP_150)/final.v > $@
+
+$(HANDOFF_150)/szd_top/szd_top_func.sdc: constraints/szd_top_150_func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_150)/szd_top/szd_top_shift.sdc: constraints/szd_top_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The grade's flat timing and clock figures come from make verif-150-flat, both
+# modes in one summary. A missing or failing summary stops the package.
+FLAT_150_REPORT  := $(VERIF_150_BUILD)/verif/flat/summary.txt
+CLOCK_150_REPORT := $(VERIF_150_BUILD)/verif/clock_figures.txt
+
+$(HANDOFF_150)/reports/flat_timing.txt: $(FLAT_150_REPORT)
+	@mkdir -p $(@D)
+	@for mode in func shift; do \
+	  grep -qx "Flat timing of szd_top, $$mode mode" $< || { echo "$<: no flat timing in $$mode mode"; exit 1; }; \
+	done
+	@test "$$(grep -cx '$(FLAT_2X2_PARASITICS)' $<)" = 2 \
+	  || { echo "flat timing of the grade is not on extracted parasitics in both modes"; grep '^Parasitics' $<; exit 1; }
+	@test "$$(grep -cx 'FLAT TIMING PASS' $<)" = 2 \
+	  || { echo "flat timing of the grade does not pass in both modes"; grep '^FLAT TIMING' $<; exit 1; }
+	cp $< $@
+
+$(HANDOFF_150)/reports/clock_figures.txt: $(CLOCK_150_REPORT)
+	@mkdir -p $(@D)
+	@tail -n 1 $< | grep -q 'CLOCK FIGURES PASS' || { tail -n 5 $<; exit 1; }
+	cp $< $@
+
+HANDOFF_150_FILES := $(addprefix $(HANDOFF_150)/szd_band/,szd_band.lef szd_band_ports.sdc szd_band.v szd_band.gds \
+                       $(foreach corner,slow typ fast,szd_band_$(corner).lib szd_band_$(corner).spef)) \
+                     $(addprefix $(HANDOFF_150)/szd_top/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc \
+                       $(foreach corner,slow typ fast,szd_top_$(corner).spef)) \
+                     $(addprefix $(HANDOFF_150)/reports/,flat_timing.txt clock_figures.txt)
+
+# ------------------------------------------------------------------------------
 # Manifest
 # ------------------------------------------------------------------------------
 
@@ -357,7 +439,8 @@ HANDOFF_FILES := $(HANDOFF_SMALL) $(HANDOFF)/szd_band/szd_band.v $(call CORNER_S
                  $(addprefix $(HANDOFF)/szd_top/,szd_top.gds szd_top.v szd_top_func.sdc szd_top_shift.sdc) \
                  $(addprefix $(HANDOFF)/reports/,outline.txt flat_func.txt flat_shift.txt clock_figures.txt \
                    budget.txt budget_pins.txt model_vs_flat.txt power_ir.txt scan_chains.txt) \
-                 $(HANDOFF)/handoff.rst $(HANDOFF_ONSET_FILES) $(HANDOFF_2X2_FILES) $(HANDOFF_OFFSET_FILES)
+                 $(HANDOFF)/handoff.rst $(HANDOFF_ONSET_FILES) $(HANDOFF_2X2_FILES) $(HANDOFF_OFFSET_FILES) \
+                 $(HANDOFF_150_FILES)
 
 $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	@python3 scripts/handoff_manifest.py write $(HANDOFF)

@@ -51,3 +51,9 @@ verif-150: verif-150-build
 	$(VERIF_150_MAKE) sim-top-lanes sim-band-lanes sim-top-4state sim-band-4state sim-band-gates sim-top-gates
 
 .PHONY: verif-150-build verif-150
+
+# Flat timing and clock figures alone, for the hand-off package
+verif-150-flat: verif-150-build
+	$(VERIF_150_MAKE) flat-timing clock-figures
+
+.PHONY: verif-150-flat
