@@ -50,8 +50,22 @@ help:
 
 CI := $(BUILD)/ci
 
-ci: lock ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif ci-onset ci-2x2 ci-offset
+# The 125 MHz checks and the 150 MHz grade's run side by side, each one
+# target at a time at its pinned thread counts. The grade's output follows
+# the 125 MHz checks' in the log.
+ci: lock
+	@mkdir -p $(CI)
+	@$(MAKE) -j1 ci-150 > $(CI)/ci-150.log 2>&1 & grade=$$!; \
+	status=0; $(MAKE) -j1 ci-125 || status=1; \
+	grade_status=0; wait $$grade || grade_status=1; \
+	cat $(CI)/ci-150.log; \
+	if [ $$grade_status -ne 0 ]; then echo "ci-150 failed"; status=1; fi; \
+	exit $$status
 	@echo "CI PASS"
+
+ci-125: ci-function ci-flow ci-gate ci-early ci-floorplan ci-verif ci-onset ci-2x2 ci-offset
+
+.PHONY: ci-125
 
 lock:
 	signoff lock

@@ -57,3 +57,27 @@ verif-150-flat: verif-150-build
 	$(VERIF_150_MAKE) flat-timing clock-figures
 
 .PHONY: verif-150-flat
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+
+# Bench, coverage and mutants of both levels at 150 MHz from the sources, the
+# grade's whole flow, the constraints and taps of its placements, its
+# abstract and floorplan checks with their fault cases, and its own checks
+ci-150:
+	for level in szd_band_150 szd_top_150; do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI)/$$level-function; \
+	done
+	$(MAKE) szd_band_150-all
+	$(MAKE) szd_top_150-all
+	for level in szd_band_150 szd_top_150; do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def -j $(THREADS) \
+	    --out $(CI)/$$level-early; \
+	done
+	$(MAKE) lef-compare-150 lef-compare-fails check-floorplan-band-150 check-floorplan-band-150-final \
+	  check-floorplan-grade-fails
+	$(MAKE) verif-150
+
+.PHONY: ci-150
