@@ -170,17 +170,41 @@ FORCE:
 # ----------------------------------------------------------------------------
 
 # Rebuilds every level from committed files, then runs the sign-off command
-# and the project's own scripts, about half an hour from a clean checkout.
-# The own scripts find their netlists and parasitics among the files that
-# exist when make starts, so they run in a second make once both levels are
-# built. Otherwise a clean build times placement estimates.
-signoff: signoff-band signoff-top signoff-onset signoff-2x2 signoff-offset
+# on every configuration and the project's own scripts. The layouts are
+# built first, one stage at a time. The sign-off runs then go two at a time
+# at seven threads each, the longest first, since two top-level runs fit in
+# memory beside each other and three do not. The own scripts find their
+# netlists and parasitics among the files that exist when make starts, so
+# they run in later makes once every level is built. Otherwise a clean build
+# times placement estimates.
+SIGNOFF_LAYOUTS := szd_band-all szd_top-all szd_top_onset-all szd_top_2x2-all szd_top_2x2_offset-all \
+                   szd_band_150-all szd_top_150-all
+SIGNOFF_CONFIGS := szd_top_2x2 szd_top_2x2_offset szd_top_onset szd_top_150 szd_top szd_band_150 szd_band
+SIGNOFF_SLOTS   := 2
+SIGNOFF_THREADS := 7
+
+signoff:
+	$(MAKE) $(SIGNOFF_LAYOUTS) $(HANDOFF_SMALL) onset-frozen-list-check
+	$(MAKE) -k -j $(SIGNOFF_SLOTS) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 	$(MAKE) released-gds verif scan-enable-arrival sim-top-lanes sim-band-lanes sim-top-4state \
 	  sim-band-4state sim-band-gates sim-top-gates
 	$(MAKE) verif-onset sim-top-onset sim-top-onset-4state
 	$(MAKE) verif-2x2 sim-top-2x2-4state check-floorplan-2x2 check-floorplan-2x2-final power-units-2x2
 	$(MAKE) verif-offset sim-top-offset sim-top-offset-4state sim-top-offset-equal-onset mutants-rtl \
 	  check-floorplan-offset mask-xor-offset power-units-offset
+	$(MAKE) verif-150 lef-compare-150 check-floorplan-band-150 check-floorplan-band-150-final
+
+# One sign-off run on layouts that already exist, its log beside its folder
+signoff-run-%:
+	@mkdir -p $(BUILD)/signoff
+	@echo "signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)"
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* \
+	  > $(BUILD)/signoff/$*.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|ERROR) ' $(BUILD)/signoff/$*.log || true; \
+	tail -n 1 $(BUILD)/signoff/$*.log; \
+	echo "$*: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
