@@ -38,7 +38,13 @@ module szd_acq_receiver
     WRITE_HIGH
   } state_e;
 
+`ifdef SZD_GRADE_150
+  // The spectral unit issues a beat's last channel and band up to 24 cycles
+  // after the beat is taken, and the beat registers must hold until then.
+  localparam logic [4:0] SAMPLE_GAP = 5'd22;
+`else
   localparam logic [3:0] SAMPLE_GAP = 4'd14;
+`endif
   localparam logic [5:0] LAST_BEAT  = 6'd63;
   localparam logic [1:0] LAST_SET   = 2'd3;
 
@@ -46,7 +52,11 @@ module szd_acq_receiver
   logic [ 5:0] next_index;
   logic [ 1:0] sample_set;
   logic        frame_open;
+`ifdef SZD_GRADE_150
+  logic [ 4:0] gap;
+`else
   logic [ 3:0] gap;
+`endif
   logic [15:0] write_low;
 
   logic        beat_clk;
@@ -127,7 +137,11 @@ module szd_acq_receiver
       reserved_event <= 1'b0;
 
       if (gap != '0) begin
+`ifdef SZD_GRADE_150
+        gap <= gap - 5'd1;
+`else
         gap <= gap - 4'd1;
+`endif
       end
 
       if (frame_done) begin

@@ -5,7 +5,11 @@
 
 module szd_filter_datapath (
   input  logic         clk,
+`ifdef SZD_GRADE_150
+  input  logic [  1:0] slot,
+`else
   input  logic         phase,
+`endif
   input  logic         clear,
   input  logic [  1:0] band,
   input  logic [127:0] coefficients,
@@ -49,7 +53,11 @@ module szd_filter_datapath (
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
+`ifdef SZD_GRADE_150
+    if (slot == 2'd0) begin
+`else
     if (!phase) begin
+`endif
       coef_re <= coefficients[32 * band +: 16];
       coef_im <= coefficients[32 * band + 16 +: 16];
     end
@@ -63,7 +71,14 @@ module szd_filter_datapath (
   // stage 2 operands in phase 0. A 16x32 product does not fit one cycle, so
   // each state word is split into a signed high half and an unsigned low
   // half, and the halves are joined in the sum stage a cycle later.
+`ifdef SZD_GRADE_150
+  // Stage 1 operands come in slot 1 and stage 2 operands in slots 2 and 0.
+  // The products of slot 0 repeat those of slot 2, so the multipliers do
+  // not toggle in the idle cycle.
+  assign operand = (slot == 2'd1) ? stage1_read : stage2_read;
+`else
   assign operand = phase ? stage1_read : stage2_read;
+`endif
   assign re_high = operand[31:16];
   assign re_low  = {1'b0, operand[15:0]};
   assign im_high = operand[63:48];
@@ -108,7 +123,11 @@ module szd_filter_datapath (
   endfunction
 
   always_comb begin
+`ifdef SZD_GRADE_150
+    if (slot == 2'd0) begin
+`else
     if (phase) begin
+`endif
       real_addend = 26'(signed'(stage1_state[31:6]));
       imag_addend = 26'(signed'(stage1_state[63:38]));
     end else begin
@@ -122,15 +141,25 @@ module szd_filter_datapath (
 
   // Stage 1 is summed in phase 0 and stage 2, which adds u' and v', in phase
   // 1. Both results are the SRAM write data and hold for two cycles.
+  // In the 150 MHz grade stage 1 is summed in slot 2 and stage 2 in slot 0,
+  // and both results hold for three cycles.
   always_ff @(posedge clk) begin
     if (clear) begin
       stage1_state <= '0;
       stage2_state <= '0;
+`ifdef SZD_GRADE_150
+    end else if (slot == 2'd0) begin
+      stage2_state <= {imag_next, real_next};
+    end else if (slot == 2'd2) begin
+      stage1_state <= {imag_next, real_next};
+    end
+`else
     end else if (phase) begin
       stage2_state <= {imag_next, real_next};
     end else begin
       stage1_state <= {imag_next, real_next};
     end
+`endif
   end
 
 endmodule

@@ -36,7 +36,13 @@ module szd_spectral (
   logic        gated_clk;
   logic        state0_clk;
   logic        state1_clk;
+`ifdef SZD_GRADE_150
+  logic        state0_read_clk;
+  logic        state1_read_clk;
+  logic [ 1:0] slot;
+`else
   logic        phase;
+`endif
   logic        pending;
   logic        active;
   logic [ 2:0] pair;
@@ -79,6 +85,10 @@ module szd_spectral (
   logic        state1_write;
   logic [ 8:0] state1_addr;
   logic [63:0] state1_read;
+`ifdef SZD_GRADE_150
+  logic        state0_load;
+  logic        state1_load;
+`endif
   logic [63:0] stage1_state;
   logic [63:0] stage2_state;
   logic        phasor_busy;
@@ -100,6 +110,42 @@ module szd_spectral (
   // Sequencer
   // ------------------------------------------------------------------------
 
+`ifdef SZD_GRADE_150
+  // A channel and band is issued every three cycles, always in slot 0, and
+  // its stage A, B and C contexts hold for three cycles each. A beat waits
+  // up to two cycles for slot 0, and the receiver holds it for 24 cycles,
+  // so the last issue still reads it. Every state SRAM read takes two
+  // cycles. The macro has no access on the edge after the read access, and
+  // the read register loads on the edge after that.
+  //
+  //   cycle  slot  state0            state1            datapath
+  //   D      0     issue
+  //   D+1    1     read presented
+  //   D+2    2     no access         read presented
+  //   D+3    0     read loaded       no access
+  //   D+4    1     data valid        read loaded       stage 1 products
+  //   D+5    2                       data valid        stage 2 products, u' v'
+  //   D+6    0     write presented                     s' t', products hold
+  //   D+7    1                       write presented   s' t' out
+  assign start = (beat_valid | pending) & (slot == 2'd0) & ~active;
+  assign issue = start | (active & (slot == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot    <= '0;
+      pending <= 1'b0;
+      active  <= 1'b0;
+      pair    <= '0;
+    end else begin
+      slot    <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+      pending <= (beat_valid | pending) & ~start;
+      if (issue) begin
+        pair   <= pair + 3'd1;
+        active <= pair != LAST_PAIR;
+      end
+    end
+  end
+`else
   // A channel and band is issued every two cycles, always in phase 0, and
   // its stage A, B and C contexts hold for two cycles each. A beat that
   // arrives in phase 1 waits one cycle. The receiver holds the beat for 16
@@ -132,6 +178,7 @@ module szd_spectral (
       end
     end
   end
+`endif
 
   assign issue_channel = {beat_index, pair[2]};
   assign issue_band    = pair[1:0];
@@ -148,7 +195,11 @@ module szd_spectral (
       valid_a <= 1'b0;
       valid_b <= 1'b0;
       valid_c <= 1'b0;
+`ifdef SZD_GRADE_150
+    end else if (slot == 2'd0) begin
+`else
     end else if (!phase) begin
+`endif
       valid_a <= issue;
       valid_b <= valid_a;
       valid_c <= valid_b;
@@ -156,7 +207,11 @@ module szd_spectral (
   end
 
   always_ff @(posedge gated_clk) begin
+`ifdef SZD_GRADE_150
+    if (slot == 2'd0) begin
+`else
     if (!phase) begin
+`endif
       channel_a <= issue_channel;
       band_a    <= issue_band;
       final_a   <= beat_final;
@@ -181,10 +236,17 @@ module szd_spectral (
   // State SRAM ports
   // ------------------------------------------------------------------------
 
+`ifdef SZD_GRADE_150
+  // state0 reads in slot 1 and writes in slot 0, state1 reads in slot 2 and
+  // writes in slot 1. The slot after each read has no access.
+  assign state0_access = clear_active | issue | ((slot == 2'd2) & valid_b);
+  assign state1_access = clear_active | ((slot == 2'd1) & valid_a) | ((slot == 2'd0) & valid_b);
+`else
   // state0 reads in phase 1 and writes in phase 0, state1 the other way
   // round, so neither port is asked for twice in a cycle.
   assign state0_access = clear_active | (~phase & issue) | (phase & valid_c);
   assign state1_access = clear_active | (phase & valid_a) | (~phase & valid_c);
+`endif
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,9 +256,17 @@ module szd_spectral (
       state1_write  <= 1'b0;
     end else begin
       state0_enable <= state0_access;
+`ifdef SZD_GRADE_150
+      state0_write  <= clear_active | ((slot == 2'd2) & valid_b);
+`else
       state0_write  <= clear_active | (phase & valid_c);
+`endif
       state1_enable <= state1_access;
+`ifdef SZD_GRADE_150
+      state1_write  <= clear_active | ((slot == 2'd0) & valid_b);
+`else
       state1_write  <= clear_active | (~phase & valid_c);
+`endif
     end
   end
 
@@ -219,11 +289,19 @@ module szd_spectral (
       state0_addr <= '0;
     end else if (clear_active) begin
       state0_addr <= clear_addr;
+`ifdef SZD_GRADE_150
+    end else if (slot == 2'd0) begin
+      state0_addr <= {issue_channel, issue_band};
+    end else begin
+      state0_addr <= {channel_b, band_b};
+    end
+`else
     end else if (!phase) begin
       state0_addr <= {issue_channel, issue_band};
     end else begin
       state0_addr <= {channel_c, band_c};
     end
+`endif
   end
 
   always_ff @(posedge state1_clk) begin
@@ -231,16 +309,49 @@ module szd_spectral (
       state1_addr <= '0;
     end else if (clear_active) begin
       state1_addr <= clear_addr;
+`ifdef SZD_GRADE_150
+    end else if (slot == 2'd1) begin
+      state1_addr <= {channel_a, band_a};
+    end else begin
+      state1_addr <= {channel_b, band_b};
+    end
+`else
     end else if (phase) begin
       state1_addr <= {channel_a, band_a};
     end else begin
       state1_addr <= {channel_c, band_c};
     end
+`endif
   end
+
+`ifdef SZD_GRADE_150
+  // The read registers load only on the second edge after their read
+  // access, because the macro output is timed as a two-cycle path.
+  assign state0_load = valid_a & (slot == 2'd0);
+  assign state1_load = valid_b & (slot == 2'd1);
+
+  szd_clock_gate u_state0_read_gate (
+    .clk         (clk),
+    .enable      (state0_load),
+    .test_enable (scan_en),
+    .gated_clk   (state0_read_clk)
+  );
+
+  szd_clock_gate u_state1_read_gate (
+    .clk         (clk),
+    .enable      (state1_load),
+    .test_enable (scan_en),
+    .gated_clk   (state1_read_clk)
+  );
+`endif
 
   szd_sram_512x64 u_state0 (
     .clk        (clk),
+`ifdef SZD_GRADE_150
+    .read_clk   (state0_read_clk),
+`else
     .read_clk   (gated_clk),
+`endif
     .enable     (state0_enable),
     .write      (state0_write),
     .addr       (state0_addr),
@@ -251,7 +362,11 @@ module szd_spectral (
 
   szd_sram_512x64 u_state1 (
     .clk        (clk),
+`ifdef SZD_GRADE_150
+    .read_clk   (state1_read_clk),
+`else
     .read_clk   (gated_clk),
+`endif
     .enable     (state1_enable),
     .write      (state1_write),
     .addr       (state1_addr),
@@ -266,7 +381,11 @@ module szd_spectral (
 
   szd_filter_datapath u_datapath (
     .clk          (gated_clk),
+`ifdef SZD_GRADE_150
+    .slot         (slot),
+`else
     .phase        (phase),
+`endif
     .clear        (clear_active),
     .band         (band_a),
     .coefficients (coefficients),
@@ -283,7 +402,11 @@ module szd_spectral (
 
   // s' and t' stay in stage2_state during the next cycle as well. Band power
   // takes only their high halves.
+`ifdef SZD_GRADE_150
+  assign result_valid   = valid_c & final_c & (slot == 2'd1);
+`else
   assign result_valid   = valid_c & final_c & ~phase;
+`endif
   assign result_level_s = stage2_state[31:16];
   assign result_level_t = stage2_state[63:48];
   assign result_channel = channel_c;
@@ -308,5 +431,38 @@ module szd_spectral (
     .out_band    (phasor_band),
     .out_last    (phasor_last)
   );
+
+`ifdef SZD_GRADE_150
+  // ------------------------------------------------------------------------
+  // Two-cycle read checks
+  // ------------------------------------------------------------------------
+
+  // Sampled at an edge, enable and write give the access the macro takes
+  // there, and load tells whether the read register loads there. A reset
+  // on the access edge or the edge after it cancels the load.
+  property loads_two_edges_after_read(logic enable, logic write, logic load);
+    @(posedge clk) disable iff (scan_en || !rst_n)
+      load == ($past(enable & ~write, 2) && $past(rst_n, 2) && $past(rst_n));
+  endproperty
+
+  property idle_after_read(logic enable, logic write);
+    @(posedge clk) disable iff (scan_en || !rst_n)
+      $past(enable & ~write) |-> !enable;
+  endproperty
+
+  assert property (loads_two_edges_after_read(state0_enable, state0_write, state0_load))
+    else $error("u_state0 read register does not load exactly two edges after a read");
+  assert property (idle_after_read(state0_enable, state0_write))
+    else $error("u_state0 has an access on the edge after a read");
+  assert property (@(posedge u_state0.read_clk) disable iff (scan_en || !rst_n) state0_load)
+    else $error("u_state0 read register clock runs without a load");
+
+  assert property (loads_two_edges_after_read(state1_enable, state1_write, state1_load))
+    else $error("u_state1 read register does not load exactly two edges after a read");
+  assert property (idle_after_read(state1_enable, state1_write))
+    else $error("u_state1 has an access on the edge after a read");
+  assert property (@(posedge u_state1.read_clk) disable iff (scan_en || !rst_n) state1_load)
+    else $error("u_state1 read register clock runs without a load");
+`endif
 
 endmodule
