@@ -172,8 +172,9 @@ FORCE:
 # Rebuilds every level from committed files, then runs the sign-off command
 # on every configuration and the project's own scripts. The layouts are
 # built first, one stage at a time. The sign-off runs then go two at a time
-# at seven threads each, the longest first, since two top-level runs fit in
-# memory beside each other and three do not. The own scripts find their
+# at six threads each, the longest first, since a top-level run at six
+# threads held up to 19 GB, so that two fit in memory beside each other and
+# three do not. The own scripts find their
 # netlists and parasitics among the files that exist when make starts, so
 # they run in later makes once every level is built. Otherwise a clean build
 # times placement estimates.
@@ -181,7 +182,7 @@ SIGNOFF_LAYOUTS := szd_band-all szd_top-all szd_top_onset-all szd_top_2x2-all sz
                    szd_band_150-all szd_top_150-all
 SIGNOFF_CONFIGS := szd_top_2x2 szd_top_2x2_offset szd_top_onset szd_top_150 szd_top szd_band_150 szd_band
 SIGNOFF_SLOTS   := 2
-SIGNOFF_THREADS := 7
+SIGNOFF_THREADS := 6
 
 signoff:
 	$(MAKE) $(SIGNOFF_LAYOUTS) $(HANDOFF_SMALL) onset-frozen-list-check

@@ -112,7 +112,8 @@ the packets that follow.
 
 The stated input rate is one sample beat every 977 cycles. A burst at up to
 one beat every 16 cycles is accepted, and its frames then wait for
-frame-done.
+frame-done. The 150 MHz grade accepts one beat every 24 cycles at
+most (section 1.12).
 
 1.4 Frames and spectral processing
 ----------------------------------
@@ -493,6 +494,34 @@ chain address bit 5                  ``HOLD`` on a thresholds beat, channel
                                      read-data beat. Only the thresholds
                                      beat's bit 5 sets the frame's ``HOLD``.
 ===================================  ========================================
+
+1.12 150 MHz grade
+------------------
+
+The 150 MHz grade has the ports, formats, registers and ordering rules of
+release 1.2, with the differences below. Every 512x64 SRAM read takes two
+cycles in the grade, so the state SRAMs take three cycles for each channel
+and band.
+
+==================================  =====================================
+Rule                                150 MHz grade
+==================================  =====================================
+``acq_ready`` low while the         one sample beat every 24 cycles at
+spectral unit processes the         most (16 at 125 MHz), against the
+previous sample beat (section 1.3)  stated rate of one every 977 cycles
+                                    at 125 MHz, 1,172 at 150 MHz
+Detection latency                   8 cycles more for a frame's last
+                                    sample beat, still at most 95,000
+                                    cycles
+Partition's own configuration       accesses that meet a pair-weight read
+accesses (section 2.2)              wait in a queue of 4, which holds a
+                                    run of up to 8 own configuration
+                                    beats on consecutive cycles. The top
+                                    sends at most one every 4 cycles.
+Read-data beats                     leave the partition a cycle or more
+                                    later than at 125 MHz, in the same
+                                    order
+==================================  =====================================
 
 2. Partition (szd_band)
 =======================
