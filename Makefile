@@ -172,15 +172,15 @@ FORCE:
 # Rebuilds every level from committed files, then runs the sign-off command
 # on every configuration and the project's own scripts. The layouts are
 # built first, one stage at a time. The sign-off runs then go two at a time
-# at six threads each, the longest first, since a top-level run at six
-# threads held up to 19 GB, so that two fit in memory beside each other and
-# three do not. The own scripts find their
-# netlists and parasitics among the files that exist when make starts, so
-# they run in later makes once every level is built. Otherwise a clean build
-# times placement estimates.
+# at six threads each, the partitions first and then the longest, since a
+# top-level run at six threads held up to 19 GB, so that two fit in memory
+# beside each other and three do not. The own scripts find their netlists
+# and parasitics among the files that exist when make starts, so they run in
+# later makes once every level is built. Otherwise a clean build times
+# placement estimates.
 SIGNOFF_LAYOUTS := szd_band-all szd_top-all szd_top_onset-all szd_top_2x2-all szd_top_2x2_offset-all \
                    szd_band_150-all szd_top_150-all
-SIGNOFF_CONFIGS := szd_top_2x2 szd_top_2x2_offset szd_top_onset szd_top_150 szd_top szd_band_150 szd_band
+SIGNOFF_CONFIGS := szd_band szd_band_150 szd_top_2x2 szd_top_2x2_offset szd_top_onset szd_top_150 szd_top
 SIGNOFF_SLOTS   := 2
 SIGNOFF_THREADS := 6
 
@@ -194,6 +194,11 @@ signoff:
 	$(MAKE) verif-offset sim-top-offset sim-top-offset-4state sim-top-offset-equal-onset mutants-rtl \
 	  check-floorplan-offset mask-xor-offset power-units-offset
 	$(MAKE) verif-150 lef-compare-150 check-floorplan-band-150 check-floorplan-band-150-final
+
+# A top's run finds its partition's GDS judged by the partition's own run,
+# and then takes the partition as a black box, so the partitions go first.
+$(foreach top,szd_top_2x2 szd_top_2x2_offset szd_top_onset szd_top,$(eval signoff-run-$(top): signoff-run-szd_band))
+signoff-run-szd_top_150: signoff-run-szd_band_150
 
 # One sign-off run on layouts that already exist, its log beside its folder
 signoff-run-%:
