@@ -775,3 +775,243 @@ diffusion on Metal5, the layer on which the wire reaches it.
 Hold is judged at the fast corner on the ECO's extracted layout. Every new
 path through a spare must keep sign-off's hold goal of 0.1 ns. If one
 misses it, a free buffer of the nearest group goes into it.
+
+12. 150 MHz grade
+=================
+
+The grade runs release 1.2's partition and row top at 6.666 ns in ``func``,
+as ``szd_band_150`` and ``szd_top_150``. It is built from the same RTL files
+with the macro ``SZD_GRADE_150``, which the grade's design files and flow
+set, so the 125 MHz netlists do not change. ``LANES`` stays 10, and the 23
+SRAMs, the partition's outline and pins, the row top's floorplan and the
+shift mode stay as released. Grade run 1 is the first build of the
+unchanged RTL at 6.666 ns (commit ``cc2264d``), and grade run 2 the build
+with the changes of section 12.4 (commit ``8de1dd2``). Their records are
+``runs/grade_150_01.rst`` and ``runs/grade_150_02.rst``.
+
+12.1 SRAM reads
+---------------
+
+The read budget is the macro's clock to ``A_DOUT`` at the slow corner with
+the 5% derate, plus the read register's setup (0.22 ns), the 0.25 ns
+uncertainty and the grade's +0.1 ns slack goal. The table gives what is left
+at 6.666 ns, and the placed slack of each read in one cycle in grade run 1.
+
+==========  ===================  =======  =======  ===========================
+Macro       Clock to ``A_DOUT``  Budget   Left     Placed slack, one cycle
+==========  ===================  =======  =======  ===========================
+256x16      4.99 to 5.13 ns      5.96 ns  +0.71    +0.543 (``u_bpw``)
+256x64      5.15 to 5.29 ns      6.12 ns  +0.54    +0.669 (``u_hist0`` to 3)
+512x64      6.42 to 6.60 ns      7.50 ns  -0.83    -0.668 (``u_pairw``),
+                                                   -0.672 (``u_state1``)
+==========  ===================  =======  =======  ===========================
+
+Read data is registered at the macro pins, so no logic change can help a
+512x64 read. Each one becomes a two-cycle read, the fallback of section 4,
+with a multicycle path of 2 for setup and 1 for hold from the macro's clock
+pin in the grade's constraints. The read register loads only at the second
+edge after the read access, and the macro takes no access at the edge in
+between. An assertion in the RTL that owns each macro's port checks both
+rules, and that the register loads at no other time, in every testbench run
+with ``scan_en`` low and outside reset. The clock tree stays balanced, so
+the skew is measured as at 125 MHz, over every flop and SRAM clock pin.
+
+The macro's Liberty gives no cycle time beyond a 0.4 ns minimum pulse on
+``A_CLK``. The plan therefore rests on the kit's simulation model for two
+assumptions: an edge with ``A_MEN`` low neither accesses the array nor
+changes ``A_DOUT``, and the macro can take an access, read or write, at
+every edge at 6.666 ns, as long as a read's data is not used before the
+second edge.
+
+``u_pairw``'s weight reads are prefetches, which can wait a cycle at no
+cost (section 3.1). A configuration access can reach the port in the cycle
+after a read, because the partition's chain beats have no ready and can
+come on consecutive cycles. Such accesses wait in a queue of four, in
+arrival order, which covers a run of eight own configuration beats on
+consecutive cycles. The top sends at most one configuration beat every four
+cycles, so the queue holds at most one there.
+
+The state SRAMs do not fit the same way. At 125 MHz each channel and band
+takes one read and one write of each state SRAM in two cycles, so both are
+busy on every cycle of a beat (section 3.3). A two-cycle read with no
+access in between occupies two edges, so a read and a write need three
+edges in any order, and 8 channel and band pairs need 24. The grade's
+spectral unit therefore issues one channel and band every three cycles, and
+a sample beat takes 24 cycles instead of 16. The cycle table is below, with
+slot 0 the issue cycle.
+
+=====  ====  =================  =================  ===========================
+Cycle  Slot  ``u_state0``       ``u_state1``       Filter datapath
+=====  ====  =================  =================  ===========================
+D      0     issue
+D+1    1     read presented
+D+2    2     no access          read presented
+D+3    0     read loaded        no access
+D+4    1     data valid         read loaded        stage 1 products
+D+5    2                        data valid         stage 2 products, u' v'
+D+6    0     write presented                       s' t', products held
+D+7    1                        write presented    s' t' out
+=====  ====  =================  =================  ===========================
+
+The receiver holds a sample beat until the last issue has read it, and
+``acq_ready`` stays low while the spectral unit is busy, as the flow control
+rule of the interface specification requires. One sample beat is accepted
+every 24 cycles at most, against the stated rate of one every 977 cycles at
+125 MHz (1,172 at 150 MHz for the same sample rate). The spectral clock gate
+runs 40 cycles after an isolated beat, within the testbench's 48. The
+detection latency grows by 8 cycles for the frame's last beat. The
+interface specification gives these rules in its section on the grade.
+
+12.2 SRAM input pins
+--------------------
+
+The table gives the setup and hold of the SRAM input pins from the kit's
+Liberty, in ns, for data and clock slews up to 0.2 ns.
+
+=====================  ==============  ==============  ============  ============
+Pins                   Setup, slow     Setup, fast     Hold, slow    Hold, fast
+=====================  ==============  ==============  ============  ============
+``A_ADDR``             -0.91 to -0.42  -0.32 to -0.09  0.52 to 1.02  0.19 to 0.43
+``A_DIN``, ``A_BM``    -0.99 to -0.65  -0.33 to -0.17  0.76 to 1.11  0.27 to 0.43
+``A_DIN``, ``A_BM``    -0.68 to -0.40  -0.21 to -0.08  0.50 to 0.79  0.18 to 0.32
+(256x16)
+``A_WEN``, ``A_MEN``   0.14 to 0.61    0.05 to 0.30    0.20 to 0.54  0.07 to 0.27
+=====================  ==============  ==============  ============  ============
+
+Setup is below zero on the address, data and mask pins, so those paths keep
+most of the period. Hold binds instead, and it does not change with the
+period. At 125 MHz the worst hold at sign-off was on these pins (+0.144 ns on
+``u_pairw``'s ``A_WEN``, +0.138 ns on ``u_state1``'s ``A_REN``). The grade
+keeps the flow's 0.1 ns hold margin into the SRAMs. In grade run 2 the SRAM
+input class holds +0.150 ns in the partition and +0.146 ns at the top at the
+fast corner, on the final databases.
+
+12.3 Path classes
+-----------------
+
+The table gives the worst setup slack of each path class in ns, after
+placement with ideal clocks and on the final database with extracted
+parasitics and propagated clocks, with the 512x64 reads timed in one cycle.
+``make path-classes-150`` writes the reports, with hold and endpoints.
+
+==========================================  ==========  ==========  ==========
+Class                                       Run 1,      Run 1,      Run 2,
+                                            placed      final       final
+==========================================  ==========  ==========  ==========
+Partition, 512x64 read in one cycle         -0.668      -0.440      -0.473
+Partition, 256x64 reads                     +0.669      +0.687      +0.654
+Partition, lane products                    +0.533      +0.302      +0.311
+Partition, lane accumulate and result       +0.541      +0.397      +0.305
+Partition, scorer                           +0.572      +0.389      +0.332
+Partition, row register and crossbar        +1.048      +1.018      +0.940
+Partition, chain and score inputs           +0.876      +0.663      +0.375
+Partition, chain and score outputs          +1.227      +0.467      +0.381
+Partition, reset                            +0.592      +0.428      +0.729
+Top, 512x64 read in one cycle               -0.672      -1.023      -0.729
+Top, 256x16 read                            +0.543      +0.443      +0.728
+Top, filter datapath                        +0.379      +0.191      +0.102
+Top, phasor                                 +0.467      +0.341      +0.300
+Top, band power                             +0.520      +0.443      +0.270
+Top, combiner and ``det_ready``             +0.263      +0.121      +0.086
+Top, acquisition inputs                     +0.569      +0.347      +0.474
+Top, ``acq_ready``                          +2.288      +1.559      +2.095
+Top, detection outputs                      +1.327      +1.327      +0.978
+Top, reset                                  +0.636      +0.581      +0.657
+Top, into the partitions                    +0.729      +0.582      +0.878
+==========================================  ==========  ==========  ==========
+
+Only the 512x64 reads fail. Every other class meets the +0.1 ns goal after
+placement with at least 0.16 ns to spare. The flow's slacks run 11 to 56 ps
+under sign-off's on the same database at the top.
+
+12.4 RTL changes
+----------------
+
+The figures call for the two-cycle reads alone, in ``szd_pair_weights`` and
+``szd_spectral`` with its filter datapath and the receiver's beat hold. The
+candidates below were weighed against their report lines of grade run 1.
+
+===========================================  =============================================
+Candidate                                    Grade run 1, final database
+===========================================  =============================================
+Row operand copy or product stage            lane products +0.302 ns,
+                                             ``g_lane[2].u_lane.product_qi[14]``
+Lanes' accumulate control                    +0.397 ns,
+                                             ``g_lane[7].u_lane.accumulator_re[20]``
+Filter datapath after the state reads        +0.191 ns,
+                                             ``u_spectral.u_datapath.imag_high[23]``
+``det_ready`` into the record queue          +0.121 ns, ``u_combiner.det_valid``
+``acq_valid`` and other inputs               +0.347 ns, ``u_receiver.next_index[0]``
+Reset                                        +0.428 ns (partition), +0.581 ns (top)
+===========================================  =============================================
+
+None of them is made. The ``det_ready`` path has the least margin, because
+its 4.0 ns input budget leaves 2.42 ns for the queue's logic. A restructure
+that lets ``det_ready`` select the queue's next state last was tried and
+dropped, because the placement it led to left the top at -0.030 ns
+(``runs/grade_150_03.rst``).
+
+The table gives each change's registers and clock gates, its area from
+synthesis, and its energy a cycle.
+
+==========================  ======  =====  =========  ====================================
+Change                      Flops   Gates  Area um2   Energy a cycle
+==========================  ======  =====  =========  ====================================
+Pair-weight two-cycle read  +180    +5     +11,660    queue entries load only on a held
+and queue, each partition                             access, and 8 flops run with the
+                                                      clock, about 0.5 pJ a cycle
+Spectral three-cycle slot   +2      +2     about 150  the state read registers load once a
+and beat hold                                         slot instead of every cycle, so
+                                                      fewer loads than at 125 MHz
+==========================  ======  =====  =========  ====================================
+
+The partition's free area under the 0.50 mm2 ceiling was 0.0016 mm2, so the
+queue takes the partition past it (0.5158 mm2 placed in grade run 2). The
+ceiling only kept the top under 7 mm2, and the grade keeps the outline, so
+the abstract comparison (``make lef-compare-150``) and the floorplan
+check's region densities hold instead, and the utilization is recorded.
+
+12.5 Budgets and clocking
+-------------------------
+
+The top's port budgets are the limits': acquisition 3.2 ns and detection
+4.0 ns as at 125 MHz, reset and scan 3.3 ns (half the period), and 12.0 ns
+in ``shift``. The partition's grade budget keeps 2.75 ns inside the
+partition on each side of a hop, as the 125 MHz budget does (section 6.2).
+The chain bus and score chain get 3.666 ns of input and output delay, and
+reset, band tie-off and scan 3.3 ns. Outputs keep the -0.3 ns hold bound. A
+hop is then bounded as below.
+
+==================================  ========
+Part                                Time
+==================================  ========
+output path in partition k          2.75 ns
+wire across the 30 um channel       0.20 ns
+input path in partition k+1         2.75 ns
+skew between the two                0.60 ns
+uncertainty                         0.25 ns
+total                               6.55 ns
+==================================  ========
+
+The clock latency budget is unchanged: 2.4 ns for the top's branch to a
+partition's ``clk`` pin and 2.7 ns inside the partition, 5.1 ns from the
+root. The -0.3 ns hold bound covers the skew between the port registers of
+a hop, which the clock figures hold to 0.3 ns. Flat timing of grade run 2
+measured 0.157 ns at most, every hop at +2.096 ns of setup or more and
++0.238 ns of hold.
+
+12.6 Power and energy
+---------------------
+
+The sign-off workload has the same cycle count in both grades, so its
+energy follows the energy a cycle, and the power rises with the clock. At
+125 MHz the partition takes 50.81 mW over 7,645,640 ns (388,491 nJ, 0.4065
+nJ a cycle, 0.007 mW of leakage). At 150 MHz the same work takes 6,370,730
+ns, and the estimate is 50.81 x 1.2 = 61.0 mW and 388,491 nJ, plus the
+changes of section 12.4, which add under 1 nJ. The whole design is
+estimated the same way at 1,751,943 nJ. The goals, 1.15 times release
+1.2's energy (446,765 nJ for the partition, 2,014,734 nJ for the whole
+design), leave 58,274 nJ a partition, 0.061 nJ a cycle or 9.1 mW at 150
+MHz. A register clocked at lane rate costs about 10 uW, so the changes use
+a small part of it. The partition's trial sign-off of grade run 1 read
+61.55 mW and 392,095 nJ (+0.9%).
