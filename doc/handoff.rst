@@ -665,7 +665,81 @@ a later change.
 The ECO keeps the derivative's goals. The figures of the release run are
 given in the README and in ``runs/release_1_5.rst``.
 
-13. Rebuilding and signing off
+13. 150 MHz grade
+=================
+
+13.1 Design
+-----------
+
+The 150 MHz grade is release 1.2's partition and row top with a 6.666 ns
+functional clock, as ``szd_band_150`` and ``szd_top_150``. Its sign-off
+figures are given in the README. It drops into the row top's floorplan as
+release 1.2 does: the partition's abstract has the same size, pins, layers
+and shapes (``make lef-compare-150`` compares it with the package's
+``szd_band/szd_band.lef``), and the top keeps its outline, pin sides,
+channels, power grid and supply pins. Scan shift stays at 40.0 ns with the
+same budgets.
+
+What changes for integration is the clock, the budgets and the timing
+models, given in the table below.
+
+==============================  ==============================  ==============================
+Item                            125 MHz                         150 MHz grade
+==============================  ==============================  ==============================
+``clk`` period in ``func``      8.0 ns                          6.666 ns
+Reset and scan ports (``*``)    4.0 ns                          3.3 ns
+in ``func``
+Acquisition, detection ports    3.2 ns, 4.0 ns                  3.2 ns, 4.0 ns
+Partition chain and score       5.0 ns                          3.666 ns
+budget
+Partition reset, band tie-off   4.0 ns                          3.3 ns
+and scan budget
+Clock latency budget            2.4 ns to ``clk``, 2.7 ns       the same
+                                inside
+Timing models                   ``szd_band/szd_band_*.lib``     ``grade_150/szd_band/``
+                                                                ``szd_band_*.lib``
+Sample beats accepted           one every 16 cycles at most     one every 24 cycles at most
+==============================  ==============================  ==============================
+
+The 512x64 reads of the grade take two cycles, which its constraints give
+as multicycle paths from the macros' clock pins (``u_spectral.u_state0``
+and ``u_state1`` at the top, ``u_pair_weights.u_pairw`` in each partition).
+An integrator who times both levels flat must add the partition's paths,
+as ``constraints/szd_top_150_flat.sdc`` does.
+
+13.2 Package
+------------
+
+The grade is a set of its own, ``grade_150/``, beside the 125 MHz files.
+Its files are listed below.
+
+==============================================  ========================================
+File                                            Content
+==============================================  ========================================
+``grade_150/szd_band/szd_band.lef``             abstract, equal to release 1.2's
+``grade_150/szd_band/szd_band_CORNER.lib``      timing models at the slow, typical and
+                                                fast corner
+``grade_150/szd_band/szd_band_ports.sdc``       the grade's port budgets of the four
+                                                instances
+``grade_150/szd_band/szd_band.v``               netlist of the grade's partition
+``grade_150/szd_band/szd_band_CORNER.spef``     its parasitics at each corner
+``grade_150/szd_band/szd_band.gds``             its layout
+``grade_150/szd_top/szd_top.gds``               assembled layout with four grade
+                                                partitions
+``grade_150/szd_top/szd_top.v``                 netlist of both levels, the partition's
+                                                module first
+``grade_150/szd_top/szd_top_CORNER.spef``       parasitics of the top's own nets
+``grade_150/szd_top/szd_top_func.sdc``          constraints of the functional mode at
+                                                6.666 ns
+``grade_150/szd_top/szd_top_shift.sdc``         constraints of the scan shift mode, the
+                                                row top's file
+``grade_150/reports/flat_timing.txt``           flat timing of both levels on extracted
+                                                parasitics, both modes
+``grade_150/reports/clock_figures.txt``         insertion delay and skew from flat
+                                                timing
+==============================================  ========================================
+
+14. Rebuilding and signing off
 ==============================
 
 Each level is rebuilt and signed off by the commands below, from the
@@ -682,10 +756,13 @@ Command                           Result
                                   one minute after the onset ECO's synthesis
 ``make szd_top_2x2_offset-all``   the offset ECO on the derivative's routed layout,
                                   about one minute
-``make signoff``                  both levels, the onset ECO, the 2x2 derivative
-                                  and the offset ECO rebuilt and signed off, and
-                                  the project's own checks, from a clean
-                                  checkout on 15 cores
+``make szd_band_150-all``,        both levels of the 150 MHz grade, about two
+``make szd_top_150-all``          minutes each
+``make signoff``                  both levels, the onset ECO, the 2x2 derivative,
+                                  the offset ECO and both levels of the 150 MHz
+                                  grade rebuilt and signed off, and the
+                                  project's own checks, from a clean checkout on
+                                  15 cores
 ``make handoff``                  the package, from the sign-off runs of the same
                                   layouts
 ``make handoff-check``            the package against its manifest
@@ -698,7 +775,7 @@ to either level needs ``make signoff`` first. After a change to the
 partition, ``make handoff-views`` brings the committed views up to date,
 and the partition's next sign-off holds them to the build.
 
-14. Known weaknesses and open items
+15. Known weaknesses and open items
 ===================================
 
 The items below are open. Each figure is that of this package unless a
