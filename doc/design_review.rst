@@ -991,3 +991,189 @@ that covers it.
      - remark
      - None needed; sign-off's DRC and LVS judge the result.
      - sign-off drc and lvs
+
+9. 150 MHz grade review
+=======================
+
+The grade was reviewed from the requirements and the plan's section 12
+alone, after grade runs 1 to 3. The cases worked were the 512x64
+two-cycle read followed at once by a write, a second read, a reset and a
+scan shift, the hold of each SRAM input at the fast corner, a hop between
+two partitions and into ``u_band0`` from the top at the new budget, the
+reset and ``scan_en`` paths, the detection and acquisition ports, and the
+area and energy of each RTL change. Rows V1 to V5 are the findings that
+shaped the grade's description. Each finding is listed with its case, the
+fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - An early clock on a 512x64 would need 0.65 to 0.95 ns of lead and
+       put the skew, which counts SRAM clock pins, at 0.75 to 1.4 ns.
+     - serious
+     - Two-cycle reads with a balanced tree (plan 12.1).
+     - clock figures of ``make verif-150`` (skew 0.453 ns), the RTL
+       assertions in every bench run
+   * - V2
+     - An energy goal of 1.05 times left 2.54 mW a partition, less than a
+       product stage in ten lanes.
+     - serious
+     - The goal is 1.15 times, with an estimate for each change.
+     - energy goals of both grade configurations, plan 12.4 and 12.6
+   * - V3
+     - 0.0016 mm2 was left under the 0.50 mm2 placed-area ceiling.
+     - serious
+     - The abstract comparison and the floorplan check's grade profile
+       hold the outline and region densities instead.
+     - ``make lef-compare-150``, ``check-floorplan-band-150`` and their
+       fault cases
+   * - V4
+     - The SRAM input figures were the hold, not the setup.
+     - minor
+     - Plan 12.2 gives both by corner.
+     - fast-corner hold of the SRAM input class (+0.150 ns, +0.146 ns,
+       grade run 2)
+   * - V5
+     - Nothing checks the 512x64's cycle time.
+     - minor
+     - Plan 12.1 states the assumption, and the assertions check the
+       access pattern.
+     - RTL assertions in every bench run, ``grade_sram_model`` open
+   * - R1
+     - The read budgets (5.96, 6.12 and 7.50 ns) and the 0.83 ns shortfall
+       of the 512x64 hold. No logic or useful skew recovers 0.83 ns under
+       a 0.6 ns skew limit.
+     - remark
+     - None needed.
+     - path classes of grade run 1
+   * - R2
+     - A read followed at once by a write: the write reaches the macro at
+       the edge where the read register loads, an ordinary hold check
+       under the multicycle hold of 1. The two-cycle setup and hold of the
+       reads were not shown.
+     - minor
+     - Plan 12.3 gives them (+6.193 and +5.937 ns setup, +2.115 and
+       +2.208 ns hold).
+     - ``make path-classes-150``, grade run 2
+   * - R3
+     - A write and the next read reach a 512x64 on consecutive edges,
+       6.666 ns apart, while its read access alone is 6.42 to 6.60 ns,
+       and only the kit's untimed model says that this is allowed.
+     - serious
+     - Kept as a stated assumption. A four-slot schedule (32 cycles a
+       beat) would end the spectral clock gate at the bench's 48-cycle
+       limit. The item stays open.
+     - ``grade_sram_model`` open
+   * - R4
+     - A read followed at once by a second read: prefetches wait one edge,
+       and each state SRAM reads once a slot. No read-after-write hazard,
+       since a channel and band is read again 64 beats later.
+     - remark
+     - None needed.
+     - bench runs of both levels
+   * - R5
+     - A read followed by a reset: the load is cancelled, and queued
+       pair-weight accesses are lost with the reset, as chain beats in
+       the partition are at 125 MHz. The assertions are off in reset.
+     - minor
+     - None in the RTL. The reset runs of both benches cross reads.
+     - bench runs ``reset``, ``reset_traffic``, ``short_reset``
+   * - R6
+     - A read followed by a scan shift: the read register shifts, and the
+       assertions are off while ``scan_en`` is high.
+     - remark
+     - None needed.
+     - scan shift of ``make verif-150`` on the grade's netlists
+   * - R7
+     - The queue of four holds a run of eight own configuration beats with
+       no margin, and only if queued accesses go before prefetches. A
+       ninth overflows, and the top's benches never fill it.
+     - minor
+     - Queued accesses go before prefetches in the RTL, and an assertion
+       reports an overflow. The run limit is in the interface
+       specification's section 1.12.
+     - partition bench runs (at most 2 entries held), ``grade_queue_depth``
+       open
+   * - R8
+     - A configuration read's response could break the 3-cycle west to
+       east limit if it travelled with its beat.
+     - remark
+     - The response is a beat of the partition's own, sent east in a free
+       cycle, and passing beats keep their 2 cycles.
+     - partition bench's hop check in every run
+   * - R9
+     - The pin table had no ``A_REN`` row and did not name the SRAMs of
+       its first data row.
+     - minor
+     - Both added to plan 12.2.
+     - fast-corner hold of the SRAM input class, grade run 2
+   * - R10
+     - The hop table leaves 0.116 ns and does not count the 5% derate on
+       the two partitions' clock paths.
+     - minor
+     - None. Flat timing, with derates and extracted parasitics, measures
+       every hop.
+     - ``make verif-150`` (every hop +2.096 ns or more)
+   * - R11
+     - The -0.3 ns output hold bound covers port-register skew to 0.3 ns
+       only.
+     - minor
+     - The clock figures hold that skew to 0.3 ns, with a fault case.
+     - ``make verif-150`` (0.157 ns at most)
+   * - R12
+     - The top's paths into ``u_band0`` and out of ``u_band3`` have no
+       budget of their own.
+     - minor
+     - None. Flat timing measures both hops.
+     - ``make verif-150`` (+4.052 and +3.374 ns)
+   * - R13
+     - Reset at 3.3 ns of input delay works only if the top registers it
+       before the partitions.
+     - minor
+     - The top's reset controller registers it (interface specification,
+       section 1.9).
+     - reset class of grade run 2 (+0.729 ns partition, +0.657 ns top)
+   * - R14
+     - ``scan_en`` in ``func`` must be held constant.
+     - remark
+     - The functional constraints hold it at 0. Its arrival in shift is
+       checked.
+     - ``scan-enable-arrival`` of ``make verif-150``
+   * - R15
+     - Grade run 2's ``det_ready`` path reads +0.086 ns in the flow, under
+       the goal, and plan 12.3 said only the 512x64 reads fail.
+     - minor
+     - Plan 12.3 gives the run 2 figures and sign-off's +0.142 ns.
+     - top sign-off of the release run
+   * - R16
+     - Keeping the outline takes the partition's utilization to about 65%,
+       against the requirements' 62%.
+     - serious
+     - None. The grade keeps release 1.2's outline, as its description
+       says. The miss is listed.
+     - ``grade_utilization`` open
+   * - R17
+     - The queue's energy was given as under 1 nJ, where 0.5 pJ over
+       955,705 cycles is 478 nJ.
+     - minor
+     - Plan 12.6 corrected.
+     - energy goals of the release run
+   * - R18
+     - The workload keeps its beat spacing in cycles, so it runs 1.2 times
+       the stated sample rate at 150 MHz.
+     - minor
+     - Plan 12.6 says so. Energy at the stated rate is not measured.
+     - not covered
+   * - R19
+     - The grade's sign-off scope was not stated.
+     - minor
+     - Both levels have sign-off configurations of their own, with the
+       bench, mutants and equivalence under the grade's macro.
+     - ``signoff/szd_band_150.toml``, ``signoff/szd_top_150.toml``

@@ -873,9 +873,11 @@ Pins                   Setup, slow     Setup, fast     Hold, slow    Hold, fast
 =====================  ==============  ==============  ============  ============
 ``A_ADDR``             -0.91 to -0.42  -0.32 to -0.09  0.52 to 1.02  0.19 to 0.43
 ``A_DIN``, ``A_BM``    -0.99 to -0.65  -0.33 to -0.17  0.76 to 1.11  0.27 to 0.43
+(512x64, 256x64)
 ``A_DIN``, ``A_BM``    -0.68 to -0.40  -0.21 to -0.08  0.50 to 0.79  0.18 to 0.32
 (256x16)
 ``A_WEN``, ``A_MEN``   0.14 to 0.61    0.05 to 0.30    0.20 to 0.54  0.07 to 0.27
+``A_REN``              -0.24 to 0.28   -0.09 to 0.17   0.24 to 0.57  0.08 to 0.28
 =====================  ==============  ==============  ============  ============
 
 Setup is below zero on the address, data and mask pins, so those paths keep
@@ -920,9 +922,14 @@ Top, reset                                  +0.636      +0.581      +0.657
 Top, into the partitions                    +0.729      +0.582      +0.878
 ==========================================  ==========  ==========  ==========
 
-Only the 512x64 reads fail. Every other class meets the +0.1 ns goal after
-placement with at least 0.16 ns to spare. The flow's slacks run 11 to 56 ps
-under sign-off's on the same database at the top.
+In grade run 1 only the 512x64 reads fail, and every other class meets the
++0.1 ns goal after placement with at least 0.16 ns to spare. In grade run 2
+the flow reads the combiner's ``det_ready`` path at +0.086 ns, under the
+goal, where sign-off reads the top's worst setup at +0.142 ns on the same
+database. The flow's slacks ran 11 and 56 ps under sign-off's at the top in
+the two runs. Timed as two-cycle paths, the 512x64 reads of grade run 2 keep
++6.193 ns (``u_pairw``) and +5.937 ns (state SRAMs) of setup and +2.115 and
++2.208 ns of hold.
 
 12.4 RTL changes
 ----------------
@@ -969,7 +976,8 @@ The partition's free area under the 0.50 mm2 ceiling was 0.0016 mm2, so the
 queue takes the partition past it (0.5158 mm2 placed in grade run 2). The
 ceiling only kept the top under 7 mm2, and the grade keeps the outline, so
 the abstract comparison (``make lef-compare-150``) and the floorplan
-check's region densities hold instead, and the utilization is recorded.
+check's region densities hold instead, and the utilization is recorded
+(65.0% in grade run 2, against 62% at 125 MHz).
 
 12.5 Budgets and clocking
 -------------------------
@@ -1008,7 +1016,10 @@ energy follows the energy a cycle, and the power rises with the clock. At
 125 MHz the partition takes 50.81 mW over 7,645,640 ns (388,491 nJ, 0.4065
 nJ a cycle, 0.007 mW of leakage). At 150 MHz the same work takes 6,370,730
 ns, and the estimate is 50.81 x 1.2 = 61.0 mW and 388,491 nJ, plus the
-changes of section 12.4, which add under 1 nJ. The whole design is
+changes of section 12.4. The queue's 8 free-running flops add about 0.5 pJ
+a cycle, 478 nJ a partition over the workload's 955,705 cycles. The workload keeps its
+beat spacing in cycles, so at 150 MHz it brings samples 1.2 times as fast as
+the stated rate. The energy of a frame at the stated rate is not measured. The whole design is
 estimated the same way at 1,751,943 nJ. The goals, 1.15 times release
 1.2's energy (446,765 nJ for the partition, 2,014,734 nJ for the whole
 design), leave 58,274 nJ a partition, 0.061 nJ a cycle or 9.1 mW at 150
