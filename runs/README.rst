@@ -420,3 +420,26 @@ The records are ``offset_eco_01.rst`` to ``offset_eco_06.rst``. Runs 1 to 3
 ran before the plan section and its review were committed.
 Run 6's layout is the one that release 1.5 rebuilt, byte for byte
 (``release_1_5.rst``).
+
+5. 150 MHz grade runs
+=====================
+
+The grade's runs are recorded one a file. Each built both grade levels from
+synthesis to GDS. Setup and hold are the top's, from the flow's own report
+unless a sign-off run is named.
+
+====  ====================================  ============  ===========  ==============
+Run   Change                                Setup         Hold         Result
+====  ====================================  ============  ===========  ==============
+1     unchanged RTL at 6.666 ns             +0.132 ns     +0.134 ns    512x64 reads
+      (``cc2264d``)                         sign-off      sign-off     miss in one
+                                                                       cycle
+2     two-cycle 512x64 reads                +0.142 ns     +0.140 ns    within the
+      (``8de1dd2``)                         sign-off      sign-off     goals
+3     ``det_ready`` selected last, and two  -0.030 ns     +0.141 ns    dropped
+      floorplan trials
+====  ====================================  ============  ===========  ==============
+
+The records are ``grade_150_01.rst`` to ``grade_150_03.rst``. Runs 2 and
+3 ran before the plan's section 12 and its review were committed. Run 2's
+layouts are the grade's.
