@@ -43,6 +43,8 @@ help:
 	@echo "make signoff          every level from a clean checkout, then sign-off"
 	@echo "make szd_top_onset-all  the onset ECO on the routed release top"
 	@echo "make handoff          hand-off views in build/handoff"
+	@echo "make szd_band_150-all szd_top_150-all  the 150 MHz grade to GDS"
+	@echo "make verif-150        own checks of the 150 MHz grade"
 
 # ----------------------------------------------------------------------------
 # Landing checks
