@@ -122,9 +122,9 @@ Channels between partitions             29.76 um         29.76 um         <= 30 
 Scan chains, flops                      4,522 to 4,526   4,522 to 4,535   every flop
 ``scan_en`` least slack, five periods   +26.234 ns       +26.233 ns       >= 0
 Synthesized cells (top)                 20,694           20,936           recorded
-Cells added / removed / resized         -                119 / 1 / 0      <= 154.5 / 1.5
-Cells moved                             -                0                <= 0
-Nets rerouted                           -                391 (est. 227)   recorded
+Cells added / removed / resized         not an ECO       119 / 1 / 0      <= 154.5 / 1.5
+Cells moved                             not an ECO       0                <= 0
+Nets rerouted                           not an ECO       391 (est. 227)   recorded
 Mutants caught, top                     28 of 30         28 of 30         26 of 30
 Detection latency, LANES = 10           27,928 cycles    27,928 cycles    no longer
 ======================================  ===============  ===============  =============

@@ -115,7 +115,7 @@ Whole design's power, typical           212.203 mW       212.370 mW       <= 221
 Static IR drop, top                     0.129%           0.129%           <= 1.5%
 Wire length, top                        1,355,609 um     1,532,111 um     recorded
 Top placed cells                        25,574           26,012           recorded
-Spare cells                             -                323 (238 + 85    about 1%
+Spare cells                             none             323 (238 + 85    about 1%
                                                          ties)
 Scan chains, flops                      4,522 to 4,526   4,534 to 4,539   every flop
 Channels, columns / rows                29.76 um / -     29.76 / 29.82    <= 30 um

@@ -103,8 +103,8 @@ Figure                                2x2 derivative  Offset ECO       Goal or l
 ====================================  ==============  ===============  =============
 Setup WNS, func, slow (sign-off)      +0.309 ns       +0.309 ns        >= +0.3 ns
 Hold WNS, func, fast (sign-off)       +0.128 ns       +0.128 ns        >= +0.1 ns
-Cells added, removed, moved, resized  -               0, 0, 0, 0       0 each
-Nets rerouted                         -               49, estimate 50  recorded
+Cells added, removed, moved, resized  not an ECO      0, 0, 0, 0       0 each
+Nets rerouted                         not an ECO      49, estimate 50  recorded
 Whole design's power, typical         212.370 mW      212.371 mW       <= 221.0 mW
 Static IR drop, top                   0.129%          0.129%           <= 1.5%
 Wire length, top                      1,532,111 um    1,537,277 um     recorded
