@@ -13,6 +13,21 @@ szd_band,setup_slack_ns,0.434775
 szd_band,synth_cells,24142
 szd_band,timed_endpoints,17606
 szd_band,wire_length_um,1.96956e+06
+szd_band_150,bench_cycles,955784
+szd_band_150,bench_sweep_cycles,27886
+szd_band_150,cell_area_um2,515836
+szd_band_150,core_area_um2,1.31682e+06
+szd_band_150,die_area_um2,1.33768e+06
+szd_band_150,excepted_endpoints,128
+szd_band_150,exceptions,4
+szd_band_150,hold_slack_ns,0.134026
+szd_band_150,multicycles,3
+szd_band_150,period_ns,6.666
+szd_band_150,power_mw,61.0538
+szd_band_150,setup_slack_ns,0.368066
+szd_band_150,synth_cells,24675
+szd_band_150,timed_endpoints,18336
+szd_band_150,wire_length_um,1.93734e+06
 szd_top,bench_cycles,1.032e+06
 szd_top,bench_detect_latency,27928
 szd_top,cell_area_um2,366971
@@ -27,6 +42,21 @@ szd_top,setup_slack_ns,0.477491
 szd_top,synth_cells,20694
 szd_top,timed_endpoints,10238
 szd_top,wire_length_um,1.35561e+06
+szd_top_150,bench_cycles,1.03216e+06
+szd_top_150,bench_detect_latency,27936
+szd_top_150,cell_area_um2,383831
+szd_top_150,core_area_um2,6.74458e+06
+szd_top_150,die_area_um2,6.7902e+06
+szd_top_150,excepted_endpoints,256
+szd_top_150,exceptions,4
+szd_top_150,hold_slack_ns,0.140446
+szd_top_150,multicycles,3
+szd_top_150,period_ns,6.666
+szd_top_150,power_mw,252.886
+szd_top_150,setup_slack_ns,0.14233
+szd_top_150,synth_cells,20923
+szd_top_150,timed_endpoints,10250
+szd_top_150,wire_length_um,1.40216e+06
 szd_top_2x2,aspect_height_width,1.27142
 szd_top_2x2,aspect_width_height,0.786524
 szd_top_2x2,bench_cycles,1.032e+06
