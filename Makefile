@@ -45,6 +45,7 @@ help:
 	@echo "make handoff          hand-off views in build/handoff"
 	@echo "make szd_band_150-all szd_top_150-all  the 150 MHz grade to GDS"
 	@echo "make verif-150        own checks of the 150 MHz grade"
+	@echo "make mutants-rtl-150  directed RTL mutants on the 150 MHz grade"
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -81,3 +81,24 @@ ci-150:
 	$(MAKE) verif-150
 
 .PHONY: ci-150
+
+# ------------------------------------------------------------------------------
+# Directed RTL mutants of the grade
+# ------------------------------------------------------------------------------
+
+# Sign-off's draw on the grade leaves the same clock-gate and row-phase
+# survivors as at 125 MHz. The directed cases of make mutants-rtl run here on
+# the grade's RTL and period, with the clock-gate checks; every one must be
+# caught.
+RTL_MUTANTS_150_DIR := $(BUILD)/sim/mutants_150
+
+.PHONY: mutants-rtl-150
+mutants-rtl-150: $(RTL_MUTANTS) scripts/rtl_mutants.py
+	$(PYTHON) scripts/rtl_mutants.py --cases $< --out $(RTL_MUTANTS_150_DIR)/band --verilator "$(VERILATOR)" \
+	  --level band --bench-top szd_band_tb --period 6.666 \
+	  --flags "$(BAND_VERILATOR_FLAGS) -D$(GRADE_150_DEFINES) -DSZD_GATE_CHECKS" \
+	  --files "$(BAND_PKG) $(BAND_COMMON) $(BAND_RTL) $(BAND_KIT) $(BAND_MODEL) $(BAND_BENCH)"
+	$(PYTHON) scripts/rtl_mutants.py --cases $< --out $(RTL_MUTANTS_150_DIR)/top --verilator "$(VERILATOR)" \
+	  --level top --bench-top szd_top_tb --period 6.666 --jobs 3 \
+	  --flags "$(TOP_VERILATOR_FLAGS) -D$(GRADE_150_DEFINES) -DSZD_GATE_CHECKS" \
+	  --files "$(TOP_PKG) $(TOP_COMMON) $(TOP_RTL) $(TOP_KIT) $(TOP_MODEL) $(TOP_BENCH)"
