@@ -11,8 +11,8 @@ and in a 150 MHz grade of the same RTL.
 ![Top level with its four partitions](doc/szd_top_layout.png)
 
 Every figure below comes from one `make signoff SIGNOFF_FLAGS=--record` run
-from a clean checkout of commit `8b7f353`, with `build/` linked to an empty
-folder (`runs/release_1_6.rst`). The tools that the project needs, the
+(14,470 s) from a clean checkout of commit `5472106`, release 1.6, with
+`build/` linked to an empty folder (`runs/release_1_6.rst`). The tools that the project needs, the
 sign-off command `signoff` among them, are listed in `tools/README.rst`.
 Earlier releases are described in `runs/releases.rst`.
 
@@ -88,7 +88,7 @@ items and weaknesses, summarized below.
 | `grade_queue_depth` | the grade's partition holds a run of up to 8 own configuration beats on consecutive cycles; the top sends at most one every 4 cycles |
 | `grade_utilization` | the grade keeps release 1.2's outline, so its partition's utilization is 65.0% against 62%, held instead by the abstract comparison and region densities |
 | `grade_order` | grade runs 2 and 3 ran before the plan's section 12 and its review were committed |
-| `mutant_alarm_inverted`, `mutant_clock_gates` | sign-off's survivors, equivalent in use or caught by `make mutants-rtl` |
+| `mutant_alarm_inverted`, `mutant_clock_gates` | sign-off's survivors, equivalent in use or caught by `make mutants-rtl` and, on the grade, `make mutants-rtl-150` |
 | `scan_en_exception`, `rtl_partial_proofs` | the flow's five-period `scan_en` exception, and sign-off's RTL proof partly on random cycles |
 | `onset_rectification`, `onset_max_equivalent` | the onset ECO's method |
 | `derivative_setup_margin`, `derivative_unit_places` | the derivative's 9 ps of setup margin and unit places |
@@ -102,7 +102,7 @@ tools.
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing checks, which `.ci/run` calls (2,899 s on a clean clone of `4165b6b` with an empty HOME) |
+| `make ci` | the landing checks, which `.ci/run` calls (2,962 s on a clean clone of `5f7aeb2` with an empty HOME) |
 | `make sim-band`, `make sim-top` | the self-checking benches of both levels |
 | `make szd_band-all`, `make szd_top-all` | each level from RTL to GDS and views |
 | `make szd_band_150-all`, `make szd_top_150-all` | the 150 MHz grade from RTL to GDS and views |
