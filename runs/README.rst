@@ -442,4 +442,5 @@ Run   Change                                Setup         Hold         Result
 
 The records are ``grade_150_01.rst`` to ``grade_150_03.rst``. Runs 2 and
 3 ran before the plan's section 12 and its review were committed. Run 2's
-layouts are the grade's.
+layouts are the grade's; release 1.6 rebuilt them and read the same
+sign-off and own figures (``release_1_6.rst``).

@@ -10,9 +10,43 @@ SZD release history
 
 Each release section below gives what the README said of that release while
 it was the current one, newest release first. The records of the release
-runs lie beside this file as ``release_1_0.rst`` to ``release_1_5.rst``.
+runs lie beside this file as ``release_1_0.rst`` to ``release_1_6.rst``.
 
-1. Release 1.5: offset ECO on the 2x2 derivative
+1. Release 1.6: 150 MHz grade
+=============================
+
+Release 1.6 is commit ``5472106`` (``runs/release_1_6.rst``). It adds the
+150 MHz grade of release 1.2's function as ``szd_band_150`` and
+``szd_top_150``, built from the same RTL with two-cycle reads of every
+512x64 SRAM (plan, section 12), in release 1.2's partition outline and
+pins and the row top's floorplan. From one clean checkout of it, with
+``build/`` linked to an empty folder, ``make signoff
+SIGNOFF_FLAGS=--record`` rebuilt every level and gave SIGNOFF PASS for all
+seven configurations, with every goal and every own script passing (14,470
+s). It added the grade's rows to ``runs/signoff.csv`` and left the others
+as they were, and found the five released GDS files byte-identical to
+their releases (``make released-gds``). ``make handoff`` and ``make
+handoff-check`` then passed on 77 files. ``signoff run ... --release`` on
+the seven configurations, each with its own ``--out``, gave SIGNOFF PASS
+(1,137 s, 1,237 s, 2,196 s, 1,657 s, 1,348 s, 1,091 s, 984 s), and ``signoff lock`` gave LOCK PASS on 10 files. CI on
+``5f7aeb2``, which adds the recorded ``runs/signoff.csv``, passed in 2,962
+s.
+
+The grade meets its goals of +0.1 ns: partition setup +0.368 ns and hold
++0.134 ns, top setup +0.142 ns and hold +0.140 ns at sign-off, flat timing
++0.068 ns and +0.128 ns. Its workload energy is 388,990 nJ (partition) and
+1,739,950 nJ (whole design), under 1.15 times release 1.2's.
+
+To repeat the release, run the following from a clean checkout of
+``5472106`` with ``build/`` linked to an empty folder::
+
+    make signoff SIGNOFF_FLAGS=--record && make handoff && make handoff-check
+    for name in szd_band szd_band_150 szd_top_2x2_offset szd_top_onset \
+                szd_top_2x2 szd_top_150 szd_top; do
+      signoff run signoff/$name.toml -j 6 --release --out build/so/rel_$name
+    done
+
+2. Release 1.5: offset ECO on the 2x2 derivative
 ================================================
 
 Release 1.5 is commit ``27381cf`` (``runs/release_1_5.rst``). From one clean
@@ -111,7 +145,7 @@ and the ECO's hand-off set. Open are the items ``offset_metal5``,
 ``offset_flat_setup``, ``offset_equal_streams``, ``offset_antenna_by_hand``
 and ``offset_order`` in ``signoff/pending``, and the derivative's own.
 
-2. Release 1.4: 2x2 derivative
+3. Release 1.4: 2x2 derivative
 ==============================
 
 Release 1.4 is commit ``7cf9216``. From one clean checkout of it, with
@@ -202,7 +236,7 @@ hand-off set. Open are ``derivative_setup_margin`` (9 ps over the goal),
 ``signoff/pending``. The first two runs are recorded in
 ``runs/szd_top_2x2_01.rst`` and ``runs/szd_top_2x2_02.rst``.
 
-3. Release 1.3: onset ECO
+4. Release 1.3: onset ECO
 =========================
 
 Release 1.3 is commit ``55dafbb``. From one clean checkout of it, with
@@ -284,7 +318,7 @@ sign-off, the ECO stage, the equivalence proof of its netlist, and, since
 GDS. ``.ci/run`` on a clean clone of ``d01d341`` (the release record) with
 an empty HOME passed in 1,047 s with all of them.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit ``09c254b``. It lowers active power on the sign-off
@@ -341,7 +375,7 @@ To reproduce the release, run the following from a clean checkout of
     signoff run signoff/szd_band.toml -j 8 --release --out build/so/rel_szd_band
     signoff run signoff/szd_top.toml -j 8 --release --out build/so/rel_szd_top
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit ``3291dc9``. It writes each partition model on its own
@@ -379,7 +413,7 @@ To reproduce the release, run the following from a clean checkout of
     signoff run signoff/szd_band.toml -j 8 --release --out build/so/rel_szd_band
     signoff run signoff/szd_top.toml -j 8 --release --out build/so/rel_szd_top
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit ``61c1101``, signed off at both levels from a clean
