@@ -103,17 +103,23 @@ the packets that follow.
   more cycles have passed;
 * while the spectral unit is still processing the previous sample beat (one
   sample beat is accepted every 16 cycles at most);
-* before a configuration write header, until every earlier sample beat has
-  left the spectral unit and, where those beats completed a frame, the
-  frame's frame-end beat has been sent on the chain;
-* before a configuration read header, while no read credit is free;
-* before the first beat of a frame's fourth sample set, until the previous
-  frame's record has been queued in the combiner (frame-done).
+* at a header position (where a header is expected, section 1.2), whatever
+  the beat: until every earlier sample beat has left the spectral unit and,
+  where those beats completed a frame, the frame's frame-end beat has been
+  sent (at most 24 cycles after a set's last sample beat, 35 after a
+  frame's); while an earlier configuration command is still being executed;
+  while no read credit is free; and, after a frame's third sample set, until
+  the previous frame's frame-done (section 1.6).
 
-The stated input rate is one sample beat every 977 cycles. A burst at up to
-one beat every 16 cycles is accepted, and its frames then wait for
-frame-done. The 150 MHz grade accepts one beat every 24 cycles at
-most (section 1.12).
+The first beat can be taken at the 521st rising edge after the first one at
+which ``rst_n`` is sampled high.
+
+A beat that has not been taken may be changed or withdrawn; the receiver
+takes the beat on ``acq_data`` at the transfer edge.
+
+The stated input rate is one sample beat every 977 cycles. The sample beats
+of a set are accepted in a burst at up to one every 16 cycles. The 150 MHz
+grade accepts one sample beat every 24 cycles at most (section 1.12).
 
 1.4 Frames and spectral processing
 ----------------------------------
@@ -133,9 +139,10 @@ arithmetic shift and ``sat32`` clamps to [-2^31, 2^31 - 1]. Stage 1 holds
    s' = sat32(((Cr*s - Ci*t) >>> 14) + (u' >>> 6))
    t' = sat32(((Cr*t + Ci*s) >>> 14) + (v' >>> 6))
 
-Products and sums are exact before the shift. After reset all states are
-zero. In the fourth sample set of a frame, ``(s', t')`` of every channel and
-band also gives a unit phasor and a band power.
+Products and sums are exact before the shift, and ``x <<< 6`` is exact
+(``x`` times 64). After reset all states are zero. In the fourth sample set
+of a frame, ``(s', t')`` of every channel and band also gives a unit phasor
+and a band power.
 
 **Unit phasor.** The phasor is 16 bits, I in ``[15:8]`` and Q in ``[7:0]``,
 each 8-bit signed.
@@ -189,8 +196,9 @@ section 1.10, which equals it while ``ONSET`` is 1.
 1.6 Detection record
 --------------------
 
-``det_data`` holds one of two records. ``det_data`` is stable while
-``det_valid`` is high and ``det_ready`` is low.
+``det_data`` holds one of two records. Once high, ``det_valid`` stays high,
+with ``det_data`` unchanged, until the record is taken or the logic enters
+reset.
 
 =========  =======================  ==========================
 Bits       Score record (kind 0)    Read response (kind 1)
@@ -207,7 +215,8 @@ once the frame's record has been queued (or, with ``CTRL.enable`` at 0,
 discarded) and a queue entry that no credit reserves is free. With
 ``det_ready`` low, frames therefore wait for frame-done and ``acq_ready``
 falls. Score records leave in frame order. A read response and a score
-record leave in the order in which they reach the combiner.
+record leave in the order in which they reach the combiner. No bound is
+given for the time from a read's header to its response.
 
 The detection latency of a frame is the number of cycles from the
 acceptance of its last sample beat to the transfer of its score record. At the
@@ -226,7 +235,12 @@ Address            Name            Reset          Contents
 0x0000             ``CTRL``        0x00000001     bit 0 enable
 0x0001             ``THR_ON``      0x00010000     alarm on threshold
 0x0002             ``THR_OFF``     0x00008000     alarm off threshold
-0x0003             ``FRAME``       0              frame number, 14 bits
+0x0003             ``FRAME``       0              frame number, 14 bits;
+                                                  a write sets the number
+                                                  of the frame being
+                                                  acquired, which its
+                                                  record and history slot
+                                                  carry
 0x0004 to 0x0007   ``COEF0..3``    see below      ``[31:16]`` Ci,
                                                   ``[15:0]`` Cr of band 0..3
 0x0008             ``DROP_COUNT``  0              beats dropped while
@@ -289,8 +303,19 @@ pair-weight write during a sweep            applied before or after that
                                             order is free
 write then read of one address              the read returns the written
                                             value
+read or counter write after other beats     stream order: a read sees every
+                                            earlier beat (a ``FRAME`` read
+                                            after a frame's last sample beat
+                                            returns the next frame's number;
+                                            a counter read counts every
+                                            earlier dropped beat, reserved
+                                            header or unmapped write), and a
+                                            write that clears a counter
+                                            clears no later event
+reads of one target (the top's registers    responses return in request order
+and band-power weights, or one band's pair
+weights)
 reads of different targets                  responses may return in any order
-two reads of one band's pair weights        responses return in request order
 ``det_ready`` low                           records wait in the queue; when
                                             it is full, frames wait for
                                             frame-done and ``acq_ready``
@@ -510,6 +535,9 @@ Rule                                150 MHz grade
 spectral unit processes the         most (16 at 125 MHz), against the
 previous sample beat (section 1.3)  stated rate of one every 977 cycles
                                     at 125 MHz, 1,172 at 150 MHz
+Header wait after a set's and a     at most 35 and 44 cycles (24 and 35
+frame's last sample beat (section   at 125 MHz)
+1.3)
 Detection latency                   8 cycles more for a frame's last
                                     sample beat, still at most 95,000
                                     cycles
@@ -579,9 +607,13 @@ Kind    Name            ``addr``              ``data``
                                               address, ``[46]`` error
 5       thresholds      ``[0]`` enable,       ``[31:0]`` ``THR_ON``,
                         ``[4:1]`` ``ONSET``   ``[63:32]`` ``THR_OFF``
-                        (onset design; 0
-                        in release 1.2),
-                        ``[11:5]`` 0
+                        (onset and offset
+                        designs; 0 in
+                        release 1.2),
+                        ``[5]`` ``HOLD``
+                        (offset design; 0
+                        otherwise),
+                        ``[11:6]`` 0
 6, 7    reserved        passed unchanged      passed unchanged
 ======  ==============  ====================  ==============================
 
